@@ -1,0 +1,389 @@
+Minke-FDE interface specification
+=================================
+
+Minke-FDE equalizes one spatial stream. A 1024-bin received spectrum arrives as 256 beats of four bins. For every bin the block takes one LMS step on its channel estimate, using the received bin and the decision of the block two earlier, and then equalizes the bin of the current block with the MMSE coefficient of the new estimate. Everything seen at the ports and registers is given here, bit for bit and edge for edge. The reference model (``model/fde_model.py``) computes the same results and is the tie-breaker where this text is unclear.
+
+Clocks and edges
+----------------
+
+``clk`` runs at 1.125 GHz and ``axi_clk`` at half that rate. Every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. Edges below are rising ``clk`` edges, counted as integers, and "sampled at edge t" means the value that a register clocked at t captures. Both resets are synchronous and active low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 888.889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, 1777.778 ps, phase-aligned to ``clk``
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - register reset, active low
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk``
+     - a received beat is present
+   * - ``rx_first``
+     - in
+     - 1
+     - ``clk``
+     - the beat is beat 0 of a block
+   * - ``rx_cef``
+     - in
+     - 1
+     - ``clk``
+     - the block carries the channel-estimation field (read with ``rx_first``)
+   * - ``rx_data``
+     - in
+     - 96
+     - ``clk``
+     - four received bins, 12-bit I and Q
+   * - ``dec_valid``
+     - in
+     - 1
+     - ``clk``
+     - a decision beat is present
+   * - ``dec_first``
+     - in
+     - 1
+     - ``clk``
+     - the decision beat is beat 0 of a decision block
+   * - ``dec_data``
+     - in
+     - 80
+     - ``clk``
+     - four decision bins, 10-bit I and Q
+   * - ``eq_valid``
+     - out
+     - 1
+     - ``clk``
+     - an equalized beat is present
+   * - ``eq_first``
+     - out
+     - 1
+     - ``clk``
+     - the beat is beat 0 of a block
+   * - ``eq_data``
+     - out
+     - 112
+     - ``clk``
+     - four equalized bins, 14-bit I and Q
+   * - ``eq_nvar``
+     - out
+     - 16
+     - ``clk``
+     - noise variance used for the block, valid with ``eq_first``
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``axi_clk``
+     - AXI4-Lite slave, 14-bit address, 32-bit data (no ``prot`` signals)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 19
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 19
+     -
+     - scan chain outputs, driven low in the RTL
+
+The AXI4-Lite signals are ``s_axi_awaddr[13:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[13:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``.
+
+Bin k of a beat (k = 0 to 3) uses these bits, with Q above I and both in two's complement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bin k
+     - I
+     - Q
+   * - ``rx_data``
+     - ``[24k+23:24k]``
+     - ``[24k+11:24k]``
+     - ``[24k+23:24k+12]``
+   * - ``dec_data``
+     - ``[20k+19:20k]``
+     - ``[20k+9:20k]``
+     - ``[20k+19:20k+10]``
+   * - ``eq_data``
+     - ``[28k+27:28k]``
+     - ``[28k+13:28k]``
+     - ``[28k+27:28k+14]``
+   * - reference word
+     - ``[32k+31:32k]``
+     - ``[32k+15:32k]``
+     - ``[32k+31:32k+16]``
+
+Beat j of a block (j = 0 to 255) carries bins 4j to 4j+3, and bin 4j+k is processed by lane k at address j.
+
+Blocks and beats
+----------------
+
+A beat is a cycle in which ``rx_valid`` is sampled high. ``rx_first`` and ``rx_cef`` are read only with ``rx_valid``. A beat with ``rx_first`` opens a block, as beat 0, whatever came before. Each later beat without ``rx_first`` is the next beat of the open block until it has 256 beats, at which point the block is complete and closed. A beat that arrives while no block is open (after reset before any ``rx_first``, or after a complete block) is ignored and sets ``STATUS.RX_STRAY``. Gaps inside a block (cycles without ``rx_valid``) are allowed anywhere and change nothing but timing.
+
+A block opened with ``rx_cef`` is a CEF block, and every other block is a data block.
+
+Decision beats
+--------------
+
+The decision loop returns the decisions of block n beat-aligned with block n+2. A decision beat sampled at edge t belongs to the received beat sampled at the same edge. It is used only if that received beat is accepted into a block and ``dec_first`` equals ``rx_first``. Otherwise it is dropped and sets ``STATUS.DEC_STRAY``. Decision beats that belong to a beat of a CEF block are dropped without a flag.
+
+Per-block settings
+------------------
+
+Each block takes its settings when its ``rx_first`` is sampled, at edge t. It uses the register values that hold after edge t, so a write whose ``s_axi_bvalid`` rises at or before edge t applies to this block and a later write to the next one. The settings are ``CTRL.UPDATE_EN``, ``CTRL.EQ_EN``, ``CTRL.NV_TRACK``, ``CTRL.STEP``, ``CTRL.SMOOTH``, ``NVAR_INIT`` and ``INV_POW``, and the noise variance ``nvar`` that the block uses:
+
+- ``nvar = NVAR_INIT`` when ``NV_TRACK`` is 0;
+- ``nvar = state`` when ``NV_TRACK`` is 1, where ``state`` is the estimator state described below.
+
+A block keeps its settings for all its beats and for the estimator update it causes, whatever is written meanwhile.
+
+Lane state
+----------
+
+Each lane holds, for its bins, two estimate banks and three received banks. After each block opens, the bank pointers move on:
+
+- block number b (counted from 0 after a core reset, CEF blocks included) reads estimates from bank ``b mod 2`` and writes them to bank ``(b+1) mod 2``;
+- it writes its received bins to received bank ``(b+2) mod 3`` and reads the received bins of block b-2 from bank ``b mod 3``.
+
+The block is ``seeded`` once a CEF block has opened since the last core reset. Each block also leaves a history bit, which is 1 for a data block that was seeded when it opened, had ``EQ_EN`` set and completed with 256 beats, and 0 otherwise. Opening a CEF block clears the history bits of the two blocks before it. A core reset clears the history and ``seeded``. A data block b uses decisions only if the history bit of block b-2 is 1.
+
+Memory contents are not changed by any reset. Estimates of bins that a block did not reach (a short block) are whatever that bank last held, which after power-up is undefined.
+
+Arithmetic
+----------
+
+``W`` is the parameter ``EST_WIDTH`` of the lane (12 to 16; the design sets it once, see the plan) and ``F = W - 4`` is the number of fraction bits of an estimate. These operators are used:
+
+- ``sat(x, n)`` clamps x to the range from ``-2^(n-1)`` to ``2^(n-1) - 1``;
+- ``usat(x, n)`` clamps x to the range from 0 to ``2^n - 1``;
+- ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for s of 1 or more;
+- ``wrap(x, n)`` keeps the n low bits of x as a two's complement value.
+
+Complex products are formed exactly, with no intermediate rounding.
+
+For one bin, Y is the received bin of the current block (12-bit I and Q), ``Yp`` the stored received bin of block b-2, H the estimate read from the read bank, and k the setting ``STEP``.
+
+**Decision and reference.** In a data block the top adds the guard-interval reference G of the bin (reference memory GI) to the decision D, each component separately: ``X = sat(D + G, 16)``. In a CEF block the top reads the bin's word R from reference memory CEF.
+
+**Update.** In a data block the decision is eligible (``E = 1``) if the decision beat is used and the history bit of block b-2 is 1. Then
+
+- ``P = H * X``, so ``Pr = Hr*Xr - Hi*Xi`` and ``Pi = Hr*Xi + Hi*Xr``;
+- ``e = sat(Yp - rnd(P, F), 16)`` for each component;
+- ``err = usat(er^2 + ei^2, 16)``, which goes to the noise estimator;
+- ``Q = e * conj(X)``, so ``Qr = er*Xr + ei*Xi`` and ``Qi = ei*Xr - er*Xi``;
+- ``H' = sat(H + rnd(Q, 18 - F + k), W)`` for each component when ``UPDATE_EN`` is 1, and ``H' = H`` when it is 0.
+
+Without an eligible decision ``H' = H`` and no error is counted. H' is written to the write bank at the bin's address in every beat of every block.
+
+**Seed.** In a CEF block ``H'r = sat(rnd(Yr*Rr - Yi*Ri, 22 - F), W)`` and ``H'i = sat(rnd(Yr*Ri + Yi*Rr, 22 - F), W)``. Software stores R as ``2^22 * conj(C) / |C|^2``, rounded and saturated to 16 bits, for a CEF spectrum C in the scale of X. A CEF block gives no output and no errors.
+
+**Equalization.** A data block gives output when it is seeded and ``EQ_EN`` is 1. For each bin:
+
+- ``M = conj(H') * Y``, so ``Mr = H'r*Yr + H'i*Yi`` and ``Mi = H'r*Yi - H'i*Yr``;
+- ``den = H'r^2 + H'i^2 + nvar * 2^(2F - 12)``, and ``den = 1`` where that sum is 0;
+- p is the position of the leading one of den (``2^p <= den < 2^(p+1)``);
+- ``m = floor(den * 2^(15 - p))``, a 16-bit mantissa from ``2^15`` to ``2^16 - 1``;
+- ``i = floor(m / 256) - 128``, the seed table index (0 to 127);
+- ``r0 = floor(2^31 / (2^15 + 256*i + 128))``;
+- ``r1 = floor(r0 * (2^32 - m*r0) / 2^31)``, one Newton step (r1 is below ``2^16``);
+- ``Z = wrap(rnd(M * r1, p + 17 - W), 14)`` for each component.
+
+``nvar`` counts the noise variance in units of ``2^-12`` of ``|H|^2 = 1``, and Z is the equalized symbol with three fraction bits in the scale of X.
+
+Output stream and latency
+-------------------------
+
+The bins of a beat sampled at edge t leave on ``eq_data`` after edge t+21, so the receiver samples them at edge t+22: the latency is 22 cycles for every bin. ``eq_valid`` is high for exactly the beats of blocks that give output, with the same gaps as the input, and ``eq_first`` is high with beat 0 of such a block and low whenever ``eq_valid`` is low. ``eq_nvar`` carries the block's ``nvar`` from its first beat on. ``eq_data`` and ``eq_nvar`` hold their last values while ``eq_valid`` is low. Throughput is one beat of four bins in every cycle.
+
+Noise variance estimator
+------------------------
+
+For each block the estimator counts the errors of all four lanes (``count``, 0 to 1024) and adds them up (``sum``, below ``2^26``). Let t_L be the edge that sampled the last beat of a complete block. At edge t_L + 24, if ``count`` is 1024, it computes
+
+- ``mean = floor(sum / 1024)``;
+- ``inst = usat(floor(mean * INV_POW / 2^16), 16)``;
+- ``state = state + floor((inst - state) / 2^SMOOTH)``, with SMOOTH and INV_POW from the block's settings.
+
+Otherwise ``state`` is held, so blocks without decisions never pull it toward zero. A block whose ``rx_first`` is sampled at edge t_L + 24 or later sees the new ``state``; an earlier one sees the old. A core reset sets ``state`` to the value of ``NVAR_INIT``. ``INV_POW`` is ``2^28`` divided by the constellation power in the scale of X.
+
+At the same edge t_L + 24 (or 24 edges after the ``rx_first`` that ended a short block) ``ERR_COUNT`` and ``ERR_SUM`` take the block's figures, which are 0 for a CEF block.
+
+Short blocks and short gaps
+---------------------------
+
+A block that is opened while the previous block has fewer than 256 beats ends the previous block early and sets ``STATUS.BLOCK_SHORT``. The short block's beats are processed as usual, its history bit is 0, and it gives no estimator update.
+
+The minimum gap is 32 cycles: a block whose ``rx_first`` is sampled at edge t with ``t - t_L < 32``, where t_L is the last beat of the previous complete block, sets ``STATUS.GAP_SHORT``. It is processed exactly as specified when ``t - t_L`` is 12 or more. At a shorter gap the first beats of the new block meet the last estimate writes of the previous one on a single-port bank, and the outputs, errors and estimates of those bins are unspecified until the next CEF block.
+
+Registers
+---------
+
+Addresses are byte addresses, and every register is 32 bits wide and word aligned. Writes honour ``s_axi_wstrb`` byte by byte. A write to a read-only field is ignored. An access to an address that is not listed gets ``SLVERR``, and such a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0x0000_0243
+     - [0] ``UPDATE_EN``, [1] ``EQ_EN``, [2] ``NV_TRACK``, [7:4] ``STEP``, [10:8] ``SMOOTH``
+   * - 0x0004
+     - ``NVAR_INIT``
+     - RW
+     - 0x0000_0040
+     - [15:0] initial and fixed noise variance
+   * - 0x0008
+     - ``INV_POW``
+     - RW
+     - 0x0000_0800
+     - [15:0] reciprocal of the constellation power
+   * - 0x000C
+     - ``ID``
+     - RO
+     - 0x4D46_4445
+     - constant
+   * - 0x0010
+     - ``STATUS``
+     - RW1C, RO
+     - 0
+     - [0] ``GAP_SHORT``, [1] ``BLOCK_SHORT``, [2] ``RX_STRAY``, [3] ``DEC_STRAY``, [4] ``REF_TIMEOUT`` (sticky, write 1 to clear); [8] ``SEEDED``, [9] ``CORE_RESET`` (live, read only)
+   * - 0x0014
+     - ``BLOCK_COUNT``
+     - RO
+     - 0
+     - [31:0] blocks opened since the core reset, CEF blocks included
+   * - 0x0018
+     - ``NVAR``
+     - RO
+     - see text
+     - [15:0] estimator ``state``, [31:16] ``nvar`` of the last block opened
+   * - 0x001C
+     - ``ERR_COUNT``
+     - RO
+     - 0
+     - [10:0] errors counted in the last block that ended
+   * - 0x0020
+     - ``ERR_SUM``
+     - RO
+     - 0
+     - [25:0] sum of those errors
+   * - 0x1000 to 0x1FFC
+     - ``GI``
+     - RW
+     - none
+     - guard-interval reference, bin 4j+k at 0x1000 + 16j + 4k
+   * - 0x2000 to 0x2FFC
+     - ``CEF``
+     - RW
+     - none
+     - CEF reference, same layout
+
+``CTRL``, ``NVAR_INIT`` and ``INV_POW`` are reset by ``axi_rst_n``. ``STATUS`` bits [4:0], ``BLOCK_COUNT``, ``NVAR``, ``ERR_COUNT`` and ``ERR_SUM`` belong to the core and are reset by ``rst_n``; ``NVAR[15:0]`` then holds ``NVAR_INIT`` and ``NVAR[31:16]`` is 0. ``SEEDED`` mirrors the lane state. ``CORE_RESET`` is 1 while the core is in reset.
+
+Reference memories
+------------------
+
+Each reference word holds four bins. A 32-bit access reaches one bin of a word, and a write merges its bytes into the 128-bit word.
+
+An access to GI or CEF is carried out by the core, and only between blocks: when no block is open, from the edge after the last beat of a complete block (or from reset) until the next ``rx_first``. A block therefore reads one version of each reference throughout. An access that is pending when a block opens waits for the next window. The outcomes are:
+
+- ``OKAY`` when the core carries it out; a read returns the bin's 32 bits;
+- ``SLVERR`` when it has waited 1024 ``clk`` cycles without a window, with ``STATUS.REF_TIMEOUT`` set and the memory unchanged;
+- ``SLVERR`` when it is accepted while the core is in reset, or is still pending when the core enters reset (a write may then have been performed or not).
+
+No access can hang the bus.
+
+Ordering and collisions
+-----------------------
+
+- The slave accepts one write and one read at a time, and ``AW`` and ``W`` may arrive in either order or together. Writes are performed in the order in which they are accepted.
+- A read and a write of the same register accepted at the same ``axi_clk`` edge: the read returns the value before the write.
+- A read and a write of a reference memory that are pending together: the write is carried out first, so a read of the same bin returns the new value.
+- A control write during a block applies from the next block (see Per-block settings).
+- A ``STATUS`` clear and a new event of the same flag at the same edge: the flag stays set.
+- A reference write that lands just before a block opens: the block sees either the old or the new word throughout, and the order is free.
+- ``s_axi_rdata`` and ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low, and ``s_axi_bresp`` is 0 while ``s_axi_bvalid`` is low.
+
+Resets
+------
+
+Let t0 be the first edge that samples ``rst_n`` low and t1 the first that samples it high again. The core is in reset at edges t0 + 4 to t1 + 3. ``rst_n`` must be low for at least 16 ``clk`` cycles, which covers the reset tree of four stages and the handshake with the AXI side, which sees the core reset at its next edge.
+
+- Beats and decision beats sampled at edges t0 + 4 to t1 + 3 are ignored, and the beat sampled at t1 + 4 is the first that is accepted, so a block can open in the first cycle after reset.
+- ``eq_valid`` is low from edge t0 + 4 until the first output of a block that opens after the reset, and no beat sampled before the reset gives output after edge t0 + 4.
+- The lane state (bank pointers, ``seeded``, history), the estimator, the statistics and the sticky status bits are cleared as stated above. The reference memories and the lanes' banks keep their contents.
+- An AXI access to a reference memory that is accepted at an edge from t0 + 4 to t1 + 3, or that has not completed by t0 + 4, gets ``SLVERR``. One accepted at t1 + 4 or later is served. Register accesses go on as normal.
+
+Let a0 be the first ``axi_clk`` edge that samples ``axi_rst_n`` low and a1 the first that samples it high again. The AXI side is in reset at ``axi_clk`` edges a0 + 2 to a1 + 1, and ``axi_rst_n`` must be low for at least 8 ``axi_clk`` cycles.
+
+- While in reset the slave holds every ready and valid output low, and it drops without a response any access in progress. The first access that it can accept is at edge a1 + 2.
+- ``CTRL``, ``NVAR_INIT`` and ``INV_POW`` take their reset values, which apply from the next block.
+- The core drops a reference access whose AXI side was reset; a write may then have been performed or not.
+- The datapath goes on unchanged.
+
+Both resets may be asserted together, in any order and at any time.
+
+Change after the ECO
+--------------------
+
+After the ECO two rules change, and the model takes them with its ``eco`` option:
+
+- the denominator has a floor at 1/64 of full scale, ``den = max(den, 2^(2W - 8))``, which is ``|H|^2 = 1``;
+- the output saturates, ``Z = sat(rnd(M * r1, p + 17 - W), 14)``, in place of wrap-around.
+
+Partition boundary
+------------------
+
+The lanes are hardened, so the top and the lane keep these edges, for a beat sampled at the port at edge t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane port
+     - Edge at which the lane samples it, or loads it
+   * - ``rx_valid``, ``rx_first``, ``rx_cef``, ``rx_data[23:0]``
+     - sampled at t + 1; only accepted beats are passed on
+   * - ``cfg_step``, ``cfg_nvar``, ``cfg_update_en``, ``cfg_eq_en``
+     - sampled at t + 2 for beat 0; the top holds them from t + 1 until the next block's t + 1
+   * - ``ref_valid``, ``ref_data[31:0]``
+     - sampled at t + 3 (X in a data block, R in a CEF block; ``ref_valid`` is 1 for a used decision beat)
+   * - ``err_valid``, ``err_sq[15:0]``
+     - loaded at t + 8
+   * - ``eq_valid``, ``eq_first``, ``eq_data[27:0]``
+     - loaded at t + 20; the top's port register loads at t + 21
