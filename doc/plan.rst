@@ -1,0 +1,309 @@
+Minke-FDE plan
+==============
+
+Minke-FDE equalizes one spatial stream of the modem. A 1024-bin received spectrum arrives as 256 beats of four bins, and bin b goes to lane b mod 4. For each bin a lane takes one LMS step on the bin's channel estimate, using block n's stored received bin and block n's decision, and then equalizes the same bin of block n+2 with the MMSE coefficient of the new estimate. Every bin takes the same number of cycles from the received-spectrum port to the equalized-output port.
+
+We build two levels. ``fde_lane`` is the hardened partition, placed four times as ``u_lane0`` to ``u_lane3``. ``minke_fde`` is the top, which holds the AXI4-Lite register file, bin distribution and collection, the noise-variance estimator and the two reference memories. The same two names are used for the modules, the sign-off configurations, the limits files and the build folders.
+
+What is seen at the ports and registers, bit for bit and edge for edge, is given in the Minke-FDE interface specification. This plan gives the structure, the sizes and the budgets, and shows how each is derived.
+
+Clocks
+------
+
+===========  =======================  ==============================================
+Clock        Period                   Domain
+===========  =======================  ==============================================
+``clk``      888.889 ps (1.125 GHz)   lanes, datapath, reference memories, estimator
+``axi_clk``  1777.778 ps (562.5 MHz)  AXI4-Lite slave and register file
+===========  =======================  ==============================================
+
+``axi_clk`` is divided from the same source as ``clk`` and phase-aligned by the chip's clock controller, so every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. Paths between the domains are therefore timed as ordinary synchronous paths and need no synchronizer. In both directions the tightest pair of edges is one ``clk`` period apart, so every crossing path has 888.889 ps less the uncertainty.
+
+The core learns the phase of ``axi_clk`` from a flop that toggles on every ``axi_clk`` edge and is sampled by ``clk``. We never sample ``axi_clk`` itself as data, because its edges coincide with the sampling edges. A signal from the AXI side is seen on two consecutive ``clk`` edges, so the core acts on the first one only. A one-cycle event of the core that the AXI side must see is held until the AXI side has sampled it.
+
+Resets
+------
+
+Both resets are active low and synchronous, ``rst_n`` to ``clk`` and ``axi_rst_n`` to ``axi_clk``. ASAP7 scan flops have no asynchronous reset, so no flop in the design has one. Each reset is registered at its port and distributed through a pipelined tree. ``rst_n`` reaches the core's leaves in four stages and ``axi_rst_n`` the AXI side's in two. The lanes take their reset from leaves of the top's tree, and the top's port valids are released from a leaf of the same depth, so the top and the lanes leave reset on the same edge and a block can start in the first cycle after reset.
+
+Each domain also registers the other domain's leaf reset and uses it to clear its half of every handshake between them. Every valid, first, bank and state flop takes the reset directly, so one cycle of reset at the leaves clears the pipelines. What sets the minimum length is the handshake, because the other domain must see the reset and answer before the reset ends.
+
+=============  ================================================================  =============
+Reset          Must last while                                                   Cycles
+=============  ================================================================  =============
+``rst_n``      the AXI side samples the core reset at its next ``axi_clk`` edge  2 ``clk``
+``rst_n``      the AXI side drops its request and the core sees it low           2 ``clk``
+``rst_n``      total needed                                                      4 ``clk``
+``axi_rst_n``  the core samples the AXI reset at its next ``clk`` edge           1 ``clk``
+``axi_rst_n``  the core drops its acknowledge and the AXI side sees it low       2 ``clk``
+``axi_rst_n``  total needed, 3 ``clk``                                           2 ``axi_clk``
+=============  ================================================================  =============
+
+The minimum lengths and the edges at which each domain is in reset are stated in the Minke-FDE interface specification, section Resets. They are 16 ``clk`` cycles and 8 ``axi_clk`` cycles, four times what the table needs.
+
+Modes
+-----
+
+There are two modes. In ``func``, ``scan_en`` is 0 and the clocks run at the periods above. In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz). Scan chains never mix clock domains, so no lockup latch is needed.
+
+Lane pipeline
+-------------
+
+Per bin, a lane reads its estimate H and block n's received bin and forms the error against the decision X = D + G, where the top adds the guard-interval reference G. It updates H with the step 2^-k and writes the new estimate to the other bank. It then equalizes block n+2's bin with conj(H') / (abs(H')^2 + noise variance) through a reciprocal. The exact arithmetic is in the Minke-FDE interface specification, section Arithmetic. The estimate has ``EST_WIDTH`` bits each for I and Q. We set it to 14, inside the accepted range of 12 to 16, and the first synthesis confirms it against the estimate of about 25,000 cells a lane.
+
+The register stages are counted from the received-spectrum port. The register of cycle c loads c-1 edges after the port register has sampled the beat.
+
+=====  =====  ================================================================================
+Cycle  Level  Work
+=====  =====  ================================================================================
+1      top    rx and dec port registers, bin counter
+2      lane   lane input register, and the top reads the guard-interval SRAM
+3      lane   SRAM read of H and the stored bin, write of the new bin, and the top registers X
+4      lane   SRAM outputs and X registered
+5-6    lane   H X, complex multiply
+7      lane   error e, start of abs(e)^2
+8-9    lane   e conj(X) shifted by k, and abs(e)^2 into the lane's output register
+10     lane   H' with saturation, written to the other estimate bank
+11-12  lane   conj(H') Y beside abs(H')^2 + noise variance
+13-17  lane   reciprocal: normalize, seed table, one Newton step
+18-19  lane   Z, complex times real
+20     lane   exponent shift, rounding, 14-bit output
+21     lane   lane output register
+22     top    collection and eq port register
+=====  =====  ================================================================================
+
+That is 22 cycles against the specification's limit of 28. If placed timing needs it, each of the four multiply groups (cycles 5-6, 8-9, 11-12 and 18-19) may take a third stage, which gives 26. The last two cycles stay in reserve for the ECO.
+
+There is no feedback path inside a block, because a bin's estimate is read and written once per block in different banks. The long paths are the arithmetic stages, and we cut them in the RTL until placed slack at SS is within 5% of the period.
+
+The block period is 327 cycles and a block takes 256, which leaves 71 cycles between blocks. The minimum gap of the interface specification (section Short blocks and short gaps) must exceed the estimate write distance (from the read at cycle 3 to the write at cycle 10, seven cycles, nine with third stages in the first two multiply groups), the noise estimator's update after the last error, and a read-modify-write of a reference word.
+
+Memories
+--------
+
+========================  ===================  ==========  ================================================
+Instance                  Macro                Count       Use
+========================  ===================  ==========  ================================================
+lane estimate banks       ``fakeram7_256x32``  2 per lane  H of 256 bins, read one bank and write the other
+lane received banks       ``fakeram7_256x32``  3 per lane  received bins of the last three blocks
+guard-interval reference  ``fakeram_256x128``  1 in top    G, four bins a word, read in every data beat
+CEF reference             ``fakeram_256x128``  1 in top    R, same format, read in CEF blocks
+========================  ===================  ==========  ================================================
+
+That is 20 + 2 = 22 SRAMs. Every SRAM is single-port and sits behind a wrapper (``fde_sram_256x32``, ``fde_sram_256x128``). Each SRAM makes at most one access a beat. The estimate banks swap at each ``rx_first``, and the received banks rotate so that block n+2 is written while block n is read. An AXI access to a reference memory is a level request and acknowledge between the domains, granted only between blocks, so a block never sees two versions of a reference.
+
+The SRAM views are typical-only. The slow-corner analysis takes their clock-to-output at 1.45 times the typical 218 ps, which is 316 ps. The factor is the ratio of the kit's SS and TT cell delays. The read stage (cycle 3 to the register of cycle 4) then has 888.9 - 27 - 316 = 546 ps for the wire and the register's setup. Their setup and hold times of 50 ps are typical figures as well, and every SRAM input gets room for about five hold buffers. These figures are estimates, since they rest on the typical-only model.
+
+Top units
+---------
+
+- ``fde_axi_regs`` holds the AXI4-Lite slave, control, status and per-block statistics.
+- ``fde_bin_dist`` holds the port registers, the bin counter, the reference reads, X = D + G per lane and the CEF select.
+- ``fde_nvar_est`` sums the four lanes' squared errors and updates the noise variance only when every bin of a block gave an error.
+- ``fde_collect`` gathers the four 28-bit lane outputs and ``eq_nvar`` into the east port register.
+
+Port budgets
+------------
+
+Every input is registered in the top's first stage and every output comes from a top register. Budgets count from the mean clock arrival at the port registers, and the setup uncertainty is 27 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Outside delay
+     - Left inside
+   * - Received spectrum
+     - ``rx_*``
+     - west
+     - ``clk``
+     - 400 ps in
+     - 461.9 ps
+   * - Decision spectrum
+     - ``dec_*``
+     - south
+     - ``clk``
+     - 480 ps in
+     - 381.9 ps
+   * - Equalized spectrum
+     - ``eq_*``
+     - east
+     - ``clk``
+     - 400 ps out
+     - 461.9 ps
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - south
+     - ``axi_clk``
+     - 800 ps in and out
+     - 950.8 ps
+   * - Core reset
+     - ``rst_n``
+     - south
+     - ``clk``
+     - 400 ps in
+     - 461.9 ps
+   * - AXI reset
+     - ``axi_rst_n``
+     - south
+     - ``axi_clk``
+     - 400 ps in
+     - 1350.8 ps
+   * - Every port in ``shift``
+     - all
+     - as above
+     - both
+     - 4.0 ns in and out
+     - 5.973 ns
+
+The figure left inside is the period less the outside delay and the uncertainty, before the 5% derates. It covers the input buffer, the wire and the register's setup (or its clock-to-output, for an output). ``scan_en`` is held at 0 in ``func``.
+
+Lane boundary
+-------------
+
+===============  =======================================================================  =========  =====
+Group            Ports                                                                    Direction  Cycle
+===============  =======================================================================  =========  =====
+Received bin     ``rx_valid``, ``rx_first``, ``rx_cef``, ``rx_data[23:0]``                in         2
+Control          ``cfg_step[3:0]``, ``cfg_nvar[15:0]``, ``cfg_update_en``, ``cfg_eq_en``  in         3
+Decision bin     ``ref_valid``, ``ref_data[31:0]`` (X, or R in a CEF block)               in         4
+Squared error    ``err_valid``, ``err_sq[15:0]``                                          out        9
+Equalized bin    ``eq_valid``, ``eq_first``, ``eq_data[27:0]``                            out        21
+Clock and reset  ``clk``, ``rst_n``                                                       in
+Scan             ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``                         in, out
+===============  =======================================================================  =========  =====
+
+That is 129 data pins and 11 others, 140 in all. The cycle is the register that captures an input, or drives an output, at the lane pin. The edges are given in the Minke-FDE interface specification, section Partition boundary.
+
+Every lane input is captured by a register at the pin and every lane output comes from a register. The lane budgets give the top 55% of the period and the lane 45%, counted from the mean clock arrival of the lane's registers.
+
+=========  ==================  ========================================================================
+Share      Time at 888.889 ps  Covers
+=========  ==================  ========================================================================
+top, 55%   488.9 ps            clock-to-output or setup of the top register, up to about 160 um of wire
+lane, 45%  400.0 ps            27 ps of uncertainty and 373 ps from pin to register or register to pin
+=========  ==================  ========================================================================
+
+The lane's constraints set 488.9 ps of outside delay on every data port, in and out, and the same split of 10 ns in ``shift``. The top's clock tree balances the top's registers to the lanes' register arrival (the lane's internal insertion delay, read from its timing view), not to the lanes' clock pins. The longest net between a top register and a lane pin runs from the west strip to the far end of an east lane's pin cluster. Flat timing across both levels, from the extracted netlists, checks the split.
+
+Lane floorplan
+--------------
+
+The lane outline is set on a grid of 0.432 um in width (eight sites, twelve M3 tracks, nine M5 tracks) and 2.16 um in height (eight rows, four rail pairs, 45 M4 tracks). Every mirrored copy then keeps its pins on track and its rails on matching rows. The outline is held to 1.40:1 within 1% and to 54% starting utilization within half a point. Starting utilization counts the cells of the synthesized netlist with scan flops swapped in, before taps and repair, and the SRAMs, over the core area.
+
+================  ============  =================================================================
+Quantity          Value         Derivation
+================  ============  =================================================================
+Cell area         3,000 um^2    estimate, 25,000 cells of about 0.12 um^2
+SRAM area         1,755.6 um^2  five 8.36 x 42 um
+Core area at 54%  8,806.7 um^2  (3,000 + 1,755.6) / 0.54
+Height            79.92 um      37 x 2.16, nearest sqrt(8,806.7 / 1.4) = 79.31
+Width             111.024 um    257 x 0.432, the only width at this height within both tolerances
+Ratio             1.389         0.8% below 1.4
+Utilization       53.6%         4,755.6 / (111.024 x 79.92)
+================  ============  =================================================================
+
+Only the first row changes when the first synthesis gives the measured cell area, and the rest follows by the same steps. At the estimate the exact 1.4:1 outline on the grid, 111.888 x 79.92 um, gives 53.2%, which is outside half a point, so the narrower width is taken. At a height of 79.92 um the rule holds for cell areas from 2,991 to 3,155 um^2, and the estimate lies 9 um^2 above the lower end.
+
+Inside a lane, the pins lie on the long edge that faces the horizontal channel and cluster at the end nearest the vertical channel. At one pin every 0.192 um (four M5 tracks) the 140 pins take 27 um of the 111 um edge. The five SRAMs stand in a row along the opposite edge, each with its pin channel and room for about five hold buffers an input. Data flows from the pins out to the SRAMs and the arithmetic flows back toward the pins, so the lane's input and output registers sit beside the pin cluster.
+
+Top floorplan
+-------------
+
+The four lanes form a 2x2 cluster. The rest of the top lies in two strips along the die edges, a north strip that holds the PLL keep-out and a west strip that holds the reference SRAMs. Lane origins lie on the same 0.432 x 2.16 um grid as the lane outline, so each channel is the widest multiple of its grid step that stays within the specification's 12 um.
+
+==================  ===================  ===========================================================
+Quantity            Value                Derivation
+==================  ===================  ===========================================================
+Vertical channel    11.664 um            27 x 0.432
+Horizontal channel  10.80 um             5 x 2.16
+Cluster             233.712 x 170.64 um  2 x 111.024 + 11.664 by 2 x 79.92 + 10.80
+South, east margin  4.32 um              keeps edge pins and their buffers clear of the lanes
+North strip         38.88 um             30 (keep-out) + 5 (halo) + 2 (margin) = 37, up to 18 x 2.16
+Die height          213.84 um            4.32 + 170.64 + 38.88
+Die width           267.408 um           1.25 x 213.84 = 267.30, up to 619 x 0.432
+Ratio               1.2505               within 0.05% of 1.25
+West strip          29.376 um            267.408 - 233.712 - 4.32
+Die area            57,183 um^2
+==================  ===================  ===========================================================
+
+The die height does not depend on the lane width. A new lane width moves only the cluster width and the west strip, which must keep at least 16.72 um for the reference SRAMs and about 10 um for their pin channel and the input registers.
+
+========  ==========  ===========  ================  ====================
+Instance  Position    Orientation  Origin x, y (um)  Pin cluster
+========  ==========  ===========  ================  ====================
+u_lane0   north-west  R0           29.376, 95.04     south edge, east end
+u_lane1   north-east  MY           152.064, 95.04    south edge, west end
+u_lane2   south-west  MX           29.376, 4.32      north edge, east end
+u_lane3   south-east  R180         152.064, 4.32     north edge, west end
+========  ==========  ===========  ================  ====================
+
+The origin is the lower-left corner of the placed outline. The four pin clusters meet at the centre of the cross (146.232, 89.64), at the same distance from the top's logic, so one set of lane port budgets serves all four placements, mirrored ones included.
+
+- The PLL keep-out is 40 x 30 um at the middle of the north edge (x 113.704 to 153.704, y 183.84 to 213.84). Nothing is placed or routed there, and no grid shape comes within its 5 um halo (x 108.704 to 158.704, y from 178.84). The north lanes' top edges lie at y = 174.96, 3.88 um below the halo.
+- The north strip holds the AXI slave, the register file and the noise estimator, on either side of the keep-out.
+- The west strip holds the two 16.72 x 84 um reference SRAMs stacked, guard interval at the south end and CEF above, in MY so that their pins face the cluster across their own pin channel. It also holds the rx and dec port registers and the X adders.
+- The eq port registers lie in the east mouth of the horizontal channel.
+
+The top holds about 10,000 cells, about 1,200 um^2, so its white space lies in the strips and not between the lanes. The rx and X buses run from the west strip along the horizontal channel and over the west lanes on M6 to the cross, and the equalized buses run from the cross to the east edge.
+
+=====  =========================================================  ====  ===============================================
+Edge   Ports                                                      Pins  Where
+=====  =========================================================  ====  ===============================================
+West   ``rx_*``                                                   99    level with the horizontal channel
+South  ``dec_*``                                                  82    below the west strip
+South  ``s_axi_*`` (110), clocks and resets (4), ``scan_*`` (39)  153   around the south mouth of the vertical channel
+East   ``eq_*``, ``eq_nvar``                                      130   around the east mouth of the horizontal channel
+North  none                                                       0
+=====  =========================================================  ====  ===============================================
+
+That is 464 pins. Every group fits on its part of the edge at one pin every two tracks of its layer.
+
+Power
+-----
+
+The lane grid uses M1 and M2 rails, M4 straps and M5 straps, with its supply pins on M5. Over each SRAM the M5 straps of each rail are at most 4.18 um apart, half the width of a 256x32, so that every SRAM's M4 supply pins are crossed by at least two straps of each rail. The top's own areas have M5 straps too, at most 8.36 um apart over each reference SRAM for the same reason. The top has M6 and M7 straps over the whole die, which reach the lanes' M5 pins, and an M8 and M9 mesh. No grid shape comes within 5 um of the keep-out.
+
+The static drop limit of 3% per rail is split between the levels, since their drops add. The drop is analyzed at the typical corner, 0.7 V.
+
+=============  =====  =====  ============================================
+Level          Share  Drop   Fed at
+=============  =====  =====  ============================================
+``fde_lane``   1%     7 mV   its M5 supply pins
+``minke_fde``  2%     14 mV  points on M9 that stand for the chip's bumps
+Sum            3%     21 mV
+=============  =====  =====  ============================================
+
+Each rail's bump points are 50 um apart in both directions, and the two rails interleave 25 um apart, which gives 20 points a rail on this die. The SRAMs draw 4 mW for each 256x32 and 9 mW for each 256x128, so 20 mW in each lane and 18 mW in the top. In the top's analysis each lane copy is loaded with its own total power (SRAMs, cells and clock tree) from the top's workload, so the M6 to M9 grid carries the lanes' current as well as the top's. A lane without a load fails the analysis.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Scan ports are declared in the RTL with outputs tied low and are stitched by location after the first global placement.
+
+==============  ===========  =======================================  =============
+Chains          Clock        Ports                                    Flops at most
+==============  ===========  =======================================  =============
+4 in each lane  ``clk``      ``scan_in[4i+j]``, ``scan_out[4i+j]``    700
+2 in the top    ``clk``      ``scan_in[17:16]``, ``scan_out[17:16]``  700
+1 in the top    ``axi_clk``  ``scan_in[18]``, ``scan_out[18]``        700
+==============  ===========  =======================================  =============
+
+Chain j of ``u_lane`` i uses index 4i + j. A load takes at most 700 x 10 ns = 7.0 us at 100 MHz. The bound holds while a lane has at most 2,800 flops, the top's ``clk`` logic 1,400 and its ``axi_clk`` logic 700, which the first synthesis checks. Equivalence with the RTL holds ``scan_en`` at 0 and leaves the scan outputs out, the testbench does not judge them, and a shift simulation through every chain covers them.
+
+Clock gates (``fde_clock_gate``, an ICG with its test enable on ``scan_en``) gate the data registers of each lane stage by the valid of the beat that the stage captures, the port registers by their valids, and the register file by its write enables. Every gate enable is ORed with its domain's reset, so that synchronous resets load. Valid, first, bank and state flops stay on ungated clocks. In ``shift`` every gate is open.
+
+Provision for the ECO
+---------------------
+
+The ECO adds a floor of 1/64 of full scale on the denominator and saturation of the equalized output. Both lie after the estimate write, so they change neither the estimates nor the noise estimator. The RTL keeps the stage that feeds the reciprocal (cycle 12 into cycle 13) and the output stage of cycle 20 light, with at least 150 ps of placed slack each. The floorplan leaves those two groups below the lane's average density, so that the new cells can be placed while at least 97% of the lane's instances stay where they are (at most 750 of 25,000 move). The outline and pins do not change, and the two spare latency cycles remain if a stage must be added.
+
+Risks
+-----
+
+- The arithmetic between five macros must meet 1.125 GHz at SS 0.63 V with scan, clock gating, 5% OCV and 27 ps of uncertainty. The stage table leaves six cycles of room.
+- The SRAM views are typical-only, so every figure that rests on their timing is an estimate.
+- The lane outline is chosen on a coarse grid. Cell areas from 2,895 to 2,991 um^2 and from 3,156 to 3,253 um^2 have no outline on it within both tolerances.
