@@ -1,0 +1,98 @@
+Minke-FDE design review
+=======================
+
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16.
+
+A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``scripts/xprop_reset`` is the four-state reset simulation, ``scripts/scan_shift`` the scan shift simulation through every chain and ``scripts/check_floorplan.py`` the floorplan check in CI. Timing, grid and ir are sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The register file's flops are clocked through gates enabled only by write enables. While ``axi_rst_n`` is low and nothing is written, the gated clock never rises, the reset never loads, and the control bits stay unknown in a four-state run, so ``eq_valid`` goes unknown after the first CEF block.
+     - serious
+     - Every gate enable is ORed with its domain's reset. Valid, first, bank and state flops stay on ungated clocks.
+     - ``scripts/xprop_reset``, ``+test=resetlen``
+   * - 2
+     - A group of stages (the reciprocal, say) is gated by the valid at its input. After beat 255 that enable drops, the later stages freeze on earlier beats, and the last bins of the block leave with another beat's reciprocal. In the update group the wrong H' is written back in every block.
+     - serious
+     - Each stage's data registers are enabled by the valid of the beat that the stage captures, and the valid chain is not gated.
+     - ``+test=workload``, ``+test=gaps``
+   * - 3
+     - Blocks 99 and 101 carry data and block 100 is a CEF block. With block 101 the loop returns block 99's decision, so the error against the new seed pulls it back toward the old channel (all the way at k = 0) and 1024 large errors enter the noise estimate. A core reset between frames does the same.
+     - serious
+     - A decision counts only if its block was equalized with the current seed, by a history bit for each of the last two blocks, cleared by reset and by a CEF block.
+     - ``+test=preamble``, ``+test=resets``
+   * - 4
+     - The reference-memory handshake used toggles. A core reset alone makes the core replay the last write and the AXI side see a response with nothing outstanding. An AXI reset alone leaves the core finishing a stale write that is taken for the next access. A stream without gaps makes an access wait for ever.
+     - serious
+     - Level request and acknowledge, both halves cleared by either reset. Access is granted only between blocks, and ends with SLVERR after 1024 cycles of waiting, when the core reset asserts, and during core reset.
+     - ``+test=resets``, ``+test=axi``
+   * - 5
+     - The lanes stood around a 50 um spine and a 59 um band, but the top holds only about 1,200 um^2 of logic, so both were plain channels four to five times the specification's 12 um.
+     - serious
+     - A 2x2 lane cluster with channels within 12 um, and the top's logic in a north and a west strip along the die edges.
+     - ``scripts/check_floorplan.py``
+   * - 6
+     - The noise estimator divided each block's sum by 1024 even when no decision arrived (two blocks after a preamble or reset, partial decision blocks), so the smoothed variance fell toward zero and faded bins lost their regularization in every frame.
+     - moderate
+     - The estimator counts the errors and updates only when all 1024 bins gave one, and holds otherwise. CEF blocks give no errors.
+     - ``+test=nodec``, ``+test=preamble``
+   * - 7
+     - A ``rx_first`` 8 cycles after the last beat loads new settings while the old block's last beats are still in the pipeline, and before the new noise variance is ready. A third multiply stage also moves the estimate write.
+     - moderate
+     - Settings travel down the pipeline with the first beat. The minimum gap is 32 cycles, and a shorter gap or a short block is flagged.
+     - ``+test=gaps``
+   * - 8
+     - On a 0.864 x 4.32 um grid no lane outline is both 1.4:1 and 54% (108.864 x 77.76 um gives 56.2%, 114.912 x 82.08 um gives 50.4%), and the stated 111 x 79 um was on neither grid.
+     - moderate
+     - Width a multiple of 0.432 um and height of 2.16 um, ratio within 1% and utilization within half a point, derived in the plan.
+     - ``scripts/check_floorplan.py``
+   * - 9
+     - The scan outputs are tied low in the RTL but driven by the last flop of each chain once stitched, so an equivalence run or a netlist testbench that compares them fails.
+     - moderate
+     - Equivalence holds ``scan_en`` at 0 and leaves the scan outputs out, and the testbench does not judge them. A shift simulation covers the chains.
+     - ``make eqcheck``, ``scripts/scan_shift``
+   * - 10
+     - The lanes leave reset one or more cycles after the top's port stage, so a ``rx_first`` in the first cycle after reset is lost in a lane but not in the top.
+     - moderate
+     - The top's port valids are released from a reset leaf of the same depth as the lanes'.
+     - ``+test=resets``
+   * - 11
+     - The 10% derate on the typical-only SRAM view is below the kit's SS to TT ratio of about 1.45, so the read stages could look safe only because of the model.
+     - minor
+     - The read stages are budgeted at 1.45 times the typical clock-to-output.
+     - timing
+   * - 12
+     - The lanes' north edges touched the 5 um grid halo of the keep-out exactly, so any snapping puts lane rails or top straps inside it.
+     - minor
+     - The north strip is at least 37 um tall, with 2 um beyond the halo.
+     - ``scripts/check_floorplan.py``, grid
+   * - 13
+     - Sampling ``axi_clk`` as data to find its phase always meets a transition.
+     - minor
+     - The phase comes from a flop toggled by ``axi_clk`` and sampled by ``clk``.
+     - ``+test=axi``
+   * - 14
+     - X = D + G wraps around in 16 bits when G is near full scale.
+     - minor
+     - X saturates at 16 bits.
+     - ``+test=arith``
+   * - 15
+     - The reference SRAMs' supply pins are on M4, but the top had no M5 straps to reach them.
+     - minor
+     - The top's own areas get M5 straps that cross each SRAM's M4 pins at least twice.
+     - grid, ir
+   * - 16
+     - The top's drop analysis had loads only for its own SRAMs. The lanes draw 80 mW in their SRAMs alone, plus their cells and clock trees, so without their load the top can pass its 2% share while the real drop exceeds 3%.
+     - moderate
+     - Each lane copy is loaded with its own total power in the top's analysis, and a lane without a load fails it.
+     - ir
+
+Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
