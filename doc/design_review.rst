@@ -9,7 +9,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
    :header-rows: 1
    :widths: 3 40 8 32 17
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
