@@ -571,7 +571,7 @@ def read_hex(path):
     return words
 
 
-def read_cases(folder):
+def read_cases(folder, expect="expect.hex"):
     """Return (config, gi, cef, stimulus, expected words) of a vector folder."""
     ctrl, nvar_init, inv_pow = read_hex(f"{folder}/config.hex")
     gi = []
@@ -581,7 +581,7 @@ def read_cases(folder):
     for word in read_hex(f"{folder}/cef.hex"):
         cef.extend((word >> (32 * k)) & 0xFFFF_FFFF for k in range(LANES))
     stimulus = [PortIn.unpack(word) for word in read_hex(f"{folder}/stim.hex")]
-    expected = read_hex(f"{folder}/expect.hex")
+    expected = read_hex(f"{folder}/{expect}")
     return (ctrl, nvar_init, inv_pow), gi, cef, stimulus, expected
 
 
@@ -644,7 +644,8 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     if arguments.cases:
-        (ctrl, nvar_init, inv_pow), gi, cef, stimulus, expected = read_cases(arguments.cases)
+        (ctrl, nvar_init, inv_pow), gi, cef, stimulus, expected = read_cases(
+            arguments.cases, "expect_eco.hex" if arguments.eco else "expect.hex")
         model = FdeModel(width=arguments.width, eco=arguments.eco, gi=gi, cef=cef,
                          ctrl=ctrl, nvar_init=nvar_init, inv_pow=inv_pow)
     else:
