@@ -234,7 +234,7 @@ For each block the estimator counts the errors of all four lanes (``count``, 0 t
 - ``inst = usat(floor(mean * INV_POW / 2^16), 16)``;
 - ``state = state + floor((inst - state) / 2^SMOOTH)``, with SMOOTH and INV_POW from the block's settings.
 
-Otherwise ``state`` is held, so blocks without decisions never pull it toward zero. A block whose ``rx_first`` is sampled at edge t_L + 24 or later sees the new ``state``; an earlier one sees the old. A core reset sets ``state`` to the value of ``NVAR_INIT``. ``INV_POW`` is ``2^28`` divided by the constellation power in the scale of X.
+Otherwise ``state`` is held, so blocks without decisions never pull it toward zero. A block whose ``rx_first`` is sampled at edge t_L + 24 or later sees the new ``state``; an earlier one sees the old. At every edge at which the core is in reset, ``state`` takes the value of ``NVAR_INIT``, so the value at edge t1 + 3 remains. ``INV_POW`` is ``2^28`` divided by the constellation power in the scale of X.
 
 At the same edge t_L + 24 (or 24 edges after the ``rx_first`` that ended a short block) ``ERR_COUNT`` and ``ERR_SUM`` take the block's figures, which are 0 for a CEF block.
 
@@ -243,7 +243,9 @@ Short blocks and short gaps
 
 A block that is opened while the previous block has fewer than 256 beats ends the previous block early and sets ``STATUS.BLOCK_SHORT``. The short block's beats are processed as usual, its history bit is 0, and it gives no estimator update.
 
-The minimum gap is 32 cycles: a block whose ``rx_first`` is sampled at edge t with ``t - t_L < 32``, where t_L is the last beat of the previous complete block, sets ``STATUS.GAP_SHORT``. It is processed exactly as specified when ``t - t_L`` is 12 or more. At a shorter gap the first beats of the new block meet the last estimate writes of the previous one on a single-port bank, and the outputs, errors and estimates of those bins are unspecified until the next CEF block.
+The minimum gap is 32 cycles: a block whose ``rx_first`` is sampled at edge t, right after a complete block whose last beat was sampled at t_L, sets ``STATUS.GAP_SHORT`` when ``t - t_L < 32``. A short block sets ``BLOCK_SHORT`` instead.
+
+A block is processed exactly as specified when its ``rx_first`` comes at least 12 edges after the last beat of the block before it, complete or short. At a shorter gap the first beats of the new block meet the last estimate writes of the previous one on a single-port bank. The outputs and estimates of the bins concerned are then unspecified until the next complete CEF block, and so are their errors, which leaves ``ERR_SUM`` and the estimator ``state`` unspecified until the next core reset (``ERR_COUNT`` stays exact).
 
 Registers
 ---------
@@ -348,6 +350,8 @@ Let t0 be the first edge that samples ``rst_n`` low and t1 the first that sample
 - Beats and decision beats sampled at edges t0 + 4 to t1 + 3 are ignored, and the beat sampled at t1 + 4 is the first that is accepted, so a block can open in the first cycle after reset.
 - ``eq_valid`` is low from edge t0 + 4 until the first output of a block that opens after the reset, and no beat sampled before the reset gives output after edge t0 + 4.
 - The lane state (bank pointers, ``seeded``, history), the estimator, the statistics and the sticky status bits are cleared as stated above. The reference memories and the lanes' banks keep their contents.
+- Estimate writes and estimator updates still in flight at edge t0 + 4 may or may not take place. Either way the next complete CEF block seeds every estimate again.
+- After power-up the outputs are undefined until edge t0 + 4 of the first core reset, and the AXI outputs until edge a0 + 2 of the first AXI reset.
 - An AXI access to a reference memory that is accepted at an edge from t0 + 4 to t1 + 3, or that has not completed by t0 + 4, gets ``SLVERR``. One accepted at t1 + 4 or later is served. Register accesses go on as normal.
 
 Let a0 be the first ``axi_clk`` edge that samples ``axi_rst_n`` low and a1 the first that samples it high again. The AXI side is in reset at ``axi_clk`` edges a0 + 2 to a1 + 1, and ``axi_rst_n`` must be low for at least 8 ``axi_clk`` cycles.
@@ -364,7 +368,7 @@ Change after the ECO
 
 After the ECO two rules change, and the model takes them with its ``eco`` option:
 
-- the denominator has a floor at 1/64 of full scale, ``den = max(den, 2^(2W - 8))``, which is ``|H|^2 = 1``;
+- the denominator has a floor at 1/64 of full scale, ``den = max(den, 2^(2W - 8))``. Full scale is that of ``|H|^2`` with one component at its largest magnitude, ``2^(2W - 2)`` (``|H| = 8``), so the floor is ``|H|^2 = 1``;
 - the output saturates, ``Z = sat(rnd(M * r1, p + 17 - W), 14)``, in place of wrap-around.
 
 Partition boundary
