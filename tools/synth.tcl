@@ -1,0 +1,40 @@
+# SETTINGS
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(SYNTH_THREADS)
+file mkdir $out
+
+# LIBRARIES
+# Standard cells come first, since the first file sets the units, and the macros last.
+foreach library $::env(SYNTH_LIBS) {
+    read_liberty $library
+}
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# REGISTERS
+# Registers keep the names and polarity of the RTL, so that the sign-off check of the
+# RTL and the equivalence check can pair them.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+set parameters {}
+foreach assignment $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $assignment
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# SYNTHESIS
+synthesize -stages $out/stages
+write_netlist $out/$top.v
+
+# REPORTS
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+write_register_record $out/registers.tsv
