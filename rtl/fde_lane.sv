@@ -202,6 +202,16 @@ module fde_lane #(
   logic [23:0]     rx_data_4;
   logic            eligible_4;
 
+  logic [23:0]     past_read;
+
+  always_comb begin
+    case (rcv_bank_3)
+      2'd0: past_read = rcv_rd[0][23:0];
+      2'd1: past_read = rcv_rd[1][23:0];
+      default: past_read = rcv_rd[2][23:0];
+    endcase
+  end
+
   fde_clock_gate u_gate_4 (.clk(clk), .enable(beat_valid[3] | !rst_n), .scan_en(scan_en), .gated_clk(clk_4));
 
   always_ff @(posedge clk) begin
@@ -226,7 +236,7 @@ module fde_lane #(
 
   always_ff @(posedge clk_4) begin
     est_4 <= EST_W'(est_rd[est_bank_3]);
-    past_4 <= 24'(rcv_rd[rcv_bank_3]);
+    past_4 <= past_read;
     ref_4 <= ref_data;
     rx_data_4 <= rx_data_3;
   end
