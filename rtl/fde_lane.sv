@@ -203,6 +203,16 @@ module fde_lane #(
   logic            eligible_4;
 
   logic [23:0]     past_read;
+  logic [2*W-1:0]  est_read;
+
+  // a CEF block sends Y down the estimate path, to be multiplied by R
+  always_comb begin
+    if (cef_3) begin
+      est_read = {W'(signed'(rx_data_3[23:12])), W'(signed'(rx_data_3[11:0]))};
+    end else begin
+      est_read = EST_W'(est_rd[est_bank_3]);
+    end
+  end
 
   always_comb begin
     case (rcv_bank_3)
@@ -235,7 +245,7 @@ module fde_lane #(
   end
 
   always_ff @(posedge clk_4) begin
-    est_4 <= EST_W'(est_rd[est_bank_3]);
+    est_4 <= est_read;
     past_4 <= past_read;
     ref_4 <= ref_data;
     rx_data_4 <= rx_data_3;

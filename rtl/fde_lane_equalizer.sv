@@ -184,22 +184,17 @@ module fde_lane_equalizer #(
     shift_19 <= shift_18;
   end
 
-  // CYCLE 20: Z = WRAP(RND(M R1, P + 17 - W), 14)
-  logic [14:0] scaled_r;
-  logic [14:0] scaled_i;
-  logic [13:0] out_r_20;
-  logic [13:0] out_i_20;
+  // CYCLE 20: M R1 SCALED BY 2^(1 - S), S = P + 17 - W
+  logic [14:0] scaled_r_20;
+  logic [14:0] scaled_i_20;
 
-  // rnd(x, s) is floor((floor(x / 2^(s-1)) + 1) / 2), of which 15 bits are kept
-  assign scaled_r = 15'(out_r_19 >>> shift_19);
-  assign scaled_i = 15'(out_i_19 >>> shift_19);
-
+  // rnd(x, s) is floor((floor(x / 2^(s-1)) + 1) / 2), of which 14 bits are kept
   always_ff @(posedge clk_20) begin
-    out_r_20 <= 14'((scaled_r + 15'd1) >> 1);
-    out_i_20 <= 14'((scaled_i + 15'd1) >> 1);
+    scaled_r_20 <= 15'(out_r_19 >>> shift_19);
+    scaled_i_20 <= 15'(out_i_19 >>> shift_19);
   end
 
-  // CYCLE 21: PORT REGISTERS
+  // CYCLE 21: ROUNDING AND PORT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eq_valid <= 1'b0;
@@ -211,7 +206,8 @@ module fde_lane_equalizer #(
   end
 
   always_ff @(posedge clk_21) begin
-    eq_data <= {out_i_20, out_r_20};
+    eq_data[13:0] <= 14'((scaled_r_20 + 15'd1) >> 1);
+    eq_data[27:14] <= 14'((scaled_i_20 + 15'd1) >> 1);
   end
 
 endmodule

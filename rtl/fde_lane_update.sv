@@ -8,7 +8,7 @@ module fde_lane_update #(
   input  logic [9:4]             beat_valid,   // beat present, by cycle
   input  logic                   cef_4,
   input  logic                   eligible_4,   // decision used for the update
-  input  logic [2*EST_WIDTH-1:0] est_4,        // H, Q above I
+  input  logic [2*EST_WIDTH-1:0] est_4,        // H, or Y in a CEF block
   input  logic [23:0]            past_4,       // Y of block b-2
   input  logic [31:0]            ref_4,        // X, or R in a CEF block
   input  logic [23:0]            rx_4,         // Y of this block
@@ -86,9 +86,8 @@ module fde_lane_update #(
   logic [31:0]              ref_5;
   logic [23:0]              rx_5;
 
-  // a CEF block multiplies Y by R on the same multipliers
-  assign mul_r = cef_4 ? W'(signed'(rx_4[11:0])) : signed'(est_4[W-1:0]);
-  assign mul_i = cef_4 ? W'(signed'(rx_4[23:12])) : signed'(est_4[2*W-1:W]);
+  assign mul_r = est_4[W-1:0];
+  assign mul_i = est_4[2*W-1:W];
   assign ref_r_low = signed'({1'b0, ref_4[7:0]});
   assign ref_r_high = signed'(ref_4[15:8]);
   assign ref_i_low = signed'({1'b0, ref_4[23:16]});
