@@ -1,0 +1,126 @@
+MINKE_FDE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef TOOLS_HOME
+include $(MINKE_FDE_ROOT)/tools/tools.mk
+endif
+
+# SOURCES
+# The lanes are hardened, so the top is synthesized with the lane's RTL left out and its
+# Liberty view in its place.
+MINKE_FDE_DESIGN ?= $(MINKE_FDE_ROOT)/design.json
+MINKE_FDE_LANE_DESIGN ?= $(MINKE_FDE_ROOT)/designs/fde_lane.json
+MINKE_FDE_FILES ?= $(addprefix $(MINKE_FDE_ROOT)/,$(shell python3 -c "import json; \
+    top = json.load(open('$(MINKE_FDE_DESIGN)'))['files']; lane = json.load(open('$(MINKE_FDE_LANE_DESIGN)'))['files']; \
+    print(' '.join(f for f in top if f not in lane or f.endswith('fde_clock_gate.sv')))" 2>/dev/null))
+MINKE_FDE_SDC = $(MINKE_FDE_ROOT)/constraints/minke_fde_func.sdc
+MINKE_FDE_SHIFT_SDC = $(MINKE_FDE_ROOT)/constraints/minke_fde_shift.sdc
+
+# BUILD FOLDERS
+MINKE_FDE_BUILD ?= $(MINKE_FDE_ROOT)/build/minke_fde
+TOP_RESULTS = $(MINKE_FDE_BUILD)/results/asap7/minke_fde/base
+TOP_KEYS = $(MINKE_FDE_BUILD)/keys
+TOP_CONFIG = $(MINKE_FDE_ROOT)/flow/minke_fde/config.mk
+TOP_SCRIPTS = $(MINKE_FDE_ROOT)/flow/minke_fde
+
+# LANE VIEWS
+# The lane's abstract, from its own build: one LEF and one Liberty file for each corner.
+LANE_VIEWS ?= $(MINKE_FDE_ROOT)/build/fde_lane/views
+LANE_LEF ?= $(LANE_VIEWS)/fde_lane.lef
+LANE_LIB_SLOW ?= $(LANE_VIEWS)/fde_lane_SS.lib
+LANE_LIB_FAST ?= $(LANE_VIEWS)/fde_lane_FF.lib
+
+# LIBRARIES
+# Slow corner for synthesis. Standard cells come first, the macros last.
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_VT = L R
+TOP_LIBS = $(foreach vt,$(TOP_VT),\
+    $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+    $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+    $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(LANE_LIB_SLOW)
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(LANE_LEF)
+
+# Flops are plain DFFHQN for the scan swap, as in the lane.
+TOP_BARRED = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+MINKE_FDE_SYNTH_DONT_USE = $(TOP_BARRED) SDF*
+MINKE_FDE_LAYOUT_DONT_USE = $(TOP_BARRED) DFFHQN*
+
+TOP_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(MINKE_FDE_BUILD) \
+    MINKE_FDE_ROOT=$(MINKE_FDE_ROOT) DONT_USE_CELLS="$(MINKE_FDE_LAYOUT_DONT_USE)" \
+    LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST)
+
+# STAGE KEYS
+# A stage reruns only when the content of its inputs changes: its key is a digest of the
+# files it reads and of its sections of the settings. $(call top_key,STAGE,FILES,SECTIONS)
+define top_key
+$(TOP_KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(TOP_KEYS)
+	@{ cat $(2) | sha256sum; \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(section)$$$$/,/^$$$$/' $(TOP_CONFIG);) \
+	   echo '$(MINKE_FDE_LAYOUT_DONT_USE)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1) is out of date"; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(eval $(call top_key,synth,$(MINKE_FDE_FILES) $(MINKE_FDE_SDC) $(SYNTH_SCRIPT_FILES) $(LANE_LIB_SLOW) $(LANE_LEF),))
+$(MINKE_FDE_BUILD)/synth/minke_fde.v: $(TOP_KEYS)/synth.key
+	rm -rf $(MINKE_FDE_BUILD)/synth
+	SYNTH_TOP=minke_fde SYNTH_FILES="$(MINKE_FDE_FILES)" SYNTH_PARAMETERS="" \
+	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_LEFS="$(TOP_LEFS)" SYNTH_SDC=$(MINKE_FDE_SDC) \
+	SYNTH_DONT_USE="$(MINKE_FDE_SYNTH_DONT_USE)" SYNTH_OUT=$(MINKE_FDE_BUILD)/synth \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTHESIS) > $(MINKE_FDE_BUILD)/synth.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/synth.log; exit 1; }
+
+MINKE_FDE_NETLIST ?= $(MINKE_FDE_BUILD)/synth/minke_fde.v
+$(TOP_RESULTS)/1_synth.odb: $(MINKE_FDE_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $(TOP_RESULTS)/1_2_yosys.v
+	cp $(MINKE_FDE_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth
+
+# FLOORPLAN
+# $(call top_stage,STAGE,PREVIOUS,SCRIPTS,SECTIONS,COPIES)
+define top_stage
+$(eval $(call top_key,$(1),$(TOP_RESULTS)/$(2) $(3),$(4)))
+$(TOP_RESULTS)/$(1).odb: $(TOP_KEYS)/$(1).key
+	$(TOP_FLOW) do-$(1) $(5)
+endef
+TOP_GEOMETRY = $(TOP_SCRIPTS)/geometry.tcl
+$(eval $(call top_stage,2_1_floorplan,1_synth.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/outline.tcl $(TOP_SCRIPTS)/keepout.tcl $(TOP_SCRIPTS)/pins.tcl,FLOORPLAN PINS))
+$(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/macros.tcl,MACROS))
+$(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,,MACROS))
+$(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/pdn.tcl,MACROS GRID,do-2_floorplan do-2_floorplan.sdc))
+
+# PLACEMENT
+$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl,PLACEMENT))
+$(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,PINS))
+$(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
+$(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,,PLACEMENT))
+$(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,,PLACEMENT,do-3_place do-3_place.sdc))
+
+# CHECK VIEWS
+# The floorplan check and the early sign-off read DEF.
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=write_def_$* \
+	    TOP_DATABASE=$< TOP_DEF=$@
+
+.PHONY: minke_fde-synth minke_fde-floorplan minke_fde-place minke_fde-check minke_fde-picture
+minke_fde-synth: $(TOP_RESULTS)/1_synth.odb
+minke_fde-floorplan: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
+minke_fde-place: $(TOP_RESULTS)/3_5_place_dp.odb
+
+# The placed design held to the floorplan and scan targets.
+minke_fde-check: $(TOP_RESULTS)/3_3_place_gp.def
+	python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $< --config $(TOP_CONFIG) \
+	    --lef $(TOP_LEFS) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
+
+minke_fde-picture: $(TOP_RESULTS)/3_3_place_gp.def
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_LEFS)" \
+	TOP_PICTURE_PNG=$(MINKE_FDE_BUILD)/minke_fde.png $(OPENROAD) -no_init -exit \
+	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
+	    > $(MINKE_FDE_BUILD)/picture.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/picture.log; exit 1; }

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5 straps feed the top's own cells, and the M5 straps cross each reference
+# SRAM three times for each net. M6 and M7 straps run over the whole die and reach the
+# lanes' M5 supply pins. The M8 and M9 mesh carries the current from the bumps, whose
+# columns lie on M9 straps of their own net: each net's M9 straps are 10 um apart, a
+# fifth of the bump pitch, and the two nets are half a bump pitch apart at the bumps.
+# The keep-out halo is an obstruction on every layer, so every strap stops at it.
+lassign $::env(TOP_BUMP_ORIGIN) bump_x bump_y
+set mesh_pitch [expr {$::env(TOP_BUMP_PITCH) / 5.0}]
+set mesh_width 1.6
+set mesh_offset [expr {fmod($bump_x, $mesh_pitch)}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# LANES
+# A lane's supply pins are its M5 straps, joined where the top's M6 straps cross them.
+define_pdn_grid -name lanes -macro -cells [$::floorplan::lane_master getName] -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid lanes -layers {M5 M6}
+
+# REFERENCE SRAMS
+# The SRAMs' supply pins are M4 bars across their width, joined to the M5 straps above.
+define_pdn_grid -name references -macro -cells [$::floorplan::reference_master getName] -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid references -layers {M4 M5}
