@@ -27,7 +27,7 @@ module fde_lane #(
 );
 
   localparam int W = EST_WIDTH;
-  localparam int EST_W = 2 * EST_WIDTH;
+  localparam int ESTIMATE_W = 2 * EST_WIDTH;
 
   // chains are stitched after placement
   assign scan_out = 4'd0;
@@ -35,8 +35,8 @@ module fde_lane #(
   // BEAT FLAGS BY CYCLE
   logic [10:3] beat_valid;
   logic [10:3] beat_first;
-  logic [10:3] beat_bank;    // estimate write bank
-  logic [20:4] out_valid;    // beat of a block that gives output
+  logic [10:3] beat_bank; // estimate write bank
+  logic [20:4] out_valid; // beat of a block that gives output
   logic [20:4] out_first;
 
   logic clk_rx;
@@ -93,70 +93,70 @@ module fde_lane #(
   end
 
   // BANK CONTROL AND MEMORIES
-  logic            beat_est_bank;
+  logic            beat_estimate_bank;
   logic            beat_cef;
-  logic [1:0]      beat_rcv_bank;
+  logic [1:0]      beat_received_bank;
   logic            beat_use;
   logic            beat_seeded;
-  logic [1:0]      est_ce;
-  logic [1:0]      est_we;
-  logic [1:0][7:0] est_addr;
-  logic [2:0]      rcv_ce;
-  logic [2:0]      rcv_we;
-  logic [7:0]      rcv_addr;
-  logic [2*W-1:0]  est_10;
-  logic [31:0]     est_wd;
-  logic [31:0]     rcv_wd;
+  logic [1:0]      estimate_ce;
+  logic [1:0]      estimate_we;
+  logic [1:0][7:0] estimate_address;
+  logic [2:0]      received_ce;
+  logic [2:0]      received_we;
+  logic [7:0]      received_address;
+  logic [2*W-1:0]  estimate_10;
+  logic [31:0]     estimate_in;
+  logic [31:0]     received_in;
   // verilator lint_off UNUSEDSIGNAL
-  logic [31:0]     est_rd [2];
-  logic [31:0]     rcv_rd [3];
+  logic [31:0]     estimate_out [2];
+  logic [31:0]     received_out [3];
   // verilator lint_on UNUSEDSIGNAL
 
-  fde_lane_bank_ctrl u_bank_ctrl (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rx_valid      (rx_valid_2),
-    .rx_first      (rx_first_2),
-    .rx_cef        (rx_cef_2),
-    .eq_en         (eq_en),
-    .write_valid   (beat_valid[10]),
-    .write_first   (beat_first[10]),
-    .write_bank    (beat_bank[10]),
-    .beat_est_bank (beat_est_bank),
-    .beat_cef      (beat_cef),
-    .beat_rcv_bank (beat_rcv_bank),
-    .beat_use      (beat_use),
-    .beat_seeded   (beat_seeded),
-    .est_ce        (est_ce),
-    .est_we        (est_we),
-    .est_addr      (est_addr),
-    .rcv_ce        (rcv_ce),
-    .rcv_we        (rcv_we),
-    .rcv_addr      (rcv_addr)
+  fde_lane_bank_control u_bank_control (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .rx_valid           (rx_valid_2),
+    .rx_first           (rx_first_2),
+    .rx_cef             (rx_cef_2),
+    .eq_en              (eq_en),
+    .write_valid        (beat_valid[10]),
+    .write_first        (beat_first[10]),
+    .write_bank         (beat_bank[10]),
+    .beat_estimate_bank (beat_estimate_bank),
+    .beat_cef           (beat_cef),
+    .beat_received_bank (beat_received_bank),
+    .beat_use           (beat_use),
+    .beat_seeded        (beat_seeded),
+    .estimate_ce        (estimate_ce),
+    .estimate_we        (estimate_we),
+    .estimate_address   (estimate_address),
+    .received_ce        (received_ce),
+    .received_we        (received_we),
+    .received_address   (received_address)
   );
 
-  assign est_wd = 32'(est_10);
-  assign rcv_wd = {8'd0, rx_data_2};
+  assign estimate_in = 32'(estimate_10);
+  assign received_in = {8'd0, rx_data_2};
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_est
+  for (genvar bank = 0; bank < 2; bank++) begin : g_estimate
     fde_sram_256x32 u_sram (
       .clk     (clk),
-      .ce_in   (est_ce[bank]),
-      .we_in   (est_we[bank]),
-      .addr_in (est_addr[bank]),
-      .wd_in   (est_wd),
-      .rd_out  (est_rd[bank])
+      .ce_in   (estimate_ce[bank]),
+      .we_in   (estimate_we[bank]),
+      .addr_in (estimate_address[bank]),
+      .wd_in   (estimate_in),
+      .rd_out  (estimate_out[bank])
     );
   end
 
-  for (genvar bank = 0; bank < 3; bank++) begin : g_rcv
+  for (genvar bank = 0; bank < 3; bank++) begin : g_received
     fde_sram_256x32 u_sram (
       .clk     (clk),
-      .ce_in   (rcv_ce[bank]),
-      .we_in   (rcv_we[bank]),
-      .addr_in (rcv_addr),
-      .wd_in   (rcv_wd),
-      .rd_out  (rcv_rd[bank])
+      .ce_in   (received_ce[bank]),
+      .we_in   (received_we[bank]),
+      .addr_in (received_address),
+      .wd_in   (received_in),
+      .rd_out  (received_out[bank])
     );
   end
 
@@ -164,8 +164,8 @@ module fde_lane #(
   logic        cef_3;
   logic        use_3;
   logic        seeded_3;
-  logic        est_bank_3;
-  logic [1:0]  rcv_bank_3;
+  logic        estimate_bank_3;
+  logic [1:0]  received_bank_3;
   logic [23:0] rx_data_3;
 
   fde_clock_gate u_gate_3 (.clk(clk), .enable(rx_valid_2 | !rst_n), .scan_en(scan_en), .gated_clk(clk_3));
@@ -180,12 +180,12 @@ module fde_lane #(
 
   always_ff @(posedge clk) begin
     beat_first[3] <= rx_first_2;
-    beat_bank[3] <= !beat_est_bank;
+    beat_bank[3] <= !beat_estimate_bank;
     cef_3 <= beat_cef;
     use_3 <= beat_use;
     seeded_3 <= beat_seeded;
-    est_bank_3 <= beat_est_bank;
-    rcv_bank_3 <= beat_rcv_bank;
+    estimate_bank_3 <= beat_estimate_bank;
+    received_bank_3 <= beat_received_bank;
   end
 
   always_ff @(posedge clk_3) begin
@@ -196,29 +196,29 @@ module fde_lane #(
   logic            cef_4;
   logic            use_4;
   logic            ref_valid_4;
-  logic [2*W-1:0]  est_4;
+  logic [2*W-1:0]  estimate_4;
   logic [23:0]     past_4;
   logic [31:0]     ref_4;
   logic [23:0]     rx_data_4;
   logic            eligible_4;
 
   logic [23:0]     past_read;
-  logic [2*W-1:0]  est_read;
+  logic [2*W-1:0]  estimate_read;
 
   // a CEF block sends Y down the estimate path, to be multiplied by R
   always_comb begin
     if (cef_3) begin
-      est_read = {W'(signed'(rx_data_3[23:12])), W'(signed'(rx_data_3[11:0]))};
+      estimate_read = {W'(signed'(rx_data_3[23:12])), W'(signed'(rx_data_3[11:0]))};
     end else begin
-      est_read = EST_W'(est_rd[est_bank_3]);
+      estimate_read = ESTIMATE_W'(estimate_out[estimate_bank_3]);
     end
   end
 
   always_comb begin
-    case (rcv_bank_3)
-      2'd0: past_read = rcv_rd[0][23:0];
-      2'd1: past_read = rcv_rd[1][23:0];
-      default: past_read = rcv_rd[2][23:0];
+    case (received_bank_3)
+      2'd0: past_read = received_out[0][23:0];
+      2'd1: past_read = received_out[1][23:0];
+      default: past_read = received_out[2][23:0];
     endcase
   end
 
@@ -245,7 +245,7 @@ module fde_lane #(
   end
 
   always_ff @(posedge clk_4) begin
-    est_4 <= est_read;
+    estimate_4 <= estimate_read;
     past_4 <= past_read;
     ref_4 <= ref_data;
     rx_data_4 <= rx_data_3;
@@ -277,22 +277,22 @@ module fde_lane #(
   fde_lane_update #(
     .EST_WIDTH (W)
   ) u_update (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .beat_valid (beat_valid[9:4]),
-    .cef_4      (cef_4),
-    .eligible_4 (eligible_4),
-    .est_4      (est_4),
-    .past_4     (past_4),
-    .ref_4      (ref_4),
-    .rx_4       (rx_data_4),
-    .step       (step),
-    .update_en  (update_en),
-    .est_10     (est_10),
-    .rx_10      (rx_data_10),
-    .err_valid  (err_valid),
-    .err_sq     (err_sq)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .beat_valid  (beat_valid[9:4]),
+    .cef_4       (cef_4),
+    .eligible_4  (eligible_4),
+    .estimate_4  (estimate_4),
+    .past_4      (past_4),
+    .ref_4       (ref_4),
+    .rx_4        (rx_data_4),
+    .step        (step),
+    .update_en   (update_en),
+    .estimate_10 (estimate_10),
+    .rx_10       (rx_data_10),
+    .err_valid   (err_valid),
+    .err_sq      (err_sq)
   );
 
   // EQUALIZATION, CYCLES 11 TO 21
@@ -304,7 +304,7 @@ module fde_lane #(
     .scan_en      (scan_en),
     .out_valid    (out_valid[20:10]),
     .out_first_20 (out_first[20]),
-    .est_10       (est_10),
+    .estimate_10  (estimate_10),
     .rx_10        (rx_data_10),
     .nvar         (nvar),
     .eq_valid     (eq_valid),

@@ -1,14 +1,14 @@
 // Reciprocal of the MMSE denominator: normalize, seed table, one Newton step.
-module fde_lane_recip #(
+module fde_lane_reciprocal #(
   parameter int DEN_WIDTH = 28
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic [16:12]         out_valid,   // output beat present, by cycle
+  input  logic [16:12]         out_valid,     // output beat present, by cycle
   input  logic [DEN_WIDTH-1:0] den_12,
-  output logic [15:0]          recip_17,    // r1, from 2^15 to 2^16 - 1
-  output logic [4:0]           lead_17      // leading zeros of den
+  output logic [15:0]          reciprocal_17, // r1, from 2^15 to 2^16 - 1
+  output logic [4:0]           leading_17     // leading zeros of den
 );
 
   localparam int SUM_W = 48;
@@ -36,31 +36,31 @@ module fde_lane_recip #(
   fde_clock_gate u_gate_17 (.clk(clk), .enable(out_valid[16] | !rst_n), .scan_en(scan_en), .gated_clk(clk_17));
 
   // CYCLE 13: NORMALIZE
-  logic [31:0] norm_0;
-  logic [31:0] norm_1;
-  logic [31:0] norm_2;
-  logic [31:0] norm_3;
-  logic [31:0] norm_4;
-  logic [31:0] norm_5;
-  logic [4:0]  lead;
-  logic [14:0] mant_13;    // m without its leading one
-  logic [4:0]  lead_13;
+  logic [31:0] aligned_0;
+  logic [31:0] aligned_1;
+  logic [31:0] aligned_2;
+  logic [31:0] aligned_3;
+  logic [31:0] aligned_4;
+  logic [31:0] aligned_5;
+  logic [4:0]  leading;
+  logic [14:0] mantissa_13; // m without its leading one
+  logic [4:0]  leading_13;
 
-  assign norm_0 = 32'(den_12) << (32 - DEN_WIDTH);
-  assign lead[4] = (norm_0[31:16] == 16'd0);
-  assign norm_1 = lead[4] ? (norm_0 << 16) : norm_0;
-  assign lead[3] = (norm_1[31:24] == 8'd0);
-  assign norm_2 = lead[3] ? (norm_1 << 8) : norm_1;
-  assign lead[2] = (norm_2[31:28] == 4'd0);
-  assign norm_3 = lead[2] ? (norm_2 << 4) : norm_2;
-  assign lead[1] = (norm_3[31:30] == 2'd0);
-  assign norm_4 = lead[1] ? (norm_3 << 2) : norm_3;
-  assign lead[0] = !norm_4[31];
-  assign norm_5 = lead[0] ? (norm_4 << 1) : norm_4;
+  assign aligned_0 = 32'(den_12) << (32 - DEN_WIDTH);
+  assign leading[4] = (aligned_0[31:16] == 16'd0);
+  assign aligned_1 = leading[4] ? (aligned_0 << 16) : aligned_0;
+  assign leading[3] = (aligned_1[31:24] == 8'd0);
+  assign aligned_2 = leading[3] ? (aligned_1 << 8) : aligned_1;
+  assign leading[2] = (aligned_2[31:28] == 4'd0);
+  assign aligned_3 = leading[2] ? (aligned_2 << 4) : aligned_2;
+  assign leading[1] = (aligned_3[31:30] == 2'd0);
+  assign aligned_4 = leading[1] ? (aligned_3 << 2) : aligned_3;
+  assign leading[0] = !aligned_4[31];
+  assign aligned_5 = leading[0] ? (aligned_4 << 1) : aligned_4;
 
   always_ff @(posedge clk_13) begin
-    mant_13 <= 15'(norm_5 >> 16);
-    lead_13 <= lead;
+    mantissa_13 <= 15'(aligned_5 >> 16);
+    leading_13 <= leading;
   end
 
   // CYCLE 14: SEED TABLE
@@ -68,8 +68,8 @@ module fde_lane_recip #(
   logic [23:0] offset_table [128];
   logic [15:0] seed_14;
   logic [23:0] offset_14;
-  logic [7:0]  frac_14;
-  logic [4:0]  lead_14;
+  logic [7:0]  fraction_14;
+  logic [4:0]  leading_14;
 
   for (genvar index = 0; index < 128; index++) begin : g_table
     assign seed_table[index] = seed_of(index);
@@ -77,49 +77,49 @@ module fde_lane_recip #(
   end
 
   always_ff @(posedge clk_14) begin
-    seed_14 <= seed_table[mant_13[14:8]];
-    offset_14 <= offset_table[mant_13[14:8]];
-    frac_14 <= mant_13[7:0];
-    lead_14 <= lead_13;
+    seed_14 <= seed_table[mantissa_13[14:8]];
+    offset_14 <= offset_table[mantissa_13[14:8]];
+    fraction_14 <= mantissa_13[7:0];
+    leading_14 <= leading_13;
   end
 
   // CYCLE 15: D = 2^31 - M R0
-  logic signed [24:0] diff_15;
+  logic signed [24:0] difference_15;
   logic [15:0]        seed_15;
-  logic [4:0]         lead_15;
+  logic [4:0]         leading_15;
 
   always_ff @(posedge clk_15) begin
-    diff_15 <= signed'(25'(offset_14) - 25'(frac_14) * 25'(seed_14));
+    difference_15 <= signed'(25'(offset_14) - 25'(fraction_14) * 25'(seed_14));
     seed_15 <= seed_14;
-    lead_15 <= lead_14;
+    leading_15 <= leading_14;
   end
 
   // CYCLE 16: R0 D BY BYTES OF R0
   logic signed [8:0]  seed_low;
   logic signed [8:0]  seed_high;
-  logic signed [31:0] corr_low_16;
-  logic signed [31:0] corr_high_16;
+  logic signed [31:0] correction_low_16;
+  logic signed [31:0] correction_high_16;
   logic [15:0]        seed_16;
-  logic [4:0]         lead_16;
+  logic [4:0]         leading_16;
 
   assign seed_low = signed'({1'b0, seed_15[7:0]});
   assign seed_high = signed'({1'b0, seed_15[15:8]});
 
   always_ff @(posedge clk_16) begin
-    corr_low_16 <= 32'(diff_15) * 32'(seed_low);
-    corr_high_16 <= 32'(diff_15) * 32'(seed_high);
+    correction_low_16 <= 32'(difference_15) * 32'(seed_low);
+    correction_high_16 <= 32'(difference_15) * 32'(seed_high);
     seed_16 <= seed_15;
-    lead_16 <= lead_15;
+    leading_16 <= leading_15;
   end
 
   // CYCLE 17: R1 = R0 + FLOOR(R0 D / 2^31)
   logic signed [SUM_W-1:0] newton;
 
-  assign newton = (SUM_W'(signed'({1'b0, seed_16})) <<< 31) + (SUM_W'(corr_high_16) <<< 8) + SUM_W'(corr_low_16);
+  assign newton = (SUM_W'(signed'({1'b0, seed_16})) <<< 31) + (SUM_W'(correction_high_16) <<< 8) + SUM_W'(correction_low_16);
 
   always_ff @(posedge clk_17) begin
-    recip_17 <= 16'(newton >>> 31);
-    lead_17 <= lead_16;
+    reciprocal_17 <= 16'(newton >>> 31);
+    leading_17 <= leading_16;
   end
 
 endmodule

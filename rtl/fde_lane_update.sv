@@ -5,16 +5,16 @@ module fde_lane_update #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic [9:4]             beat_valid,   // beat present, by cycle
+  input  logic [9:4]             beat_valid,  // beat present, by cycle
   input  logic                   cef_4,
-  input  logic                   eligible_4,   // decision used for the update
-  input  logic [2*EST_WIDTH-1:0] est_4,        // H, or Y in a CEF block
-  input  logic [23:0]            past_4,       // Y of block b-2
-  input  logic [31:0]            ref_4,        // X, or R in a CEF block
-  input  logic [23:0]            rx_4,         // Y of this block
+  input  logic                   eligible_4,  // decision used for the update
+  input  logic [2*EST_WIDTH-1:0] estimate_4,  // H, or Y in a CEF block
+  input  logic [23:0]            past_4,      // Y of block b-2
+  input  logic [31:0]            ref_4,       // X, or R in a CEF block
+  input  logic [23:0]            rx_4,        // Y of this block
   input  logic [3:0]             step,
   input  logic                   update_en,
-  output logic [2*EST_WIDTH-1:0] est_10,       // H' written back
+  output logic [2*EST_WIDTH-1:0] estimate_10, // H' written back
   output logic [23:0]            rx_10,
   output logic                   err_valid,
   output logic [15:0]            err_sq
@@ -22,15 +22,15 @@ module fde_lane_update #(
 
   localparam int W = EST_WIDTH;
   localparam int F = EST_WIDTH - 4;
-  localparam int HALF_W = W + 9;        // H times one byte of X, summed
-  localparam int PROD_W = W + 17;       // H times X
+  localparam int HALF_W = W + 9;      // H times one byte of X, summed
+  localparam int PROD_W = W + 17;     // H times X
   localparam int DIFF_W = PROD_W - F + 1;
   localparam int SEED_W = PROD_W - 22 + F;
-  localparam int QHALF_W = 25;          // e times one byte of X, summed
-  localparam int Q_W = 33;              // e times conj(X)
-  localparam int QF_W = Q_W - 17 + F;   // Q scaled by 2^(F-17)
+  localparam int QHALF_W = 25;        // e times one byte of X, summed
+  localparam int Q_W = 33;            // e times conj(X)
+  localparam int QF_W = Q_W - 17 + F; // Q scaled by 2^(F-17)
   localparam int CLAMP_W = W + 2;
-  localparam int TOTAL_W = W + 3;       // 2H + Q + 1
+  localparam int TOTAL_W = W + 3;     // 2H + Q + 1
 
   localparam logic signed [PROD_W-1:0] ROUND_DATA = PROD_W'(1) <<< (F - 1);
   localparam logic signed [PROD_W-1:0] ROUND_SEED = PROD_W'(1) <<< (21 - F);
@@ -71,8 +71,8 @@ module fde_lane_update #(
   fde_clock_gate u_gate_err (.clk(clk), .enable(eligible[8] | !rst_n), .scan_en(scan_en), .gated_clk(clk_err));
 
   // CYCLE 5: H X BY BYTES OF X
-  logic signed [W-1:0]      mul_r;
-  logic signed [W-1:0]      mul_i;
+  logic signed [W-1:0]      factor_r;
+  logic signed [W-1:0]      factor_i;
   logic signed [8:0]        ref_r_low;
   logic signed [8:0]        ref_i_low;
   logic signed [7:0]        ref_r_high;
@@ -81,24 +81,24 @@ module fde_lane_update #(
   logic signed [HALF_W-1:0] real_high_5;
   logic signed [HALF_W-1:0] imag_low_5;
   logic signed [HALF_W-1:0] imag_high_5;
-  logic [2*W-1:0]           est_5;
+  logic [2*W-1:0]           estimate_5;
   logic [23:0]              past_5;
   logic [31:0]              ref_5;
   logic [23:0]              rx_5;
 
-  assign mul_r = est_4[W-1:0];
-  assign mul_i = est_4[2*W-1:W];
+  assign factor_r = estimate_4[W-1:0];
+  assign factor_i = estimate_4[2*W-1:W];
   assign ref_r_low = signed'({1'b0, ref_4[7:0]});
   assign ref_r_high = signed'(ref_4[15:8]);
   assign ref_i_low = signed'({1'b0, ref_4[23:16]});
   assign ref_i_high = signed'(ref_4[31:24]);
 
   always_ff @(posedge clk_5) begin
-    real_low_5 <= HALF_W'(mul_r) * HALF_W'(ref_r_low) - HALF_W'(mul_i) * HALF_W'(ref_i_low);
-    real_high_5 <= HALF_W'(mul_r) * HALF_W'(ref_r_high) - HALF_W'(mul_i) * HALF_W'(ref_i_high);
-    imag_low_5 <= HALF_W'(mul_r) * HALF_W'(ref_i_low) + HALF_W'(mul_i) * HALF_W'(ref_r_low);
-    imag_high_5 <= HALF_W'(mul_r) * HALF_W'(ref_i_high) + HALF_W'(mul_i) * HALF_W'(ref_r_high);
-    est_5 <= est_4;
+    real_low_5 <= HALF_W'(factor_r) * HALF_W'(ref_r_low) - HALF_W'(factor_i) * HALF_W'(ref_i_low);
+    real_high_5 <= HALF_W'(factor_r) * HALF_W'(ref_r_high) - HALF_W'(factor_i) * HALF_W'(ref_i_high);
+    imag_low_5 <= HALF_W'(factor_r) * HALF_W'(ref_i_low) + HALF_W'(factor_i) * HALF_W'(ref_r_low);
+    imag_high_5 <= HALF_W'(factor_r) * HALF_W'(ref_i_high) + HALF_W'(factor_i) * HALF_W'(ref_r_high);
+    estimate_5 <= estimate_4;
     past_5 <= past_4;
     ref_5 <= ref_4;
     rx_5 <= rx_4;
@@ -107,7 +107,7 @@ module fde_lane_update #(
   // CYCLE 6: P WITH ITS ROUNDING CONSTANT
   logic signed [PROD_W-1:0] prod_r_6;
   logic signed [PROD_W-1:0] prod_i_6;
-  logic [2*W-1:0]           est_6;
+  logic [2*W-1:0]           estimate_6;
   logic [23:0]              past_6;
   logic [31:0]              ref_6;
   logic [23:0]              rx_6;
@@ -115,15 +115,15 @@ module fde_lane_update #(
   always_ff @(posedge clk_6) begin
     prod_r_6 <= PROD_W'(real_low_5) + (PROD_W'(real_high_5) <<< 8) + (cef[5] ? ROUND_SEED : ROUND_DATA);
     prod_i_6 <= PROD_W'(imag_low_5) + (PROD_W'(imag_high_5) <<< 8) + (cef[5] ? ROUND_SEED : ROUND_DATA);
-    est_6 <= est_5;
+    estimate_6 <= estimate_5;
     past_6 <= past_5;
     ref_6 <= ref_5;
     rx_6 <= rx_5;
   end
 
   // CYCLE 7: ERROR, OR THE SEED IN A CEF BLOCK
-  logic signed [DIFF_W-1:0] diff_r;
-  logic signed [DIFF_W-1:0] diff_i;
+  logic signed [DIFF_W-1:0] difference_r;
+  logic signed [DIFF_W-1:0] difference_i;
   logic signed [15:0]       error_r;
   logic signed [15:0]       error_i;
   logic signed [SEED_W-1:0] wide_seed_r;
@@ -132,25 +132,25 @@ module fde_lane_update #(
   logic signed [W-1:0]      seed_i;
   logic signed [15:0]       error_r_7;
   logic signed [15:0]       error_i_7;
-  logic [2*W-1:0]           est_7;
+  logic [2*W-1:0]           estimate_7;
   logic [31:0]              ref_7;
   logic [23:0]              rx_7;
 
-  assign diff_r = DIFF_W'(signed'(past_6[11:0])) - DIFF_W'(prod_r_6 >>> F);
-  assign diff_i = DIFF_W'(signed'(past_6[23:12])) - DIFF_W'(prod_i_6 >>> F);
+  assign difference_r = DIFF_W'(signed'(past_6[11:0])) - DIFF_W'(prod_r_6 >>> F);
+  assign difference_i = DIFF_W'(signed'(past_6[23:12])) - DIFF_W'(prod_i_6 >>> F);
   assign wide_seed_r = SEED_W'(prod_r_6 >>> (22 - F));
   assign wide_seed_i = SEED_W'(prod_i_6 >>> (22 - F));
 
   always_comb begin
-    if (diff_r[DIFF_W-1:15] == {(DIFF_W - 15){diff_r[DIFF_W-1]}}) begin
-      error_r = diff_r[15:0];
+    if (difference_r[DIFF_W-1:15] == {(DIFF_W - 15){difference_r[DIFF_W-1]}}) begin
+      error_r = difference_r[15:0];
     end else begin
-      error_r = {diff_r[DIFF_W-1], {15{!diff_r[DIFF_W-1]}}};
+      error_r = {difference_r[DIFF_W-1], {15{!difference_r[DIFF_W-1]}}};
     end
-    if (diff_i[DIFF_W-1:15] == {(DIFF_W - 15){diff_i[DIFF_W-1]}}) begin
-      error_i = diff_i[15:0];
+    if (difference_i[DIFF_W-1:15] == {(DIFF_W - 15){difference_i[DIFF_W-1]}}) begin
+      error_i = difference_i[15:0];
     end else begin
-      error_i = {diff_i[DIFF_W-1], {15{!diff_i[DIFF_W-1]}}};
+      error_i = {difference_i[DIFF_W-1], {15{!difference_i[DIFF_W-1]}}};
     end
     if (wide_seed_r[SEED_W-1:W-1] == {(SEED_W - W + 1){wide_seed_r[SEED_W-1]}}) begin
       seed_r = wide_seed_r[W-1:0];
@@ -167,7 +167,7 @@ module fde_lane_update #(
   always_ff @(posedge clk_7) begin
     error_r_7 <= error_r;
     error_i_7 <= error_i;
-    est_7 <= cef[6] ? {seed_i, seed_r} : est_6;
+    estimate_7 <= cef[6] ? {seed_i, seed_r} : estimate_6;
     ref_7 <= ref_6;
     rx_7 <= rx_6;
   end
@@ -186,7 +186,7 @@ module fde_lane_update #(
   logic [16:0]               square_r_8;
   logic [16:0]               square_i_8;
   logic                      large_8;
-  logic [2*W-1:0]            est_8;
+  logic [2*W-1:0]            estimate_8;
   logic [23:0]               rx_8;
 
   assign x_r_low = signed'({1'b0, ref_7[7:0]});
@@ -205,7 +205,7 @@ module fde_lane_update #(
     square_r_8 <= 17'(18'(short_r) * 18'(short_r));
     square_i_8 <= 17'(18'(short_i) * 18'(short_i));
     large_8 <= (error_r_7[15:8] != {8{error_r_7[8]}}) | (error_i_7[15:8] != {8{error_i_7[8]}});
-    est_8 <= est_7;
+    estimate_8 <= estimate_7;
     rx_8 <= rx_7;
   end
 
@@ -215,7 +215,7 @@ module fde_lane_update #(
   logic [17:0]            square_sum;
   logic signed [QF_W-1:0] scaled_r_9;
   logic signed [QF_W-1:0] scaled_i_9;
-  logic [2*W-1:0]         est_9;
+  logic [2*W-1:0]         estimate_9;
   logic [23:0]            rx_9;
 
   assign update_r = Q_W'(update_r_low_8) + (Q_W'(update_r_high_8) <<< 8);
@@ -225,7 +225,7 @@ module fde_lane_update #(
   always_ff @(posedge clk_9) begin
     scaled_r_9 <= QF_W'(update_r >>> (17 - F));
     scaled_i_9 <= QF_W'(update_i >>> (17 - F));
-    est_9 <= est_8;
+    estimate_9 <= estimate_8;
     rx_9 <= rx_8;
   end
 
@@ -253,8 +253,8 @@ module fde_lane_update #(
 
   assign shifted_r = scaled_r_9 >>> step;
   assign shifted_i = scaled_i_9 >>> step;
-  assign old_r = est_9[W-1:0];
-  assign old_i = est_9[2*W-1:W];
+  assign old_r = estimate_9[W-1:0];
+  assign old_i = estimate_9[2*W-1:W];
 
   // rnd(Q, s) is floor((floor(Q / 2^(s-1)) + 1) / 2), and the clamp to
   // W + 2 bits leaves the saturated sum unchanged
@@ -287,9 +287,9 @@ module fde_lane_update #(
 
   always_ff @(posedge clk_10) begin
     if (eligible[9] & update_en) begin
-      est_10 <= {new_i, new_r};
+      estimate_10 <= {new_i, new_r};
     end else begin
-      est_10 <= est_9;
+      estimate_10 <= estimate_9;
     end
     rx_10 <= rx_9;
   end
