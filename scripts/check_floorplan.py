@@ -423,6 +423,9 @@ def check_lane(design, macros, layers, settings, unstitched):
            f"{aspect:.4f}, target {LANE_ASPECT} within {100 * LANE_ASPECT_TOLERANCE:.0f}%")
     check_setting(settings, "LANE_ASPECT", LANE_ASPECT)
     check_setting(settings, "LANE_UTILIZATION", LANE_UTILIZATION)
+    if not design.rows:
+        report(False, "rows", "the DEF has no rows")
+        return
     percent, core_area = utilization(design, macros)
     report(abs(percent - LANE_UTILIZATION) <= LANE_UTILIZATION_TOLERANCE, "utilization",
            f"{percent:.2f}% of {core_area:.1f} um2, target {LANE_UTILIZATION} within {LANE_UTILIZATION_TOLERANCE} points")
@@ -453,8 +456,11 @@ def check_top(design, macros, layers, settings, signoff, unstitched):
     check_setting(settings, "TOP_KEEPOUT_HALO", KEEPOUT_HALO)
     channel_setting = float(settings.get("TOP_CHANNEL_LIMIT", "inf"))
     report(channel_setting <= CHANNEL_LIMIT, "settings:TOP_CHANNEL_LIMIT", f"{channel_setting}, at most {CHANNEL_LIMIT}")
-    percent, core_area = utilization(design, macros)
-    print(f"NOTE utilization: {percent:.2f}% of {core_area:.1f} um2, cells and macros over the core")
+    if design.rows:
+        percent, core_area = utilization(design, macros)
+        print(f"NOTE utilization: {percent:.2f}% of {core_area:.1f} um2, cells and macros over the core")
+    else:
+        report(False, "rows", "the DEF has no rows")
 
     # Lanes
     lanes = {}
