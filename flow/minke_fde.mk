@@ -115,11 +115,24 @@ minke_fde-floorplan: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
 minke_fde-place: $(TOP_RESULTS)/3_5_place_dp.odb
 
 # The placed design held to the floorplan and scan targets.
-minke_fde-check: $(TOP_RESULTS)/3_3_place_gp.def
+minke_fde-check: $(TOP_RESULTS)/3_5_place_dp.def
 	python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $< --config $(TOP_CONFIG) \
 	    --lef $(TOP_LEFS) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
 
-minke_fde-picture: $(TOP_RESULTS)/3_3_place_gp.def
+# The check must fail on a top with a mirrored lane turned, a keep-out left open on M7 and
+# a pin off the die edge.
+.PHONY: minke_fde-check-case
+minke_fde-check-case:
+	! python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $(MINKE_FDE_ROOT)/tests/cases/minke_fde_floorplan_bad.def \
+	    --config $(TOP_CONFIG) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml --unstitched \
+	    --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef \
+	    $(MINKE_FDE_ROOT)/tests/cases/fde_lane_outline.lef > $(MINKE_FDE_BUILD)/check_case.log
+	grep -q "^FAIL macros:u_lane1:orientation" $(MINKE_FDE_BUILD)/check_case.log
+	grep -q "^FAIL keepout:routing" $(MINKE_FDE_BUILD)/check_case.log
+	grep -q "^FAIL pins:sides.*rx_data\[0\]" $(MINKE_FDE_BUILD)/check_case.log
+	@echo "The floorplan check fails on the bad case, as it must"
+
+minke_fde-picture: $(TOP_RESULTS)/3_5_place_dp.def
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_LEFS)" \
 	TOP_PICTURE_PNG=$(MINKE_FDE_BUILD)/minke_fde.png $(OPENROAD) -no_init -exit \
 	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
