@@ -1,0 +1,51 @@
+{
+  "top": "minke_fde",
+  "files": [
+    "rtl/fde_clock_gate.sv",
+    "rtl/fde_reset_stage.sv",
+    "rtl/fde_sram_256x32.sv",
+    "rtl/fde_sram_256x128.sv",
+    "rtl/fde_lane_bank_control.sv",
+    "rtl/fde_lane_update.sv",
+    "rtl/fde_lane_reciprocal.sv",
+    "rtl/fde_lane_equalizer.sv",
+    "rtl/fde_lane.sv",
+    "rtl/fde_axi_regs.sv",
+    "rtl/fde_bin_dist.sv",
+    "rtl/fde_nvar_est.sv",
+    "rtl/fde_collect.sv",
+    "rtl/minke_fde.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.88889, "target_ns": 0.88889},
+    {"port": "axi_clk", "period_ns": 1.77778, "target_ns": 1.77778}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "minke_fde_tb",
+    "files": ["tb/minke_fde_reference_pkg.sv", "tb/minke_fde_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/model"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=model",
+      "+test=preamble",
+      "+test=nodec",
+      "+test=gaps",
+      "+test=axi",
+      "+test=resets",
+      "+test=resetlen",
+      "+test=arith"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fde_model.py",
+  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/minke_fde/config.mk", "sdc": ["constraints/minke_fde_func.sdc"]},
+  "goal": {"figure": "bench_max_latency_cycles", "claimed": 22},
+  "lineage": {"kind": "own", "documents": []}
+}
