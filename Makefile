@@ -1,0 +1,72 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/sim.mk
+include $(ROOT)/flow/fde_lane.mk
+include $(ROOT)/flow/minke_fde.mk
+
+SIGNOFF ?= signoff
+BUILD = $(ROOT)/build
+design_list = $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join($(1)))")
+RTL_FILES = $(call design_list,d['files'])
+BENCH_FILES = $(call design_list,d['bench']['files'])
+BENCH_RUNS = $(call design_list,a.split('=', 1)[1] for a in d['bench']['plusargs'])
+SIM_MODELS = $(wildcard $(ROOT)/tb/models/*.v)
+
+.PHONY: all test ci model-test sim function early signoff
+all: fde_lane-place
+
+# MODEL
+model-test:
+	cd $(ROOT) && python3 -m pytest -q model
+
+# TESTBENCH IN THE SIMULATOR
+$(BUILD)/sim/files.f: $(ROOT)/design.json
+	mkdir -p $(dir $@)
+	printf '%s\n' $(SIM_MODELS) $(addprefix $(ROOT)/,$(RTL_FILES) $(BENCH_FILES)) > $@
+
+sim: $(BUILD)/sim/files.f
+	@cd $(ROOT) && for run in $(BENCH_RUNS); do \
+	  $(call simulate,$<,minke_fde_tb,+test=$$run,$(BUILD)/sim/$$run.log); \
+	  if [ $$? -eq 0 ] && [ "$$(tail -1 $(BUILD)/sim/$$run.log)" = "BENCH PASS" ]; then echo "pass $$run"; \
+	  else echo "FAIL $$run (see build/sim/$$run.log)"; failed=1; fi; \
+	done; [ -z "$$failed" ]
+
+# SIGN-OFF, FUNCTION
+# lock, design description, testbench and mutants, as CI runs them
+function:
+	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --only lock,design,bench --out $(BUILD)/ci/function
+
+# SIGN-OFF, EARLY
+# Each level's constraints, at every mode and corner, on the lane's placed DEF and on
+# the top's synthesized netlist.
+early: $(LANE_RESULTS)/3_3_place_gp.def $(MINKE_FDE_BUILD)/synth/minke_fde.v
+	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def --out $(BUILD)/ci/early_fde_lane
+	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --early $(MINKE_FDE_BUILD)/synth/minke_fde.v --out $(BUILD)/ci/early_minke_fde
+
+# CONTINUOUS INTEGRATION
+test: ci
+ci: model-test function fde_lane-gate fde_lane-gate-cases fde_lane-eqcheck fde_lane-eqcheck-case early fde_lane-check fde_lane-check-case minke_fde-check-case
+
+# FOUR-STATE RESET CHECK
+# After both resets at their minimum lengths, no control output may be unknown.
+XPROP_TB = $(ROOT)/tests/xprop/minke_fde_xprop_tb.sv
+# $(call xprop_files,RTL FOLDER,FILE LIST)
+xprop_files = printf '%s\n' $(SIM_MODELS) $(addprefix $(1)/,$(RTL_FILES)) $(XPROP_TB) > $(2)
+.PHONY: xprop xprop-case
+xprop:
+	mkdir -p $(BUILD)/xprop
+	$(call xprop_files,$(ROOT),$(BUILD)/xprop/files.f)
+	$(call simulate,$(BUILD)/xprop/files.f,minke_fde_xprop_tb,,$(BUILD)/xprop/xprop.log) || { tail -20 $(BUILD)/xprop/xprop.log; exit 1; }
+	grep -q '^XPROP PASS' $(BUILD)/xprop/xprop.log
+	@echo "xprop: no control output is unknown after reset"
+
+# The check must fail when a handshake flag loses its reset.
+xprop-case:
+	rm -rf $(BUILD)/xprop_case
+	mkdir -p $(BUILD)/xprop_case
+	cp -r $(ROOT)/rtl $(BUILD)/xprop_case/
+	cd $(BUILD)/xprop_case && patch -p1 --no-backup-if-mismatch < $(ROOT)/tests/cases/xprop_aw_held_no_reset.patch
+	$(call xprop_files,$(BUILD)/xprop_case,$(BUILD)/xprop_case/files.f)
+	! $(call simulate,$(BUILD)/xprop_case/files.f,minke_fde_xprop_tb,,$(BUILD)/xprop_case/xprop.log)
+	grep -q '^XPROP FAIL' $(BUILD)/xprop_case/xprop.log
+	@echo "xprop: the check fails on the bad case, as it must"
