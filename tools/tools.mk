@@ -34,7 +34,7 @@ PICTURE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 # eqcheck refuses paths through links and inputs in its working folder, so a job runs in
 # the real folder, with its inputs one folder below. Scan holds scan_en low, and the
 # scan outputs are off both designs.
-# $(call equivalence_job,FOLDER,TOP,LIBS,CLOCKS,CONSTANTS,WALL_SECONDS)
+# $(call equivalence_job,FOLDER,TOP,LIBS,CLOCKS,CONSTANTS,RESETS,RESET_CYCLES,WALL_SECONDS)
 define equivalence_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -48,10 +48,12 @@ define equivalence_job
 	  echo "clock: [$(subst $(space),$(comma) ,$(4))]"; \
 	  $(if $(filter-out 1,$(words $(4))),echo "control_rule: off";) \
 	  echo "constants: {$(5)}"; \
+	  echo "reset: {$(6)}"; \
+	  echo "reset_cycles: $(7)"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
-	  echo "budget_wall_s: $(6)"; } > $(1)/job.yaml
+	  echo "budget_wall_s: $(8)"; } > $(1)/job.yaml
 endef
 comma := ,
 empty :=
