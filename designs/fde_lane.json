@@ -1,0 +1,68 @@
+{
+  "top": "fde_lane",
+  "files": [
+    "rtl/fde_sram_256x32.sv",
+    "rtl/fde_clock_gate.sv",
+    "rtl/fde_lane_bank_control.sv",
+    "rtl/fde_lane_update.sv",
+    "rtl/fde_lane_reciprocal.sv",
+    "rtl/fde_lane_equalizer.sv",
+    "rtl/fde_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "minke_fde_tb",
+    "files": [
+      "rtl/fde_reset_stage.sv",
+      "rtl/fde_sram_256x128.sv",
+      "rtl/fde_axi_regs.sv",
+      "rtl/fde_bin_dist.sv",
+      "rtl/fde_nvar_est.sv",
+      "rtl/fde_collect.sv",
+      "rtl/minke_fde.sv",
+      "tb/minke_fde_reference_pkg.sv",
+      "tb/minke_fde_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fde_model.py",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fde_lane/config.mk",
+    "sdc": [
+      "constraints/fde_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

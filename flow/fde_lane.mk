@@ -1,0 +1,174 @@
+FDE_LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef TOOLS_HOME
+include $(FDE_LANE_ROOT)/tools/tools.mk
+endif
+
+# SOURCES
+FDE_LANE_DESIGN ?= $(FDE_LANE_ROOT)/designs/fde_lane.json
+FDE_LANE_FILES ?= $(addprefix $(FDE_LANE_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FDE_LANE_DESIGN)'))['files']))"))
+FDE_LANE_PARAMETERS ?=
+FDE_LANE_SDC = $(FDE_LANE_ROOT)/constraints/fde_lane_func.sdc
+FDE_LANE_SHIFT_SDC = $(FDE_LANE_ROOT)/constraints/fde_lane_shift.sdc
+
+# BUILD FOLDERS
+FDE_LANE_BUILD ?= $(FDE_LANE_ROOT)/build/fde_lane
+LANE_RESULTS = $(FDE_LANE_BUILD)/results/asap7/fde_lane/base
+LANE_KEYS = $(FDE_LANE_BUILD)/keys
+LANE_CONFIG = $(FDE_LANE_ROOT)/flow/fde_lane/config.mk
+LANE_SCRIPTS = $(FDE_LANE_ROOT)/flow/fde_lane
+
+# LIBRARIES
+# Slow corner for synthesis. Standard cells come first, the SRAM last.
+LANE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+LANE_VT = L R
+LANE_LIBS = $(foreach vt,$(LANE_VT),\
+    $(LANE_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(LANE_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    $(LANE_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(LANE_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+    $(LANE_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+    $(LANE_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+LANE_LEFS = $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(LANE_VT),$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
+
+# Flops are plain DFFHQN for the scan swap, so the Q flop, negative-edge, set-reset and
+# latch cells are barred, with the platform's weak and tiny cells. Clock gates come only
+# from the RTL. Layout may size the scan flops.
+LANE_BARRED = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+FDE_LANE_SYNTH_DONT_USE = $(LANE_BARRED) SDF*
+FDE_LANE_LAYOUT_DONT_USE = $(LANE_BARRED) DFFHQN*
+
+LANE_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_BUILD) \
+    FDE_LANE_ROOT=$(FDE_LANE_ROOT) DONT_USE_CELLS="$(FDE_LANE_LAYOUT_DONT_USE)"
+
+# STAGE KEYS
+# A stage reruns only when the content of its inputs changes: its key is a digest of the
+# files it reads and of its sections of the settings, and is rewritten only when it
+# differs. $(call lane_key,STAGE,FILES,SECTIONS)
+define lane_key
+$(LANE_KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(LANE_KEYS)
+	@{ cat $(2) | sha256sum; \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(section)$$$$/,/^$$$$/' $(LANE_CONFIG);) \
+	   echo '$(FDE_LANE_LAYOUT_DONT_USE) $(FDE_LANE_PARAMETERS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1) is out of date"; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(eval $(call lane_key,synth,$(FDE_LANE_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),))
+$(FDE_LANE_BUILD)/synth/fde_lane.v: $(LANE_KEYS)/synth.key
+	rm -rf $(FDE_LANE_BUILD)/synth
+	SYNTH_TOP=fde_lane SYNTH_FILES="$(FDE_LANE_FILES)" SYNTH_PARAMETERS="$(FDE_LANE_PARAMETERS)" \
+	SYNTH_LIBS="$(LANE_LIBS)" SYNTH_LEFS="$(LANE_LEFS)" SYNTH_SDC=$(FDE_LANE_SDC) \
+	SYNTH_DONT_USE="$(FDE_LANE_SYNTH_DONT_USE)" SYNTH_OUT=$(FDE_LANE_BUILD)/synth \
+	SYNTH_THREADS=$(TOOL_THREADS) FLOW_SCAN_EN_FREE=1 \
+	$(SYNTHESIS) > $(FDE_LANE_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_BUILD)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(FDE_LANE_BUILD)/synth.log || true
+
+$(LANE_RESULTS)/1_synth.odb: $(FDE_LANE_BUILD)/synth/fde_lane.v
+	mkdir -p $(LANE_RESULTS)
+	cp $< $(LANE_RESULTS)/1_2_yosys.v
+	cp $(FDE_LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	FLOW_SCAN_EN_FREE=1 $(LANE_FLOW) do-1_synth
+
+# FLOORPLAN
+# $(call lane_stage,STAGE,PREVIOUS,SCRIPTS,SECTIONS,COPIES)
+define lane_stage
+$(eval $(call lane_key,$(1),$(LANE_RESULTS)/$(2) $(3),$(4)))
+$(LANE_RESULTS)/$(1).odb: $(LANE_KEYS)/$(1).key
+	$(LANE_FLOW) do-$(1) $(5)
+endef
+$(eval $(call lane_stage,2_1_floorplan,1_synth.odb,$(LANE_SCRIPTS)/outline.tcl $(LANE_SCRIPTS)/scan_swap.tcl,FLOORPLAN))
+$(eval $(call lane_stage,2_2_floorplan_macro,2_1_floorplan.odb,$(LANE_SCRIPTS)/macros.tcl,MACROS))
+$(eval $(call lane_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,$(LANE_SCRIPTS)/tapcell.tcl,MACROS TAPS))
+$(eval $(call lane_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS)/pins.tcl,MACROS GRID PINS,do-2_floorplan do-2_floorplan.sdc))
+
+# PLACEMENT
+$(eval $(call lane_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(LANE_SCRIPTS)/first_placement.tcl $(LANE_SCRIPTS)/scan_stitch.tcl $(LANE_SCRIPTS)/eco_room.tcl,PLACEMENT))
+$(eval $(call lane_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,PINS))
+$(eval $(call lane_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
+$(eval $(call lane_stage,3_4_place_resized,3_3_place_gp.odb,,PLACEMENT))
+$(eval $(call lane_stage,3_5_place_dp,3_4_place_resized.odb,,PLACEMENT,do-3_place do-3_place.sdc))
+
+.PHONY: fde_lane-synth fde_lane-floorplan fde_lane-place
+fde_lane-synth: $(LANE_RESULTS)/1_synth.odb
+fde_lane-floorplan: $(LANE_RESULTS)/2_4_floorplan_pdn.odb
+fde_lane-place: $(LANE_RESULTS)/3_5_place_dp.odb
+
+# GATE
+# The flow through global placement, held to its constraints, macros and supplies.
+# The flow's own constraints (functional, scan enable free) and both modes as signed off
+# are read. Shift mode is held only to its names, because the timer passes no clock
+# through a clock gate whose test enable is held high.
+# $(call lane_checks,DATABASE,SDC FILES,EDITS,ENDPOINTS,SCAN ENABLE FREE,LOG)
+lane_checks = CHECK_DB=$(1) CHECK_SDC="$(2)" CHECK_EDITS="$(3)" CHECK_ENDPOINTS=$(4) \
+    $(if $(5),FLOW_SCAN_EN_FREE=1,env -u FLOW_SCAN_EN_FREE) \
+    $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/checks.tcl RUN_LOG_NAME_STEM=$(6)
+.PHONY: fde_lane-gate
+fde_lane-gate: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(call lane_checks,$<,$(FDE_LANE_SDC),,1,free,gate_flow)
+	$(call lane_checks,$<,$(FDE_LANE_SDC),,1,,gate_func)
+	$(call lane_checks,$<,$(FDE_LANE_SHIFT_SDC),,0,,gate_shift)
+
+# GATE CASES
+# Each bad input must fail the gate, for its own reason.
+# $(call lane_gate_case,NAME,SDC FILES,EDITS,EXPECTED)
+define lane_gate_case
+	if $(call lane_checks,$(LANE_RESULTS)/3_3_place_gp.odb,$(2),$(3),1,free,case_$(1)) > /dev/null; then \
+	    echo "CASE $(1): the gate passed a bad input"; exit 1; fi
+	grep "GATE FAIL: $(4)" $(FDE_LANE_BUILD)/logs/asap7/fde_lane/base/case_$(1).log
+	@echo "CASE $(1): failed as expected"
+endef
+LANE_CASES = $(FDE_LANE_ROOT)/tests/cases
+.PHONY: fde_lane-gate-cases
+fde_lane-gate-cases: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(call lane_gate_case,unconstrained,$(FDE_LANE_SDC) $(LANE_CASES)/fde_lane_unconstrained.sdc,,timing setup is incomplete)
+	$(call lane_gate_case,unmatched,$(FDE_LANE_SDC) $(LANE_CASES)/fde_lane_unmatched.sdc,,constraint matches nothing)
+	$(call lane_gate_case,macro_overlap,$(FDE_LANE_SDC),$(LANE_CASES)/fde_lane_macro_overlap.tcl,macros .* overlap)
+	$(call lane_gate_case,supply_open,$(FDE_LANE_SDC),$(LANE_CASES)/fde_lane_supply_open.tcl,supply pin)
+
+# EQUIVALENCE
+# The last netlist of the gate's flow against the RTL, with scan held off.
+# $(call lane_equivalence,FOLDER,DATABASE,EDITS)
+define lane_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(call reference,fde_lane,$(LANE_LIBS),$(1)/in/reference.v,$(FDE_LANE_PARAMETERS),$(FDE_LANE_FILES),scan_out) \
+	    > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	NETLIST_DB=$(2) NETLIST_FILE=$(1)/in/netlist.v NETLIST_EDITS="$(3)" \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/netlist.tcl RUN_LOG_NAME_STEM=netlist > $(1)/netlist.log
+	cp -r $(FDE_LANE_BUILD)/synth/stages $(1)/in/stages
+	$(foreach lib,$(LANE_LIBS),$(if $(filter %.gz,$(lib)),zcat $(lib) > $(1)/in/$(notdir $(lib:.gz=)),cp $(lib) $(1)/in/);)
+	$(call equivalence_job,$(1),fde_lane,$(LANE_LIBS:.gz=),clk,scan_en: 0,rst_n: 0,16,1800)
+	cd "$$(realpath $(1))" && $(EQUIVALENCE)
+endef
+.PHONY: fde_lane-eqcheck fde_lane-eqcheck-case
+fde_lane-eqcheck: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(call lane_equivalence,$(FDE_LANE_BUILD)/eqcheck,$<,)
+fde_lane-eqcheck-case: $(LANE_RESULTS)/3_3_place_gp.odb
+	if ( $(call lane_equivalence,$(FDE_LANE_BUILD)/eqcheck_case,$<,$(LANE_CASES)/fde_lane_netlist_fault.tcl) ); then \
+	    echo "CASE netlist_fault: the equivalence check passed a bad netlist"; exit 1; fi
+	@echo "CASE netlist_fault: failed as expected"
+
+# PICTURE
+FDE_LANE_PICTURE ?= $(FDE_LANE_ROOT)/runs/fde_lane_placed.png
+.PHONY: fde_lane-picture
+fde_lane-picture: $(LANE_RESULTS)/3_5_place_dp.odb
+	DEF_DB=$< DEF_FILE=$(FDE_LANE_BUILD)/3_place.def \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/def.tcl RUN_LOG_NAME_STEM=def > /dev/null
+	PICTURE_DEF=$(FDE_LANE_BUILD)/3_place.def PICTURE_FILE=$(FDE_LANE_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_BUILD) FDE_LANE_ROOT=$(FDE_LANE_ROOT) \
+	    run RUN_SCRIPT=$(LANE_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture > /dev/null
+
+# TIMING REPORT
+# $(call lane_report,DATABASE,SDC FILES,REPORT)
+lane_report = REPORT_DB=$(1) REPORT_SDC="$(2)" REPORT_FILE=$(3) env -u FLOW_SCAN_EN_FREE \
+    $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report > /dev/null
+.PHONY: fde_lane-report
+fde_lane-report: $(LANE_RESULTS)/3_5_place_dp.odb
+	$(call lane_report,$<,$(FDE_LANE_SDC),$(FDE_LANE_BUILD)/place_func.rpt)
+	$(call lane_report,$<,$(FDE_LANE_SHIFT_SDC),$(FDE_LANE_BUILD)/place_shift.rpt)
+	head -3 $(FDE_LANE_BUILD)/place_func.rpt $(FDE_LANE_BUILD)/place_shift.rpt

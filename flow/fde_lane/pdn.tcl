@@ -1,0 +1,23 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# M1 and M2 rails under M5 straps every 5.4 um for each net, which are the lane's supply
+# pins and cross every SRAM. There are no M4 straps: pdngen drops the M2 to M5 via
+# stacks of every rail within half a micron of one (PDN-0178), whether the strap lies
+# over a rail of its own net or between rails.
+define_pdn_grid -name lane -voltage_domains CORE -pins M5
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+
+# SRAM GRID
+# The SRAMs' supply pins are M4 bars across their width, joined to the M5 straps above.
+define_pdn_grid -name sram -macro -cells fakeram7_256x32 -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,18 @@
+# Draws a lane layout from its DEF into a PNG. The supply straps are left out of the
+# picture, so that the cells and SRAMs show.
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
+save_image -resolution 0.1 $::env(PICTURE_FILE)

@@ -1,0 +1,66 @@
+# Times a placed lane in one mode, with placement parasitics: the worst setup paths at
+# the slow corner and the worst hold paths at the fast corner, and the figures.
+# REPORT_DB names the database, REPORT_SDC the constraints, REPORT_FILE the report.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REPORT_DB)
+foreach sdc $::env(REPORT_SDC) {
+    read_sdc $sdc
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set report [open $::env(REPORT_FILE) w]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts $report [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui $hold]]
+close $report
+
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -fields {slew cap} >> $::env(REPORT_FILE)
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
+report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $::env(REPORT_FILE)
+report_tns >> $::env(REPORT_FILE)
+
+# SRAM STAGES
+set srams [get_cells -filter "ref_name == fakeram7_256x32" *]
+
+report_checks -path_delay max -corner slow -from $srams -group_path_count 5 -format end >> $::env(REPORT_FILE)
+report_checks -path_delay max -corner slow -from $srams -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
+report_checks -path_delay max -corner slow -to $srams -group_path_count 5 -format end >> $::env(REPORT_FILE)
+report_checks -path_delay min -corner fast -to $srams -group_path_count 5 -format end >> $::env(REPORT_FILE)
+
+# ECO ROOM
+# Density in each ECO fence against the lane's, cells over free area.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+proc placed_density {block box} {
+    set used 0.0
+    set blocked 0.0
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        set dx [expr {min([$cell xMax], [lindex $box 2]) - max([$cell xMin], [lindex $box 0])}]
+        set dy [expr {min([$cell yMax], [lindex $box 3]) - max([$cell yMin], [lindex $box 1])}]
+        if {$dx <= 0 || $dy <= 0} continue
+        if {[[$inst getMaster] isBlock]} {
+            set blocked [expr {$blocked + double($dx) * $dy}]
+        } else {
+            set used [expr {$used + double($dx) * $dy}]
+        }
+    }
+    set area [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+    expr {$used / ($area - $blocked)}
+}
+set report [open $::env(REPORT_FILE) a]
+set core [$block getCoreArea]
+puts $report [format "lane density %.3f" [placed_density $block [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        puts $report [format "ECO fence %s: density %.3f over %.1f x %.1f um, %d cells in its group" [$region getName] \
+            [placed_density $block $corners] [expr {double([$box dx]) / $micron}] [expr {double([$box dy]) / $micron}] \
+            [llength [[lindex [$region getGroups] 0] getInsts]]]
+    }
+}
+close $report
