@@ -170,9 +170,9 @@ module fde_bin_dist (
     end
   end
 
-  // cycles since the last beat of the last complete block, held at the minimum gap
+  // cycles since a complete block ended, held at the minimum gap once another block opens
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || opens) begin
       gap_count <= MIN_GAP;
     end else if (closes) begin
       gap_count <= 6'd1;

@@ -131,7 +131,7 @@ module fde_nvar_est (
 
   always_ff @(posedge clk) begin
     product_high <= mean * est_inv_pow[15:8];
-    product_low <= 16'((mean * est_inv_pow[7:0]) >> 8);
+    product_low <= 16'((24'(mean) * est_inv_pow[7:0]) >> 8);
   end
 
   // mean * INV_POW fits in 32 bits, so usat(., 16) of its top half is the top half
