@@ -146,20 +146,29 @@ define lane_equivalence
 	cd "$$(realpath $(1))" && $(EQUIVALENCE)
 endef
 .PHONY: fde_lane-eqcheck fde_lane-eqcheck-case
+LANE_EQ_FOLDER ?= $(FDE_LANE_BUILD)/eqcheck
+LANE_EQ_EDITS ?=
 fde_lane-eqcheck: $(LANE_RESULTS)/3_3_place_gp.odb
-	$(call lane_equivalence,$(FDE_LANE_BUILD)/eqcheck,$<,)
+	$(call lane_equivalence,$(LANE_EQ_FOLDER),$<,$(LANE_EQ_EDITS))
+
+# The check must find a gate that the bad input changes.
 fde_lane-eqcheck-case: $(LANE_RESULTS)/3_3_place_gp.odb
-	if ( $(call lane_equivalence,$(FDE_LANE_BUILD)/eqcheck_case,$<,$(LANE_CASES)/fde_lane_netlist_fault.tcl) ); then \
+	if $(MAKE) --no-print-directory -f $(FDE_LANE_ROOT)/flow/fde_lane.mk fde_lane-eqcheck \
+	    LANE_EQ_FOLDER=$(FDE_LANE_BUILD)/eqcheck_case LANE_EQ_EDITS=$(LANE_CASES)/fde_lane_netlist_fault.tcl; then \
 	    echo "CASE netlist_fault: the equivalence check passed a bad netlist"; exit 1; fi
+	grep "Verdict: NOT-EQUIVALENT" $(FDE_LANE_BUILD)/eqcheck_case/eqcheck.log
 	@echo "CASE netlist_fault: failed as expected"
+
+# DEF
+# For the tools that read no database: sign-off's early run and the pictures.
+$(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb
+	DEF_DB=$< DEF_FILE=$@ $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/def.tcl RUN_LOG_NAME_STEM=def_$* > /dev/null
 
 # PICTURE
 FDE_LANE_PICTURE ?= $(FDE_LANE_ROOT)/runs/fde_lane_placed.png
 .PHONY: fde_lane-picture
-fde_lane-picture: $(LANE_RESULTS)/3_5_place_dp.odb
-	DEF_DB=$< DEF_FILE=$(FDE_LANE_BUILD)/3_place.def \
-	    $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/def.tcl RUN_LOG_NAME_STEM=def > /dev/null
-	PICTURE_DEF=$(FDE_LANE_BUILD)/3_place.def PICTURE_FILE=$(FDE_LANE_PICTURE) QT_QPA_PLATFORM=offscreen \
+fde_lane-picture: $(LANE_RESULTS)/3_5_place_dp.def
+	PICTURE_DEF=$< PICTURE_FILE=$(FDE_LANE_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_BUILD) FDE_LANE_ROOT=$(FDE_LANE_ROOT) \
 	    run RUN_SCRIPT=$(LANE_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture > /dev/null
 

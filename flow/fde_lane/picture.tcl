@@ -15,4 +15,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.1 $::env(PICTURE_FILE)
+save_image -resolution 0.15 $::env(PICTURE_FILE)
