@@ -159,6 +159,21 @@ fde_lane-eqcheck-case: $(LANE_RESULTS)/3_3_place_gp.odb
 	grep "Verdict: NOT-EQUIVALENT" $(FDE_LANE_BUILD)/eqcheck_case/eqcheck.log
 	@echo "CASE netlist_fault: failed as expected"
 
+# VIEWS
+# The lane's abstract for the top, from the placed lane: timing before the clock tree,
+# so the lane's registers count as clocked at its clock pin.
+LANE_VIEWS = $(FDE_LANE_BUILD)/views
+# $(call lane_view,CORNER,NAME)
+lane_view = VIEW_DB=$(LANE_RESULTS)/3_5_place_dp.odb VIEW_SDC=$(FDE_LANE_SDC) VIEW_FOLDER=$(LANE_VIEWS) \
+    VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
+    $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=view_$(2) > /dev/null
+$(LANE_VIEWS)/fde_lane.lef: $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
+	mkdir -p $(LANE_VIEWS)
+	$(call lane_view,slow,SS)
+	$(call lane_view,fast,FF)
+.PHONY: fde_lane-views
+fde_lane-views: $(LANE_VIEWS)/fde_lane.lef
+
 # DEF
 # For the tools that read no database: sign-off's early run and the pictures.
 $(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb
