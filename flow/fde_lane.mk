@@ -161,7 +161,8 @@ fde_lane-eqcheck-case: $(LANE_RESULTS)/3_3_place_gp.odb
 
 # VIEWS
 # The lane's abstract for the top, from the placed lane: timing before the clock tree,
-# so the lane's registers count as clocked at its clock pin.
+# so the lane's registers count as clocked at its clock pin. The typical view is for
+# sign-off's typical corner.
 LANE_VIEWS = $(FDE_LANE_BUILD)/views
 # $(call lane_view,CORNER,NAME)
 lane_view = VIEW_DB=$(LANE_RESULTS)/3_5_place_dp.odb VIEW_SDC=$(FDE_LANE_SDC) VIEW_FOLDER=$(LANE_VIEWS) \
@@ -170,6 +171,7 @@ lane_view = VIEW_DB=$(LANE_RESULTS)/3_5_place_dp.odb VIEW_SDC=$(FDE_LANE_SDC) VI
 $(LANE_VIEWS)/fde_lane.lef: $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
 	mkdir -p $(LANE_VIEWS)
 	$(call lane_view,slow,SS)
+	$(call lane_view,typ,TT)
 	$(call lane_view,fast,FF)
 .PHONY: fde_lane-views
 fde_lane-views: $(LANE_VIEWS)/fde_lane.lef
