@@ -82,13 +82,27 @@ module fde_collect (
     end
   end
 
+  // the pointers stay below six, so the two spare codes read the last entry
+  logic [15:0] queue_head;
+
+  always_comb begin
+    case (queue_read)
+      3'd0: queue_head = queue_value[0];
+      3'd1: queue_head = queue_value[1];
+      3'd2: queue_head = queue_value[2];
+      3'd3: queue_head = queue_value[3];
+      3'd4: queue_head = queue_value[4];
+      default: queue_head = queue_value[5];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      current_nvar <= queue_value[queue_read];
+      current_nvar <= queue_head;
     end
   end
 
-  assign block_nvar_out = queue_pop ? queue_value[queue_read] : current_nvar;
+  assign block_nvar_out = queue_pop ? queue_head : current_nvar;
 
   // EAST PORT REGISTER
   logic output_beat;

@@ -119,7 +119,6 @@ module fde_nvar_est (
   logic [23:0]        product_high;
   logic [15:0]        product_low;
   logic [15:0]        inst;
-  logic signed [16:0] difference;
   logic signed [16:0] step;
   logic [15:0]        pending_state;
 
@@ -140,10 +139,8 @@ module fde_nvar_est (
   end
 
   always_ff @(posedge clk) begin
-    difference <= $signed({1'b0, inst}) - $signed({1'b0, state});
+    step <= ($signed({1'b0, inst}) - $signed({1'b0, state})) >>> est_smooth;
   end
-
-  assign step = difference >>> est_smooth;
 
   always_ff @(posedge clk) begin
     pending_state <= 16'($signed({1'b0, state}) + step);
@@ -183,6 +180,27 @@ module fde_nvar_est (
     end
   end
 
+  // the pointers stay below three, so the fourth code reads the last entry
+  logic [10:0] head_count;
+  logic [25:0] head_sum;
+
+  always_comb begin
+    case (queue_read)
+      2'd0: begin
+        head_count = queue_count[0];
+        head_sum = queue_sum[0];
+      end
+      2'd1: begin
+        head_count = queue_count[1];
+        head_sum = queue_sum[1];
+      end
+      default: begin
+        head_count = queue_count[2];
+        head_sum = queue_sum[2];
+      end
+    endcase
+  end
+
   // EVENT DELAY
   // taken: the block ended; queued: its figures are in the queue; update: the state takes the new value
   logic [EVENT_DELAY-1:0] taken_pipe;
@@ -215,8 +233,8 @@ module fde_nvar_est (
       err_count <= 11'd0;
       err_sum <= 26'd0;
     end else if (event_taken) begin
-      err_count <= event_queued ? queue_count[queue_read] : 11'd0;
-      err_sum <= event_queued ? queue_sum[queue_read] : 26'd0;
+      err_count <= event_queued ? head_count : 11'd0;
+      err_sum <= event_queued ? head_sum : 26'd0;
     end
   end
 
