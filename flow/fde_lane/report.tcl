@@ -19,6 +19,7 @@ puts $report [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" \
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -fields {slew cap} >> $::env(REPORT_FILE)
+report_checks -path_delay max -corner slow -group_path_count 12 -endpoint_path_count 1 -format short >> $::env(REPORT_FILE)
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
 report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $::env(REPORT_FILE)
 report_tns >> $::env(REPORT_FILE)
@@ -30,6 +31,13 @@ report_checks -path_delay max -corner slow -from $srams -group_path_count 5 -for
 report_checks -path_delay max -corner slow -from $srams -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
 report_checks -path_delay max -corner slow -to $srams -group_path_count 5 -format end >> $::env(REPORT_FILE)
 report_checks -path_delay min -corner fast -to $srams -group_path_count 5 -format end >> $::env(REPORT_FILE)
+
+# ECO STAGES
+# The stages that the ECO changes keep at least 150 ps of slack.
+foreach pattern $::env(LANE_ECO_REGISTERS) {
+    set registers [lmap cell [get_cells $pattern] {expr {[string match ICG* [get_property $cell ref_name]] ? [continue] : $cell}}]
+    report_checks -path_delay max -corner slow -to $registers -format end >> $::env(REPORT_FILE)
+}
 
 # ECO ROOM
 # Density in each ECO fence against the lane's, cells over free area.
