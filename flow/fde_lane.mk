@@ -176,6 +176,22 @@ $(LANE_VIEWS)/fde_lane.lef: $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_SCRIPTS)/vie
 .PHONY: fde_lane-views
 fde_lane-views: $(LANE_VIEWS)/fde_lane.lef
 
+# FLOORPLAN CHECK
+# The placed lane and its settings held to the floorplan and scan targets.
+.PHONY: fde_lane-check fde_lane-check-case
+fde_lane-check: $(LANE_RESULTS)/3_5_place_dp.def
+	python3 $(FDE_LANE_ROOT)/scripts/check_floorplan.py --def $< --config $(LANE_CONFIG) --lef $(LANE_LEFS)
+
+# The check must fail on a lane off the outline grid and ratio, with a pin on the north edge.
+fde_lane-check-case:
+	mkdir -p $(FDE_LANE_BUILD)
+	! python3 $(FDE_LANE_ROOT)/scripts/check_floorplan.py --def $(LANE_CASES)/fde_lane_floorplan_bad.def \
+	    --config $(LANE_CONFIG) --lef $(LANE_LEFS) --unstitched > $(FDE_LANE_BUILD)/check_case.log
+	grep "^FAIL outline:grid" $(FDE_LANE_BUILD)/check_case.log
+	grep "^FAIL outline:aspect" $(FDE_LANE_BUILD)/check_case.log
+	grep "^FAIL pins:side.*rx_data\[0\]" $(FDE_LANE_BUILD)/check_case.log
+	@echo "CASE floorplan_bad: failed as expected"
+
 # DEF
 # For the tools that read no database: sign-off's early run and the pictures.
 $(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb
