@@ -168,7 +168,8 @@ LANE_VIEWS = $(FDE_LANE_BUILD)/views
 lane_view = VIEW_DB=$(LANE_RESULTS)/3_5_place_dp.odb VIEW_SDC=$(FDE_LANE_SDC) VIEW_FOLDER=$(LANE_VIEWS) \
     VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
     $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=view_$(2) > /dev/null
-$(LANE_VIEWS)/fde_lane.lef: $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
+$(addprefix $(LANE_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_lane_FF.lib) &: \
+    $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
 	mkdir -p $(LANE_VIEWS)
 	$(call lane_view,slow,SS)
 	$(call lane_view,typ,TT)
