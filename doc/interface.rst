@@ -245,7 +245,7 @@ A block that is opened while the previous block has fewer than 256 beats ends th
 
 The minimum gap is 32 cycles: a block whose ``rx_first`` is sampled at edge t, right after a complete block whose last beat was sampled at t_L, sets ``STATUS.GAP_SHORT`` when ``t - t_L < 32``. A short block sets ``BLOCK_SHORT`` instead.
 
-A block is processed exactly as specified when its ``rx_first`` comes at least 12 edges after the last beat of the block before it, complete or short. At a shorter gap the first beats of the new block meet the last estimate writes of the previous one on a single-port bank. The outputs and estimates of the bins concerned are then unspecified until the next complete CEF block, and so are their errors, which leaves ``ERR_SUM`` and the estimator ``state`` unspecified until the next core reset (``ERR_COUNT`` stays exact).
+A block is processed exactly as specified when its ``rx_first`` comes at least 12 edges after the last beat of the block before it, complete or short. At a shorter gap the first beats of the new block meet the last estimate writes of the previous one on a single-port bank, and the last beats of the previous block may take the new block's settings. The outputs of the beats sampled in the 12 edges before that ``rx_first`` (``eq_valid`` and ``eq_first`` included) are then unspecified, the estimates are unspecified until the next complete CEF block, and so are their errors, which leaves ``ERR_SUM`` and the estimator ``state`` unspecified until the next core reset (``ERR_COUNT`` stays exact).
 
 Registers
 ---------

@@ -404,11 +404,15 @@ class FdeModel:
             if gap < MIN_GAP:
                 self.status |= GAP_SHORT
 
-        # a read that meets the previous block's last estimate writes on the single-port bank
+        # a read that meets the previous block's last estimate writes on the single-port bank,
+        # and the earlier block's last beats may take the new block's settings
         if self.last_beat_edge is not None and t - self.last_beat_edge < SAFE_GAP:
             for lane in range(LANES):
                 for slot in range(2):
                     self.estimates[lane][slot] = [None] * BEATS
+            for edge, out in self.pending_outputs.items():
+                if out.source_edge is not None and out.source_edge > t - SAFE_GAP:
+                    self.pending_outputs[edge] = PortOut(source_edge=out.source_edge)
 
         number = self.block_count
         self.block_count += 1
