@@ -1,9 +1,5 @@
-# Holds a lane database to the flow's gate: no constraint that matches nothing, no
-# unconstrained endpoint, every SRAM legally placed and every supply pin connected.
-# CHECK_DB names the database, CHECK_SDC the constraints of the mode, CHECK_ENDPOINTS
-# whether endpoints are judged, and CHECK_EDITS
-# scripts that are sourced on the database first (the bad inputs of the gate's cases).
-
+# DATABASE
+# CHECK_EDITS are the bad inputs of the gate's cases, applied to the database.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DB)

@@ -1,13 +1,7 @@
-# The ECO adds a floor on the denominator beside the reciprocal and saturation at the
-# output, so the two groups that take it stay below the lane's average density: the
-# input stage of the reciprocal (the registers of its first cycle and their fan-in cone,
-# back to the denominator registers) and the output stage (the cycle-20 registers and
-# their cone). After the first global placement each group gets a square fence of its
-# own, centred where its cells went, whose area holds the group at LANE_ECO_DENSITY
-# percent. The fence stays in the database, so every later placement keeps the room and
-# the ECO's new cells join the group. LANE_ECO_REGISTERS names the registers of each
-# group; clock gates are left out.
-
+# ECO GROUPS
+# A group is the registers that LANE_ECO_REGISTERS names and their fan-in cone, clock
+# gates left out: the reciprocal's first stage back to the denominator registers, and
+# the output stage.
 proc eco_cells {pattern} {
     set registers [get_cells $pattern]
     set registers [lmap cell $registers {expr {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]] ? $cell : [continue]}}]
@@ -31,6 +25,10 @@ proc eco_box {cells} {
     list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]
 }
 
+# FENCES
+# Each group gets an exclusive square fence where its cells went, sized to hold it at
+# LANE_ECO_DENSITY percent, below the lane's average. The fence stays in the database,
+# so later placements keep the room, and the ECO's new cells must join the group.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -1,11 +1,3 @@
-# The five SRAMs stand in a row along the north edge, away from the pin edge. They are
-# paired back to back around shared pin channels: each pair faces one channel, a left
-# one in MY (pins on its east side) and a right one in R0 (pins on its west side), and
-# the last SRAM faces the channel at the east end, nearest the pins. The channels
-# hold the address and data logic and the hold buffers of the SRAM inputs. The row is
-# set on a 2.16 um grid in y, so that the SRAMs' M4 pins lie on track and their edges
-# on row boundaries.
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -29,6 +21,11 @@ if {[llength $srams] != 5} {
 }
 
 # ROW
+# The row runs along the north edge, its bottom on the 2.16 um grid, so that the M4 pins
+# lie on track and the edges on row boundaries. The SRAMs stand back to back in pairs
+# around three pin channels, MY on the west of a channel and R0 on its east, the fifth
+# facing the east channel nearest the pins. The channels hold the address and data
+# logic and the hold buffers of the SRAM inputs.
 set sram_width [[[lindex $srams 0] getMaster] getWidth]
 set sram_height [[[lindex $srams 0] getMaster] getHeight]
 set row_grid [expr {round(2.16 * $micron)}]

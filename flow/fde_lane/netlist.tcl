@@ -1,7 +1,5 @@
-# Writes the netlist of a lane database for the equivalence check, without taps and
-# fill and without the scan outputs, which the check leaves out. NETLIST_EDITS names
-# scripts that are sourced on the database first (the bad input of the check's case).
-
+# DATABASE
+# NETLIST_EDITS is the bad input of the check's case, applied to the database.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(NETLIST_DB)
@@ -9,6 +7,8 @@ foreach edit [env_var_or_empty NETLIST_EDITS] {
     source $edit
 }
 
+# NETLIST
+# The equivalence check leaves the scan outputs out, and reads no taps or fill.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match {scan_out\[*} [$bterm getName]]} {

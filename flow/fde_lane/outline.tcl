@@ -1,15 +1,9 @@
-# The outline follows from the synthesized netlist as placement starts from it, with each
-# flop counted as the scan flop that replaces it after the floorplan (scan_swap.tcl), and
-# from the five SRAMs. The width is a multiple of 0.432 um, the height a multiple of
-# 2.16 um, the aspect ratio within 1% of the target and the starting utilization over
-# the core within half a point of the target. Of those outlines the one nearest the
-# target utilization is taken. A frozen outline is given as
-# LANE_OUTLINE (width and height) and is only reported.
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # CELL AREA
+# Each flop counts as the scan flop that replaces it after the floorplan, since
+# placement starts from that netlist.
 set cell_area 0.0
 set macro_area 0.0
 set db [ord::get_db]
@@ -29,6 +23,9 @@ set filled [expr {$cell_area + $macro_area}]
 puts [format "Lane cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # SEARCH
+# Width on 0.432 um, height on 2.16 um, aspect within 1% and utilization over the core
+# within half a point; the outline nearest the target wins. A frozen outline is given
+# as LANE_OUTLINE.
 lassign $::env(LANE_CORE_MARGIN) margin_x margin_y
 set width_step 0.432
 set height_step 2.16

@@ -1,6 +1,3 @@
-# Draws a lane layout from its DEF into a PNG. The supply straps are left out of the
-# picture, so that the cells and SRAMs show.
-
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -8,6 +5,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# The supply straps are left out, so that the cells and SRAMs show.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach swire [$net getSWires] {

@@ -1,13 +1,11 @@
-# Every signal pin lies on the south edge, which faces the top's horizontal channel,
-# clustered at the east end, which faces the vertical channel. Pins are on M5 tracks at a
-# pitch of six tracks and skip the tracks under the supply straps. Groups run from west
-# to east in the order of the data flow at the boundary, with the clock in the middle.
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # PIN ORDER
+# Every signal pin is on the south edge, which faces the top's horizontal channel, from
+# the east end, which faces the vertical channel. Groups run west to east in the order
+# of the boundary's data flow, the clock in the middle.
 set groups {
     {cfg_step cfg_nvar cfg_update_en cfg_eq_en}
     {ref_valid ref_data}
@@ -42,6 +40,7 @@ if {[llength $order] != [llength $supplies]} {
 }
 
 # FREE M5 TRACKS
+# Pins keep off the tracks under the supply straps.
 set layer [[ord::get_db_tech] findLayer M5]
 set track_grid [$block findTrackGrid $layer]
 set straps {}

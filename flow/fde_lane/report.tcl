@@ -1,7 +1,3 @@
-# Times a placed lane in one mode, with placement parasitics: the worst setup paths at
-# the slow corner and the worst hold paths at the fast corner, and the figures.
-# REPORT_DB names the database, REPORT_SDC the constraints, REPORT_FILE the report.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)
@@ -11,6 +7,8 @@ foreach sdc $::env(REPORT_SDC) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# FIGURES
+# Setup at the slow corner, hold at the fast one, with placement parasitics.
 set report [open $::env(REPORT_FILE) w]
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]

@@ -1,10 +1,3 @@
-# The scan flops are stitched into the lane's four chains by location, after the first
-# global placement. The flops are cut into four vertical strips of equal count, strip k
-# being chain k. Each chain climbs the west half of its strip and comes back down the
-# east half, snaking across bands of 2.16 um, so it starts and ends near the south edge
-# where its pins are. ASAP7 scan flops have only QN, so every link inverts; the shift
-# simulation accounts for it.
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chains 4
@@ -24,6 +17,10 @@ if {$count < $chains} {
 }
 
 # CHAIN ORDER
+# Four vertical strips of equal count, strip k for chain k. A chain climbs the west half
+# of its strip and comes down the east half, snaking across bands of 2.16 um, so it
+# starts and ends near its pins on the south edge. The scan flops have only QN, so every
+# link inverts.
 proc snake {flops band descending} {
     set ranked [lmap flop $flops {
         lassign $flop x y inst

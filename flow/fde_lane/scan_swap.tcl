@@ -1,7 +1,7 @@
-# Every plain flop becomes the scan flop of the same drive, threshold and polarity
-# (DFFHQNx* to SDFHx*, both with QN), with its scan enable on scan_en. The kit's
-# scan_replace fails on this library, so the swap is done on the database. Scan inputs
-# stay open until the chains are stitched after the first global placement.
+# SCAN FLOPS
+# scan_replace fails on this library, so each DFFHQNx* is swapped on the database for
+# the SDFHx* of the same drive and threshold, both with QN. Scan inputs stay open until
+# the chains are stitched after the first global placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

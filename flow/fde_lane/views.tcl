@@ -1,13 +1,13 @@
-# Writes the lane's abstract for the top: the LEF, and the Liberty view of one corner
-# (VIEW_CORNER), each corner in a session of its own, since with several corners loaded
-# every view takes the slow corner's clock-to-output. The constraints are read without
-# their driving cells, which the timing model would count into every arc.
-
+# CORNER
+# One corner a session, since with several loaded every view takes the slow corner's
+# clock-to-output.
 set ::env(CORNERS) $::env(VIEW_CORNER)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DB)
 
+# CONSTRAINTS
+# Read without the driving cells, which the timing model would count into every arc.
 set source [open $::env(VIEW_SDC)]
 set undriven [open $::env(VIEW_FOLDER)/undriven.sdc w]
 foreach line [split [read $source] "\n"] {
