@@ -68,11 +68,9 @@ $(FDE_LANE_BUILD)/synth/fde_lane.v: $(LANE_KEYS)/synth.key
 	$(SYNTHESIS) > $(FDE_LANE_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_BUILD)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(FDE_LANE_BUILD)/synth.log || true
 
+# The layout flow takes the netlist as SYNTH_NETLIST_FILES and synthesizes nothing.
 $(LANE_RESULTS)/1_synth.odb: $(FDE_LANE_BUILD)/synth/fde_lane.v
-	mkdir -p $(LANE_RESULTS)
-	cp $< $(LANE_RESULTS)/1_2_yosys.v
-	cp $(FDE_LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
-	FLOW_SCAN_EN_FREE=1 $(LANE_FLOW) do-1_synth
+	FLOW_SCAN_EN_FREE=1 $(LANE_FLOW) do-yosys do-1_synth
 
 # FLOORPLAN
 # $(call lane_stage,STAGE,PREVIOUS,SCRIPTS,SECTIONS,COPIES)

@@ -7,7 +7,8 @@ SRAM_LIB = $(PLATFORM_HOME)/lib/NLDM/fakeram7_256x32.lib
 export DESIGN_NAME = fde_lane
 export DESIGN_NICKNAME = fde_lane
 export PLATFORM = asap7
-export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/fde_lane.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(FDE_LANE_ROOT)/constraints/fde_lane_func.sdc
 
 # LIBRARIES
