@@ -43,7 +43,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/fde_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": ["fakeram7_256x32", "fakeram_256x128", "fde_lane"],
   "platform": "asap7",
   "flow": {"config": "flow/minke_fde/config.mk", "sdc": ["constraints/minke_fde_func.sdc"]},
   "goal": {"figure": "bench_max_latency_cycles", "claimed": 22},
