@@ -61,5 +61,6 @@ export LANE_FLOW_SCRIPTS = $(LANE_FLOW)
 export PLACE_DENSITY = 0.64
 export LANE_ECO_REGISTERS = u_equalizer.u_reciprocal.*_13* u_equalizer.*_20*
 export LANE_ECO_DENSITY = 35
+export LANE_ECO_CLEARANCE = $(MACRO_ROWS_HALO_X)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -25,6 +25,32 @@ proc eco_box {cells} {
     list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]
 }
 
+# The free place nearest the centre, on the row grid and every eighth site, clear of
+# the SRAMs with their halos and of the other fence, so that the fence has all its rows.
+proc eco_place {core blocked x y width height site row} {
+    set best {}
+    for {set left [$core xMin]} {$left + $width <= [$core xMax]} {incr left [expr {8 * $site}]} {
+        for {set bottom [$core yMin]} {$bottom + $height <= [$core yMax]} {incr bottom $row} {
+            set clear 1
+            foreach box $blocked {
+                if {$left < [lindex $box 2] && [lindex $box 0] < $left + $width && $bottom < [lindex $box 3] && [lindex $box 1] < $bottom + $height} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} continue
+            set distance [expr {hypot($left + $width / 2.0 - $x, $bottom + $height / 2.0 - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $left $bottom]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 861 "no room for an ECO fence"
+    }
+    lrange $best 1 2
+}
+
 # FENCES
 # Each group gets an exclusive square fence where its cells went, sized to hold it at
 # LANE_ECO_DENSITY percent, below the lane's average. The fence stays in the database,
@@ -34,6 +60,14 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row [expr {round(0.27 * $micron)}]
 set site [expr {round(0.054 * $micron)}]
+set halo [expr {round($::env(LANE_ECO_CLEARANCE) * $micron)}]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
 set number 0
 foreach pattern $::env(LANE_ECO_REGISTERS) {
     set cells [eco_cells $pattern]
@@ -43,13 +77,13 @@ foreach pattern $::env(LANE_ECO_REGISTERS) {
         set area [expr {$area + double([$box dx]) * [$box dy]}]
     }
     lassign [eco_box $cells] x1 y1 x2 y2
-    set side [expr {sqrt($area * 100.0 / $::env(LANE_ECO_DENSITY))}]
-    set x [expr {max([$core xMin], min([$core xMax] - $side, ($x1 + $x2 - $side) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - $side, ($y1 + $y2 - $side) / 2))}]
-    set left [expr {[$core xMin] + int(($x - [$core xMin]) / $site) * $site}]
-    set bottom [expr {[$core yMin] + int(($y - [$core yMin]) / $row) * $row}]
-    set right [expr {$left + int(ceil($side / $site)) * $site}]
-    set top [expr {$bottom + int(ceil($side / $row)) * $row}]
+    set side [expr {int(ceil(sqrt($area * 100.0 / $::env(LANE_ECO_DENSITY))))}]
+    set width [expr {int(ceil(double($side) / $site)) * $site}]
+    set height [expr {int(ceil(double($side) / $row)) * $row}]
+    lassign [eco_place $core $blocked [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $width $height $site $row] left bottom
+    set right [expr {$left + $width}]
+    set top [expr {$bottom + $height}]
+    lappend blocked [list $left $bottom $right $top]
 
     set name eco_room_$number
     set region [odb::dbRegion_create $block $name]
