@@ -157,6 +157,20 @@ fde_lane-eqcheck-case: $(LANE_RESULTS)/3_3_place_gp.odb
 	grep "Verdict: NOT-EQUIVALENT" $(FDE_LANE_BUILD)/eqcheck_case/eqcheck.log
 	@echo "CASE netlist_fault: failed as expected"
 
+# DROP ESTIMATE
+# Static drop of the placed lane at the slow corner, from an estimated activity, with
+# the worst, the 99.9th percentile and the mean over the cells' supply pins.
+.PHONY: fde_lane-drop
+fde_lane-drop: $(LANE_RESULTS)/3_5_place_dp.odb
+	mkdir -p $(FDE_LANE_BUILD)/drop
+	DROP_DB=$< DROP_SDC=$(FDE_LANE_SDC) DROP_FOLDER=$(FDE_LANE_BUILD)/drop DROP_ACTIVITY=0.1 DROP_SRAM_W=0.004 \
+	    env -u FLOW_SCAN_EN_FREE $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/drop.tcl RUN_LOG_NAME_STEM=drop > /dev/null
+	python3 -c "import csv, sys; \
+	    [print(f'{net}: worst {100 * v[-1] / 0.63:.2f}%, 99.9th percentile {100 * v[int(len(v) * 0.999)] / 0.63:.2f}%, mean {100 * sum(v) / len(v) / 0.63:.3f}% of 0.63 V') \
+	     for net, ref in (('VDD', 0.63), ('VSS', 0.0)) \
+	     for v in [sorted(abs(float(r['Voltage']) - ref) for r in csv.DictReader(open('$(FDE_LANE_BUILD)/drop/' + net + '.csv')))]]" \
+	    | tee $(FDE_LANE_BUILD)/drop/drop.rpt
+
 # VIEWS
 # The lane's abstract for the top, from the placed lane: timing before the clock tree,
 # so the lane's registers count as clocked at its clock pin. The typical view is for
