@@ -5,8 +5,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply straps are left out, so that the cells and SRAMs show.
-foreach net [[ord::get_db_block] getNets] {
+# The supply straps and their pins are left out, so that the cells and SRAMs show.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+foreach net [$block getNets] {
     if {[$net isSpecial]} {
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
