@@ -73,23 +73,23 @@ $(LANE_RESULTS)/1_synth.odb: $(FDE_LANE_BUILD)/synth/fde_lane.v
 	FLOW_SCAN_EN_FREE=1 $(LANE_FLOW) do-yosys do-1_synth
 
 # FLOORPLAN
-# $(call lane_stage,STAGE,PREVIOUS,SCRIPTS,SECTIONS,COPIES)
+# $(call lane_stage,STAGE,PREVIOUS,CONSTRAINTS,SCRIPTS,SECTIONS,COPIES)
 define lane_stage
-$(eval $(call lane_key,$(1),$(LANE_RESULTS)/$(2) $(3),$(4)))
+$(eval $(call lane_key,$(1),$(LANE_RESULTS)/$(2) $(LANE_RESULTS)/$(3) $(4),$(5)))
 $(LANE_RESULTS)/$(1).odb: $(LANE_KEYS)/$(1).key
-	$(LANE_FLOW) do-$(1) $(5)
+	$(LANE_FLOW) do-$(1) $(6)
 endef
-$(eval $(call lane_stage,2_1_floorplan,1_synth.odb,$(LANE_SCRIPTS)/outline.tcl $(LANE_SCRIPTS)/scan_swap.tcl,FLOORPLAN))
-$(eval $(call lane_stage,2_2_floorplan_macro,2_1_floorplan.odb,$(LANE_SCRIPTS)/macros.tcl,MACROS))
-$(eval $(call lane_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,$(LANE_SCRIPTS)/tapcell.tcl,MACROS TAPS))
-$(eval $(call lane_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS)/pins.tcl,MACROS GRID PINS,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call lane_stage,2_1_floorplan,1_synth.odb,1_synth.sdc,$(LANE_SCRIPTS)/outline.tcl $(LANE_SCRIPTS)/scan_swap.tcl,FLOORPLAN))
+$(eval $(call lane_stage,2_2_floorplan_macro,2_1_floorplan.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/macros.tcl,MACROS))
+$(eval $(call lane_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/tapcell.tcl,MACROS TAPS))
+$(eval $(call lane_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS)/pins.tcl,MACROS GRID PINS,do-2_floorplan do-2_floorplan.sdc))
 
 # PLACEMENT
-$(eval $(call lane_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(LANE_SCRIPTS)/first_placement.tcl $(LANE_SCRIPTS)/scan_stitch.tcl $(LANE_SCRIPTS)/eco_room.tcl,PLACEMENT))
-$(eval $(call lane_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,PINS))
-$(eval $(call lane_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
-$(eval $(call lane_stage,3_4_place_resized,3_3_place_gp.odb,,PLACEMENT))
-$(eval $(call lane_stage,3_5_place_dp,3_4_place_resized.odb,,PLACEMENT,do-3_place do-3_place.sdc))
+$(eval $(call lane_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,2_floorplan.sdc,$(LANE_SCRIPTS)/first_placement.tcl $(LANE_SCRIPTS)/scan_stitch.tcl $(LANE_SCRIPTS)/eco_room.tcl,PLACEMENT))
+$(eval $(call lane_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,2_floorplan.sdc,,PINS))
+$(eval $(call lane_stage,3_3_place_gp,3_2_place_iop.odb,2_floorplan.sdc,,PLACEMENT))
+$(eval $(call lane_stage,3_4_place_resized,3_3_place_gp.odb,2_floorplan.sdc,,PLACEMENT))
+$(eval $(call lane_stage,3_5_place_dp,3_4_place_resized.odb,2_floorplan.sdc,,PLACEMENT,do-3_place do-3_place.sdc))
 
 .PHONY: fde_lane-synth fde_lane-floorplan fde_lane-place
 fde_lane-synth: $(LANE_RESULTS)/1_synth.odb
