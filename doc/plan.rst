@@ -49,7 +49,17 @@ There are two modes. In ``func``, ``scan_en`` is 0 and the clocks run at the per
 Lane pipeline
 -------------
 
-Per bin, a lane reads its estimate H and block n's received bin and forms the error against the decision X = D + G, where the top adds the guard-interval reference G. It updates H with the step 2^-k and writes the new estimate to the other bank. It then equalizes block n+2's bin with conj(H') / (abs(H')^2 + noise variance) through a reciprocal. The exact arithmetic is in the Minke-FDE interface specification, section Arithmetic. The estimate has ``EST_WIDTH`` bits each for I and Q. We set it to 14, inside the accepted range of 12 to 16, and the first synthesis confirms it against the estimate of about 25,000 cells a lane.
+Per bin, a lane reads its estimate H and block n's received bin and forms the error against the decision X = D + G, where the top adds the guard-interval reference G. It updates H with the step 2^-k and writes the new estimate to the other bank. It then equalizes block n+2's bin with conj(H') / (abs(H')^2 + noise variance) through a reciprocal. The exact arithmetic is in the Minke-FDE interface specification, section Arithmetic. The estimate has ``EST_WIDTH`` bits each for I and Q, within the accepted range of 12 to 16. The first synthesis of the lane (SS corner, LVT and RVT cells) gave these counts:
+
+=========  ======  =========  ============
+EST_WIDTH  Cells   Registers  Area (um^2)
+=========  ======  =========  ============
+12         15,222  1,968      3,806
+14         16,527  2,064      3,966
+16         17,781  2,168      4,135
+=========  ======  =========  ============
+
+Every width lies well below the estimate of about 25,000 cells a lane, so we set ``EST_WIDTH`` to 16, which comes nearest. The lane is about 7,200 cells smaller than estimated, and the cell area is about 0.23 um^2 a cell rather than 0.12. We neither pad the lane nor cut its function to reach the estimate.
 
 The register stages are counted from the received-spectrum port. The register of cycle c loads c-1 edges after the port register has sampled the beat.
 

@@ -253,7 +253,7 @@ def add_unknown(a, b):
 class FdeModel:
     """Edge-by-edge model of minke_fde as seen at its ports and registers."""
 
-    def __init__(self, width=14, eco=False, gi=None, cef=None, ctrl=CTRL_RESET,
+    def __init__(self, width=16, eco=False, gi=None, cef=None, ctrl=CTRL_RESET,
                  nvar_init=NVAR_INIT_RESET, inv_pow=INV_POW_RESET):
         if not 12 <= width <= 16:
             raise ValueError("EST_WIDTH must be 12 to 16")
@@ -643,7 +643,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the model on a workload and print its figures.")
     parser.add_argument("--cases", help="vector folder (config.hex, gi.hex, cef.hex, stim.hex, expect.hex)")
     parser.add_argument("--blocks", type=int, default=8, help="data blocks of the sustained workload")
-    parser.add_argument("--width", type=int, default=14, help="EST_WIDTH")
+    parser.add_argument("--width", type=int, default=16, help="EST_WIDTH")
     parser.add_argument("--eco", action="store_true", help="denominator floor and output saturation")
     arguments = parser.parse_args(argv)
 

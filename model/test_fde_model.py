@@ -228,10 +228,11 @@ def test_seed_recovers_the_channel():
 def test_banks_across_a_cef_block_and_six_data_blocks():
     driver = Driver()
     driver.reset()
+    width = driver.model.width
     estimate = {}
     for beat in range(fde.BEATS):
         for k in range(4):
-            estimate[(beat, k)] = fde.seed_bin(cef_received(beat)[k], (8192, 0), 14)
+            estimate[(beat, k)] = fde.seed_bin(cef_received(beat)[k], (8192, 0), width)
     received = {}
     edges = standard_run(driver, 6)
     driver.idle(30)
@@ -244,14 +245,17 @@ def test_banks_across_a_cef_block_and_six_data_blocks():
             for beat in range(fde.BEATS):
                 for k in range(4):
                     estimate[(beat, k)], _ = fde.update_bin(estimate[(beat, k)], received[number - 2][beat][k],
-                                                            decisions[beat][k], 4, 1, 14)
+                                                            decisions[beat][k], 4, 1, width)
         assert block.count == (fde.BINS if number >= 3 else 0)
         for beat in range(fde.BEATS):
             out = driver.outputs[edges[number][beat] + 21]
             assert out.eq_valid == 1 and out.eq_first == int(beat == 0)
-            expected = [fde.equalize_bin(estimate[(beat, k)], received[number][beat][k], 64, 14)
+            expected = [fde.equalize_bin(estimate[(beat, k)], received[number][beat][k], 64, width)
                         for k in range(4)]
             assert out.eq_bins == expected
+        # the banks are read at the end, so only each bank's last writer is compared
+        if number < 5:
+            continue
         slot = (number + 1) % 2
         for beat in range(fde.BEATS):
             for k in range(4):

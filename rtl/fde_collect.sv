@@ -119,12 +119,13 @@ module fde_collect (
   end
 
   // the lanes run in lockstep, so lane 0 stands for all four
+  // Compared by identity, because before the first reset every lane's valid is equally unknown.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (lane_eq_valid == {4{lane_eq_valid[0]}});
+    if (rst_n === 1'b1) begin
+      assert (lane_eq_valid === {4{lane_eq_valid[0]}});
     end
-    if (rst_n && lane_eq_valid[0]) begin
-      assert (lane_eq_first == {4{lane_eq_first[0]}});
+    if (rst_n === 1'b1 && lane_eq_valid[0] === 1'b1) begin
+      assert (lane_eq_first === {4{lane_eq_first[0]}});
     end
   end
 

@@ -1,6 +1,6 @@
 // Lane partition of the equalizer, taking one bin of every fourth per cycle.
 module fde_lane #(
-  parameter int EST_WIDTH = 14
+  parameter int EST_WIDTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

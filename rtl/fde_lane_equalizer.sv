@@ -1,6 +1,6 @@
 // MMSE equalization of a bin with the updated estimate, cycles 11 to 21.
 module fde_lane_equalizer #(
-  parameter int EST_WIDTH = 14
+  parameter int EST_WIDTH = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // LMS update of the channel estimate and the squared error, cycles 5 to 10.
 module fde_lane_update #(
-  parameter int EST_WIDTH = 14
+  parameter int EST_WIDTH = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -70,7 +70,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import fde_model as fde
 
 SEED = 7
-WIDTH = 14
+WIDTH = 16
 CTRL = 0x237
 NVAR_INIT = 0x0040
 INV_POW = 1638
