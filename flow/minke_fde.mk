@@ -81,7 +81,7 @@ $(TOP_RESULTS)/1_synth.odb: $(MINKE_FDE_NETLIST)
 	mkdir -p $(TOP_RESULTS)
 	cp $< $(TOP_RESULTS)/1_2_yosys.v
 	cp $(MINKE_FDE_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_FLOW) do-1_synth
+	FLOW_SCAN_EN_FREE=1 $(TOP_FLOW) do-1_synth
 
 # FLOORPLAN
 # $(call top_stage,STAGE,PREVIOUS,SCRIPTS,SECTIONS,COPIES)
@@ -91,13 +91,13 @@ $(TOP_RESULTS)/$(1).odb: $(TOP_KEYS)/$(1).key
 	$(TOP_FLOW) do-$(1) $(5)
 endef
 TOP_GEOMETRY = $(TOP_SCRIPTS)/geometry.tcl
-$(eval $(call top_stage,2_1_floorplan,1_synth.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/outline.tcl $(TOP_SCRIPTS)/keepout.tcl $(TOP_SCRIPTS)/pins.tcl,FLOORPLAN PINS))
+$(eval $(call top_stage,2_1_floorplan,1_synth.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/outline.tcl $(TOP_SCRIPTS)/post_floorplan.tcl $(TOP_SCRIPTS)/keepout.tcl $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_SCRIPTS)/pins.tcl,FLOORPLAN PINS))
 $(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/macros.tcl,MACROS))
 $(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,,MACROS))
 $(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/pdn.tcl,MACROS GRID,do-2_floorplan do-2_floorplan.sdc))
 
 # PLACEMENT
-$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl,PLACEMENT))
+$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl $(TOP_SCRIPTS)/first_placement.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,PLACEMENT))
 $(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,PINS))
 $(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
 $(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,,PLACEMENT))

@@ -22,7 +22,7 @@ export ADDITIONAL_LIBS = $(LANE_LIB_SLOW) $(REFERENCE_LIB)
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/keepout.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export TOP_ASPECT = 1.25
 export TOP_CHANNEL_LIMIT = 12
 export TOP_SOUTH_MARGIN = 4.32
@@ -51,6 +51,7 @@ export TOP_BUMP_ORIGIN = 21.2 25
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/first_placement.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
