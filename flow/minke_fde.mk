@@ -97,11 +97,11 @@ $(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,,MACROS))
 $(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/pdn.tcl,MACROS GRID,do-2_floorplan do-2_floorplan.sdc))
 
 # PLACEMENT
-$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl $(TOP_SCRIPTS)/first_placement.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,PLACEMENT))
+$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl $(TOP_SCRIPTS)/fence_members.tcl $(TOP_SCRIPTS)/first_placement.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,PLACEMENT))
 $(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,PINS))
 $(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
 $(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,,PLACEMENT))
-$(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,,PLACEMENT,do-3_place do-3_place.sdc))
+$(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,$(TOP_SCRIPTS)/fence_buffers.tcl,PLACEMENT,do-3_place do-3_place.sdc))
 
 # CHECK VIEWS
 # The floorplan check and the early sign-off read DEF.

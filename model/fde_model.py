@@ -396,12 +396,13 @@ class FdeModel:
         self._schedule(t + ESTIMATOR_DELAY, self._statistics_event(block, False))
 
     def _open_block(self, t, cef):
+        previous_complete = self.block is not None and self.block.complete
         if self.block is not None and not self.block.complete:
             self._close_short(t)
         gap = None
         if self.last_complete_edge is not None:
             gap = t - self.last_complete_edge
-            if gap < MIN_GAP:
+            if gap < MIN_GAP and previous_complete:
                 self.status |= GAP_SHORT
 
         # a read that meets the previous block's last estimate writes on the single-port bank,
@@ -411,7 +412,7 @@ class FdeModel:
                 for slot in range(2):
                     self.estimates[lane][slot] = [None] * BEATS
             for edge, out in self.pending_outputs.items():
-                if out.source_edge is not None and out.source_edge > t - SAFE_GAP:
+                if out.source_edge is not None and out.source_edge >= t - SAFE_GAP:
                     self.pending_outputs[edge] = PortOut(source_edge=out.source_edge)
 
         number = self.block_count
