@@ -55,6 +55,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/first_placement.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_buffers.tcl
 export TOP_GUARD_CELLS = u_bin_dist.lane_ref_* u_bin_dist.decision_* u_bin_dist.dec_* u_bin_dist.u_gate_dec.*
 export TOP_MACRO_FENCES = u_gi_ram.*/rd_out* guard u_*_ram.* west
+# The timing-driven placer repairs only in its model, since buffers that it kept would
+# join no fence and be placed outside every strip.
 export GPL_KEEP_OVERFLOW = 0
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
