@@ -100,7 +100,7 @@ $(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(TOP_GEOMET
 $(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl $(TOP_SCRIPTS)/fence_members.tcl $(TOP_SCRIPTS)/first_placement.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,PLACEMENT))
 $(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,PINS))
 $(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
-$(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,,PLACEMENT))
+$(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,$(TOP_SCRIPTS)/place_repair.tcl,PLACEMENT))
 $(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,$(TOP_SCRIPTS)/fence_buffers.tcl,PLACEMENT,do-3_place do-3_place.sdc))
 
 # CHECK VIEWS
@@ -109,7 +109,7 @@ $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=write_def_$* \
 	    TOP_DATABASE=$< TOP_DEF=$@
 
-.PHONY: minke_fde-synth minke_fde-floorplan minke_fde-place minke_fde-check minke_fde-picture
+.PHONY: minke_fde-synth minke_fde-floorplan minke_fde-place minke_fde-check minke_fde-picture minke_fde-report
 minke_fde-synth: $(TOP_RESULTS)/1_synth.odb
 minke_fde-floorplan: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
 minke_fde-place: $(TOP_RESULTS)/3_5_place_dp.odb
@@ -131,6 +131,19 @@ minke_fde-check-case:
 	grep -q "^FAIL keepout:routing" $(MINKE_FDE_BUILD)/check_case.log
 	grep -q "^FAIL pins:sides.*rx_data\[0\]" $(MINKE_FDE_BUILD)/check_case.log
 	@echo "The floorplan check fails on the bad case, as it must"
+
+# TIMING REPORT
+# The placed top in each mode as signed off: setup at the slow corner, hold at the fast
+# one, the worst path of each class, the design's size and a global route for congestion.
+# $(call top_report,DATABASE,SDC FILES,NAME)
+top_report = REPORT_DB=$(1) REPORT_SDC="$(2)" REPORT_FILE=$(MINKE_FDE_BUILD)/$(3).rpt \
+    REPORT_CONGESTION=$(MINKE_FDE_BUILD)/$(3)_congestion.rpt env -u FLOW_SCAN_EN_FREE \
+    $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_$(3) > /dev/null
+minke_fde-report: $(TOP_RESULTS)/3_5_place_dp.odb
+	$(call top_report,$<,$(MINKE_FDE_SDC),place_func)
+	$(call top_report,$<,$(MINKE_FDE_SHIFT_SDC),place_shift)
+	head -12 $(MINKE_FDE_BUILD)/place_func.rpt
+	head -1 $(MINKE_FDE_BUILD)/place_shift.rpt
 
 minke_fde-picture: $(TOP_RESULTS)/3_5_place_dp.def
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_LEFS)" \

@@ -52,6 +52,7 @@ export TOP_BUMP_ORIGIN = 21.2 25
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/first_placement.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_buffers.tcl
 export TOP_GUARD_CELLS = u_bin_dist.lane_ref_* u_bin_dist.decision_* u_bin_dist.dec_* u_bin_dist.u_gate_dec.*
 export TOP_MACRO_FENCES = u_gi_ram.*/rd_out* guard u_*_ram.* west
