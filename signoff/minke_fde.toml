@@ -39,20 +39,22 @@ reason = "the scan chains are stitched after the first global placement, and the
 
 # POWER
 # The points stand for the chip's bumps: each rail's are 50 um apart in both directions,
-# and the two rails interleave 25 um apart, on the M9 straps of their own net. Each lane
-# copy carries the power of the lane's own run, so no macro_mw entry is given for it.
+# and the two rails interleave 25 um apart, on the M9 straps of their own net. The rows
+# start 15 um from the south edge, so that the top row stays below the keep-out halo.
+# Each lane copy carries the power of the lane's own run, so no macro_mw entry is given
+# for it.
 [power]
 sources.VDD = [
-    ["M9", 21.2, 25.0], ["M9", 71.2, 25.0], ["M9", 121.2, 25.0], ["M9", 171.2, 25.0], ["M9", 221.2, 25.0],
-    ["M9", 21.2, 75.0], ["M9", 71.2, 75.0], ["M9", 121.2, 75.0], ["M9", 171.2, 75.0], ["M9", 221.2, 75.0],
-    ["M9", 21.2, 125.0], ["M9", 71.2, 125.0], ["M9", 121.2, 125.0], ["M9", 171.2, 125.0], ["M9", 221.2, 125.0],
-    ["M9", 21.2, 175.0], ["M9", 71.2, 175.0], ["M9", 121.2, 175.0], ["M9", 171.2, 175.0], ["M9", 221.2, 175.0],
+    ["M9", 21.2, 15.0], ["M9", 71.2, 15.0], ["M9", 121.2, 15.0], ["M9", 171.2, 15.0], ["M9", 221.2, 15.0],
+    ["M9", 21.2, 65.0], ["M9", 71.2, 65.0], ["M9", 121.2, 65.0], ["M9", 171.2, 65.0], ["M9", 221.2, 65.0],
+    ["M9", 21.2, 115.0], ["M9", 71.2, 115.0], ["M9", 121.2, 115.0], ["M9", 171.2, 115.0], ["M9", 221.2, 115.0],
+    ["M9", 21.2, 165.0], ["M9", 71.2, 165.0], ["M9", 121.2, 165.0], ["M9", 171.2, 165.0], ["M9", 221.2, 165.0],
 ]
 sources.VSS = [
-    ["M9", 46.2, 25.0], ["M9", 96.2, 25.0], ["M9", 146.2, 25.0], ["M9", 196.2, 25.0], ["M9", 246.2, 25.0],
-    ["M9", 46.2, 75.0], ["M9", 96.2, 75.0], ["M9", 146.2, 75.0], ["M9", 196.2, 75.0], ["M9", 246.2, 75.0],
-    ["M9", 46.2, 125.0], ["M9", 96.2, 125.0], ["M9", 146.2, 125.0], ["M9", 196.2, 125.0], ["M9", 246.2, 125.0],
-    ["M9", 46.2, 175.0], ["M9", 96.2, 175.0], ["M9", 146.2, 175.0], ["M9", 196.2, 175.0], ["M9", 246.2, 175.0],
+    ["M9", 46.2, 15.0], ["M9", 96.2, 15.0], ["M9", 146.2, 15.0], ["M9", 196.2, 15.0], ["M9", 246.2, 15.0],
+    ["M9", 46.2, 65.0], ["M9", 96.2, 65.0], ["M9", 146.2, 65.0], ["M9", 196.2, 65.0], ["M9", 246.2, 65.0],
+    ["M9", 46.2, 115.0], ["M9", 96.2, 115.0], ["M9", 146.2, 115.0], ["M9", 196.2, 115.0], ["M9", 246.2, 115.0],
+    ["M9", 46.2, 165.0], ["M9", 96.2, 165.0], ["M9", 146.2, 165.0], ["M9", 196.2, 165.0], ["M9", 246.2, 165.0],
 ]
 
 # LANE LOAD

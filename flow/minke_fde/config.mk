@@ -47,7 +47,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 # GRID
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export TOP_BUMP_PITCH = 50
-export TOP_BUMP_ORIGIN = 21.2 25
+export TOP_BUMP_ORIGIN = 21.2 15
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
