@@ -145,8 +145,10 @@ minke_fde-report: $(TOP_RESULTS)/3_5_place_dp.odb
 	head -12 $(MINKE_FDE_BUILD)/place_func.rpt
 	head -1 $(MINKE_FDE_BUILD)/place_shift.rpt
 
+# PICTURE
+MINKE_FDE_PICTURE ?= $(MINKE_FDE_ROOT)/runs/minke_fde_placed.png
 minke_fde-picture: $(TOP_RESULTS)/3_5_place_dp.def
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_LEFS)" \
-	TOP_PICTURE_PNG=$(MINKE_FDE_BUILD)/minke_fde.png $(OPENROAD) -no_init -exit \
+	TOP_PICTURE_PNG=$(MINKE_FDE_PICTURE) $(OPENROAD) -no_init -exit \
 	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	    > $(MINKE_FDE_BUILD)/picture.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/picture.log; exit 1; }
