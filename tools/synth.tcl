@@ -29,6 +29,16 @@ foreach assignment $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# ECO STAGES
+# The lane's ECO later adds a floor to the denominator ahead of the reciprocal and
+# saturation to the output stage. Their stages are built 250 ps faster than the clock asks,
+# so that at least 150 ps of slack is left after layout for the new logic.
+if {$top eq "fde_lane"} {
+    set eco_pins [get_pins -quiet {u_equalizer.den_12*/D u_equalizer.u_reciprocal.*_13*/D u_equalizer.scaled_*_20*/D}]
+    puts "ECO stage endpoints: [llength $eco_pins]"
+    set_path_margin -to $eco_pins 250
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 write_netlist $out/$top.v

@@ -27,6 +27,11 @@ reference = $(PINNED) $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib))
 # LAYOUT
 LAYOUT_FLOW = $(PINNED) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+# The tree builder spends skew on timing unless -max_skew bounds it, and -no_gate_clones
+# keeps the RTL's clock gates as they are. The flow's CTS_ARGS replaces its defaults.
+# $(call clock_tree_args,MAX_SKEW)
+clock_tree_args = -max_skew $(1) -no_gate_clones
+
 PICTURE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD) NUM_CORES=$(TOOL_THREADS)
 
