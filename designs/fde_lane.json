@@ -42,7 +42,15 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=model",
+      "+test=preamble",
+      "+test=nodec",
+      "+test=gaps",
+      "+test=axi",
+      "+test=resets",
+      "+test=resetlen",
+      "+test=arith"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,18 +39,26 @@ LANE_BARRED = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 FDE_LANE_SYNTH_DONT_USE = $(LANE_BARRED) SDF*
 FDE_LANE_LAYOUT_DONT_USE = $(LANE_BARRED) DFFHQN*
 
+# The clock tree is held to 30 ps of skew, which keeps the port registers well inside
+# sign-off's window around the mean arrival.
+LANE_CLOCK_MAX_SKEW = 30
+LANE_CTS_ARGS = $(call clock_tree_args,$(LANE_CLOCK_MAX_SKEW))
+
 LANE_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_BUILD) \
-    FDE_LANE_ROOT=$(FDE_LANE_ROOT) DONT_USE_CELLS="$(FDE_LANE_LAYOUT_DONT_USE)"
+    FDE_LANE_ROOT=$(FDE_LANE_ROOT) DONT_USE_CELLS="$(FDE_LANE_LAYOUT_DONT_USE)" CTS_ARGS="$(LANE_CTS_ARGS)"
 
 # STAGE KEYS
 # A stage reruns only when the content of its inputs changes: its key is a digest of the
 # files it reads and of its sections of the settings, and is rewritten only when it
-# differs. $(call lane_key,STAGE,FILES,SECTIONS)
+# differs. An underscore in a section's name stands for a space, and TEXT is a setting
+# from outside the settings file.
+# $(call lane_key,STAGE,FILES,SECTIONS,TEXT)
 define lane_key
 $(LANE_KEYS)/$(1).key: $(2) FORCE
 	@mkdir -p $(LANE_KEYS)
 	@{ cat $(2) | sha256sum; \
-	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(section)$$$$/,/^$$$$/' $(LANE_CONFIG);) \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(LANE_CONFIG);) \
+	   $(if $(4),echo '$(4)';) \
 	   echo '$(FDE_LANE_LAYOUT_DONT_USE) $(FDE_LANE_PARAMETERS)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1) is out of date"; fi
 endef
@@ -73,9 +81,9 @@ $(LANE_RESULTS)/1_synth.odb: $(FDE_LANE_BUILD)/synth/fde_lane.v
 	FLOW_SCAN_EN_FREE=1 $(LANE_FLOW) do-yosys do-1_synth
 
 # FLOORPLAN
-# $(call lane_stage,STAGE,PREVIOUS,CONSTRAINTS,SCRIPTS,SECTIONS,COPIES)
+# $(call lane_stage,STAGE,PREVIOUS,CONSTRAINTS,SCRIPTS,SECTIONS,COPIES,TEXT)
 define lane_stage
-$(eval $(call lane_key,$(1),$(LANE_RESULTS)/$(2) $(LANE_RESULTS)/$(3) $(4),$(5)))
+$(eval $(call lane_key,$(1),$(LANE_RESULTS)/$(2) $(LANE_RESULTS)/$(3) $(4),$(5),$(7)))
 $(LANE_RESULTS)/$(1).odb: $(LANE_KEYS)/$(1).key
 	$(LANE_FLOW) do-$(1) $(6)
 endef
@@ -91,10 +99,32 @@ $(eval $(call lane_stage,3_3_place_gp,3_2_place_iop.odb,2_floorplan.sdc,,PLACEME
 $(eval $(call lane_stage,3_4_place_resized,3_3_place_gp.odb,2_floorplan.sdc,,PLACEMENT))
 $(eval $(call lane_stage,3_5_place_dp,3_4_place_resized.odb,2_floorplan.sdc,,PLACEMENT,do-3_place do-3_place.sdc))
 
-.PHONY: fde_lane-synth fde_lane-floorplan fde_lane-place
+# CLOCK TREE
+$(eval $(call lane_stage,4_1_cts,3_place.odb,3_place.sdc,$(LANE_SCRIPTS)/clock_tree.tcl $(LANE_SCRIPTS)/clock_repair.tcl $(FDE_LANE_SDC),CLOCK_TREE REPAIR,do-4_cts,$(LANE_CTS_ARGS)))
+
+# ROUTING
+$(eval $(call lane_stage,5_1_grt,4_cts.odb,4_cts.sdc,,GLOBAL_ROUTE REPAIR))
+$(eval $(call lane_stage,5_2_route,5_1_grt.odb,5_1_grt.sdc,,DETAILED_ROUTE))
+$(eval $(call lane_stage,5_3_fillcell,5_2_route.odb,5_1_grt.sdc,,FINISH,do-5_route do-5_route.sdc))
+
+# FINISH
+# The final database, its DEF for sign-off, netlist and extracted parasitics, then the GDS.
+$(eval $(call lane_stage,6_1_fill,5_route.odb,5_route.sdc,,FINISH,do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call lane_key,6_report,$(LANE_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_1_fill.sdc,FINISH))
+$(addprefix $(LANE_RESULTS)/6_final.,odb def v spef) &: $(LANE_KEYS)/6_report.key
+	$(LANE_FLOW) do-6_report
+$(eval $(call lane_key,gds,$(LANE_RESULTS)/6_final.def,FINISH))
+$(LANE_RESULTS)/6_final.gds: $(LANE_KEYS)/gds.key
+	$(LANE_FLOW) do-gds
+
+.PHONY: fde_lane-synth fde_lane-floorplan fde_lane-place fde_lane-cts fde_lane-grt fde_lane-route fde_lane-final
 fde_lane-synth: $(LANE_RESULTS)/1_synth.odb
 fde_lane-floorplan: $(LANE_RESULTS)/2_4_floorplan_pdn.odb
 fde_lane-place: $(LANE_RESULTS)/3_5_place_dp.odb
+fde_lane-cts: $(LANE_RESULTS)/4_1_cts.odb
+fde_lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+fde_lane-route: $(LANE_RESULTS)/5_3_fillcell.odb
+fde_lane-final: $(LANE_RESULTS)/6_final.gds $(FDE_LANE_BUILD)/views/fde_lane.lef
 
 # GATE
 # The flow through global placement, held to its constraints, macros and supplies.
@@ -172,20 +202,21 @@ fde_lane-drop: $(LANE_RESULTS)/3_5_place_dp.odb
 	    | tee $(FDE_LANE_BUILD)/drop/drop.rpt
 
 # VIEWS
-# The lane's abstract for the top, from the placed lane: timing before the clock tree,
-# so the lane's registers count as clocked at its clock pin. The typical view is for
+# The lane's abstract for the top, from the routed lane and its extracted parasitics, so
+# that the timing carries the lane's own clock insertion delay. The typical view is for
 # sign-off's typical corner.
 LANE_VIEWS = $(FDE_LANE_BUILD)/views
 # $(call lane_view,CORNER,NAME)
-lane_view = VIEW_DB=$(LANE_RESULTS)/3_5_place_dp.odb VIEW_SDC=$(FDE_LANE_SDC) VIEW_FOLDER=$(LANE_VIEWS) \
-    VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
+lane_view = VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_SDC=$(FDE_LANE_SDC) \
+    VIEW_FOLDER=$(LANE_VIEWS) VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
     $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=view_$(2) > /dev/null
 $(addprefix $(LANE_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_lane_FF.lib) &: \
-    $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
+    $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
 	mkdir -p $(LANE_VIEWS)
 	$(call lane_view,slow,SS)
 	$(call lane_view,typ,TT)
 	$(call lane_view,fast,FF)
+	grep -h "mean register clock arrival" $(FDE_LANE_BUILD)/logs/asap7/fde_lane/base/view_*.log
 .PHONY: fde_lane-views
 fde_lane-views: $(LANE_VIEWS)/fde_lane.lef
 
@@ -218,12 +249,31 @@ fde_lane-picture: $(LANE_RESULTS)/3_5_place_dp.def
 	    $(PICTURE_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_BUILD) FDE_LANE_ROOT=$(FDE_LANE_ROOT) \
 	    run RUN_SCRIPT=$(LANE_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture > /dev/null
 
+FDE_LANE_ROUTED_PICTURE ?= $(FDE_LANE_ROOT)/runs/fde_lane_routed.png
+.PHONY: fde_lane-picture-routed
+fde_lane-picture-routed: $(LANE_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_FILE=$(FDE_LANE_ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_BUILD) FDE_LANE_ROOT=$(FDE_LANE_ROOT) \
+	    run RUN_SCRIPT=$(LANE_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture_routed > /dev/null
+
 # TIMING REPORT
-# $(call lane_report,DATABASE,SDC FILES,REPORT)
-lane_report = REPORT_DB=$(1) REPORT_SDC="$(2)" REPORT_FILE=$(3) env -u FLOW_SCAN_EN_FREE \
+# Both modes as signed off, at each stage with its own parasitics.
+# $(call lane_report,DATABASE,SDC FILES,REPORT,CLOCKED,PARASITICS)
+lane_report = REPORT_DB=$(1) REPORT_SDC="$(2)" REPORT_FILE=$(3) REPORT_CLOCKED=$(4) REPORT_PARASITICS=$(5) \
+    env -u FLOW_SCAN_EN_FREE \
     $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report > /dev/null
-.PHONY: fde_lane-report
+# $(call lane_reports,STAGE,DATABASE,CLOCKED,PARASITICS)
+define lane_reports
+	$(call lane_report,$(2),$(FDE_LANE_SDC),$(FDE_LANE_BUILD)/$(1)_func.rpt,$(3),$(4))
+	$(call lane_report,$(2),$(FDE_LANE_SHIFT_SDC),$(FDE_LANE_BUILD)/$(1)_shift.rpt,$(3),$(4))
+	head -3 $(FDE_LANE_BUILD)/$(1)_func.rpt $(FDE_LANE_BUILD)/$(1)_shift.rpt
+endef
+.PHONY: fde_lane-report fde_lane-report-cts fde_lane-report-grt fde_lane-report-final
 fde_lane-report: $(LANE_RESULTS)/3_5_place_dp.odb
-	$(call lane_report,$<,$(FDE_LANE_SDC),$(FDE_LANE_BUILD)/place_func.rpt)
-	$(call lane_report,$<,$(FDE_LANE_SHIFT_SDC),$(FDE_LANE_BUILD)/place_shift.rpt)
-	head -3 $(FDE_LANE_BUILD)/place_func.rpt $(FDE_LANE_BUILD)/place_shift.rpt
+	$(call lane_reports,place,$<,0,placement)
+fde_lane-report-cts: $(LANE_RESULTS)/4_1_cts.odb
+	$(call lane_reports,cts,$<,1,placement)
+fde_lane-report-grt: $(LANE_RESULTS)/5_1_grt.odb
+	$(call lane_reports,grt,$<,1,global_routing)
+fde_lane-report-final: $(LANE_RESULTS)/6_final.spef
+	$(call lane_reports,final,$(LANE_RESULTS)/6_final.odb,1,$<)

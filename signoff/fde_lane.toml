@@ -3,8 +3,8 @@ design = "designs/fde_lane.json"
 
 [files]
 synth = "build/fde_lane/synth/fde_lane.v"
-def = "build/fde_lane/final.def"
-gds = "build/fde_lane/final.gds"
+def = "build/fde_lane/results/asap7/fde_lane/base/6_final.def"
+gds = "build/fde_lane/results/asap7/fde_lane/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -64,3 +64,18 @@ export LANE_ECO_DENSITY = 35
 export LANE_ECO_CLEARANCE = $(MACRO_ROWS_HALO_X)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# The tree's skew bound and the kept clock gates come with the tools' settings. Timing is
+# repaired in the hook, after the constraints are read again with the tree built.
+export PRE_CTS_TCL = $(LANE_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_FLOW)/clock_repair.tcl
+export LANE_SDC = $(FDE_LANE_ROOT)/constraints/fde_lane_func.sdc
+export LANE_ECO_STAGES = u_equalizer.den_12* u_equalizer.u_reciprocal.*_13* u_equalizer.scaled_*_20*
+export LANE_ECO_SETUP_MARGIN = 180
+
+# REPAIR
+# Hold is repaired at the fast corner with a margin for the top's flat timing.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15

@@ -1,14 +1,33 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)
+
+# CLOCKS AND PARASITICS
+# After the tree the port delays count from the mean register arrival, and the clock is
+# propagated. REPORT_PARASITICS is placement, global_routing or a SPEF file.
+set clocked [expr {[env_var_exists_and_non_empty REPORT_CLOCKED] && $::env(REPORT_CLOCKED)}]
+set ::clock_tree_built $clocked
+set parasitics placement
+if {[env_var_exists_and_non_empty REPORT_PARASITICS]} {
+    set parasitics $::env(REPORT_PARASITICS)
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$parasitics in {placement global_routing}} {
+    estimate_parasitics -$parasitics
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $parasitics
+    }
+}
 foreach sdc $::env(REPORT_SDC) {
     read_sdc $sdc
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
 
 # FIGURES
-# Setup at the slow corner, hold at the fast one, with placement parasitics.
+# Setup at the slow corner, hold at the fast one.
 set report [open $::env(REPORT_FILE) w]
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
@@ -24,6 +43,26 @@ report_tns >> $::env(REPORT_FILE)
 
 # SRAM STAGES
 set srams [get_cells -filter "ref_name == fakeram7_256x32" *]
+
+# CLOCK ARRIVAL
+# Mean arrival at the registers against the arrival at each SRAM's clock pin.
+if {$clocked} {
+    set report [open $::env(REPORT_FILE) a]
+    foreach corner {slow fast} {
+        puts $report [format "%s: mean register clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+        foreach sram $srams {
+            set pin [get_pins [get_full_name $sram]/clk]
+            with_output_to_variable text {report_arrival -scene $corner -digits 1 $pin}
+            if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                puts $report [format "%s: %s clock arrival %.1f ps" $corner [get_full_name $pin] [expr {($early + $late) / 2}]]
+            } else {
+                puts $report "$corner: [get_full_name $pin] no clock arrival"
+            }
+        }
+    }
+    close $report
+    report_clock_skew >> $::env(REPORT_FILE)
+}
 
 report_checks -path_delay max -corner slow -from $srams -group_path_count 5 -format end >> $::env(REPORT_FILE)
 report_checks -path_delay max -corner slow -from $srams -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)

@@ -5,11 +5,13 @@ set ::env(CORNERS) $::env(VIEW_CORNER)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
-# Read without the driving cells, which the timing model would count into every arc.
+# Read with the tree built, so that every arc carries the lane's own clock insertion
+# delay, and without the driving cells, which the timing model would count into every arc.
 set source [open $::env(VIEW_SDC)]
-set undriven [open $::env(VIEW_FOLDER)/undriven.sdc w]
+set undriven [open $::env(VIEW_FOLDER)/undriven_$::env(VIEW_NAME).sdc w]
 foreach line [split [read $source] "\n"] {
     if {![string match "set_driving_cell *" [string trim $line]]} {
         puts $undriven $line
@@ -17,9 +19,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $undriven
-read_sdc $::env(VIEW_FOLDER)/undriven.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_FOLDER)/undriven_$::env(VIEW_NAME).sdc
+set_propagated_clock [all_clocks]
+puts [format "%s: mean register clock arrival %.1f ps" $::env(VIEW_NAME) [mean_clock_arrival clk]]
 
 write_timing_model -library_name fde_lane_$::env(VIEW_NAME) $::env(VIEW_FOLDER)/fde_lane_$::env(VIEW_NAME).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
