@@ -47,6 +47,12 @@ overall +31.1 ps, inside the noise estimator), register to lane +154.2, lane to 
 SRAM to X +43.0 and CEF SRAM read +196.4. Hold at FF reads +5.5 ps. Shift mode meets
 setup by 5.3 ns.
 
+The same flow on the lane's views from its routed run (106.704 x 75.6 um, estimate width
+16) gives a west strip of 27.216 um and a synthesis of 5,895 cells. Placed, it reads
++7.5 ps setup (inside the noise estimator), TNS 0, +5.7 ps hold, guard-interval SRAM to
+X +42.9 ps, 8,536 standard cells of 1,251.3 um^2 and 69.0% of the core, and its global
+route overflows 164 tracks. The floorplan check passes all 78 items on both.
+
 Open
 ----
 
@@ -54,4 +60,4 @@ Open
   the guard SRAM's pin face, where the dec bus enters the west strip, and at the north
   strip's corners with the west strip and the keep-out halo. It is not routed yet.
 - The clock tree, hold repair and extracted timing are not run.
-- The lane's views change with its next run, and the top's outline follows them.
+- The lane's views change with each of its runs, and the top's outline follows them.
