@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that decided something. Figures are func mode at SS (setup) and FF
+(hold), 888.9 ps. Placement figures use ideal clocks and estimated parasitics; every
+figure that rests on the typical-only SRAM views is an estimate.
+
+=========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
+Run                                        Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area (um^2)   Record
+=========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
+fde_lane, EST_WIDTH 14                     placement  +24.5     0         n/a       0         n/a    7,936 (die)   fde_lane_placement.rst
+fde_lane, EST_WIDTH 16                     placement  +18.1     0         n/a       n/a       n/a    8,398 (die)   fde_lane_placement.rst
+minke_fde, registers fenced, logic free    placement  -781.6    -35,437   n/a       n/a       n/a    52,656 (die)  minke_fde_placement.rst
+minke_fde, logic by its loads              placement  -339.9    -54,770   n/a       n/a       n/a    52,656 (die)  minke_fde_placement.rst
+minke_fde, setup repair before legalizing  placement  -170.1    -16,951   n/a       n/a       n/a    52,656 (die)  minke_fde_placement.rst
+minke_fde, repair buffers leave fences     placement  +31.1     0         +5.5      655       n/a    52,656 (die)  minke_fde_placement.rst
+minke_fde, lane views at EST_WIDTH 16      placement  +7.5      0         +5.7      164       n/a    n/a           minke_fde_placement.rst
+=========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
