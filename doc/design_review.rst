@@ -3,7 +3,7 @@ Minke-FDE design review
 
 The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16.
 
-A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``scripts/xprop_reset`` is the four-state reset simulation, ``scripts/scan_shift`` the scan shift simulation through every chain and ``scripts/check_floorplan.py`` the floorplan check in CI. Timing, grid and ir are sign-off checks.
+A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, the scan shift simulation through every chain is still to be written, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks. Rows whose cover is a sign-off check or the scan shift simulation are not yet covered, because neither level has reached a whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - The register file's flops are clocked through gates enabled only by write enables. While ``axi_rst_n`` is low and nothing is written, the gated clock never rises, the reset never loads, and the control bits stay unknown in a four-state run, so ``eq_valid`` goes unknown after the first CEF block.
      - serious
      - Every gate enable is ORed with its domain's reset. Valid, first, bank and state flops stay on ungated clocks.
-     - ``scripts/xprop_reset``, ``+test=resetlen``
+     - ``make xprop``, ``+test=resetlen``
    * - 2
      - A group of stages (the reciprocal, say) is gated by the valid at its input. After beat 255 that enable drops, the later stages freeze on earlier beats, and the last bins of the block leave with another beat's reciprocal. In the update group the wrong H' is written back in every block.
      - serious
@@ -47,7 +47,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
    * - 7
      - A ``rx_first`` 8 cycles after the last beat loads new settings while the old block's last beats are still in the pipeline, and before the new noise variance is ready. A third multiply stage also moves the estimate write.
      - moderate
-     - Settings travel down the pipeline with the first beat. The minimum gap is 32 cycles, and a shorter gap or a short block is flagged.
+     - Each stage group takes the block's settings from the beat 0 that passes it, and the top hands the noise variance over at the edge that the specification fixes. The minimum gap is 32 cycles, a shorter gap or a short block is flagged, and results are exact down to a gap of 12 edges. Below that the specification leaves the beats concerned unspecified.
      - ``+test=gaps``
    * - 8
      - On a 0.864 x 4.32 um grid no lane outline is both 1.4:1 and 54% (108.864 x 77.76 um gives 56.2%, 114.912 x 82.08 um gives 50.4%), and the stated 111 x 79 um was on neither grid.
@@ -58,7 +58,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - The scan outputs are tied low in the RTL but driven by the last flop of each chain once stitched, so an equivalence run or a netlist testbench that compares them fails.
      - moderate
      - Equivalence holds ``scan_en`` at 0 and leaves the scan outputs out, and the testbench does not judge them. A shift simulation covers the chains.
-     - ``make eqcheck``, ``scripts/scan_shift``
+     - ``make fde_lane-eqcheck``, scan shift simulation (not yet written)
    * - 10
      - The lanes leave reset one or more cycles after the top's port stage, so a ``rx_first`` in the first cycle after reset is lost in a lane but not in the top.
      - moderate
@@ -92,7 +92,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
    * - 16
      - The top's drop analysis had loads only for its own SRAMs. The lanes draw 80 mW in their SRAMs alone, plus their cells and clock trees, so without their load the top can pass its 2% share while the real drop exceeds 3%.
      - moderate
-     - Each lane copy is loaded with its own total power in the top's analysis, and a lane without a load fails it.
-     - ir
+     - Each lane copy is loaded with its own run's total power in the top's analysis, and the goal ``lane_load_mw`` of the top's sign-off configuration fails when a lane carries less than 20 mW.
+     - ir, goals
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
