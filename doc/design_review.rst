@@ -47,7 +47,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
    * - 7
      - A ``rx_first`` 8 cycles after the last beat loads new settings while the old block's last beats are still in the pipeline, and before the new noise variance is ready. A third multiply stage also moves the estimate write.
      - moderate
-     - Each stage group takes the block's settings from the beat 0 that passes it, and the top hands the noise variance over at the edge that the specification fixes. The minimum gap is 32 cycles, a shorter gap or a short block is flagged, and results are exact down to a gap of 12 edges. Below that the specification leaves the beats concerned unspecified.
+     - The lane takes the block's settings when beat 0 passes its third stage, and the top hands the noise variance over at the edge that the specification fixes. The minimum gap is 32 cycles, a shorter gap or a short block is flagged, and results are exact down to a gap of 12 edges. Below that the specification leaves the beats concerned unspecified.
      - ``+test=gaps``
    * - 8
      - On a 0.864 x 4.32 um grid no lane outline is both 1.4:1 and 54% (108.864 x 77.76 um gives 56.2%, 114.912 x 82.08 um gives 50.4%), and the stated 111 x 79 um was on neither grid.
