@@ -2,6 +2,10 @@
 # Every chain of each level is shifted through its netlist with scan_en held at 1. The
 # netlists are written from the newest database of each flow from placement on, or from
 # SCAN_LANE_DB and SCAN_TOP_DB where given. The flows' own folders are only read.
+# Target names below use BUILD, so it must be set before this file is included.
+ifeq ($(BUILD),)
+$(error BUILD must be set before tests/scan/scan.mk is included)
+endif
 SCAN_BUILD = $(BUILD)/scan
 SCAN_TESTS = $(ROOT)/tests/scan
 SCAN_STAGES = 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_final
