@@ -330,12 +330,14 @@ module fde_bin_dist (
   assign engine_addr = engine_wr_access ? ref_wr_word[9:2] : ref_rd_word[9:2];
 
   // read-modify-write of one bin
+  // Every byte lane of the word is selected by constant index, because a variable
+  // part-select here comes out of flattening with a negative start that one simulator misreads.
   always_comb begin
     wr_old_word = wr_target_cef ? cef_rd : gi_rd;
     wr_new_word = wr_old_word;
-    for (int b = 0; b < 4; b++) begin
-      if (ref_wr_strb[b]) begin
-        wr_new_word[{ref_wr_word[1:0], 2'(b), 3'd0} +: 8] = ref_wr_data[8*b +: 8];
+    for (int b = 0; b < 16; b++) begin
+      if (ref_wr_word[1:0] == 2'(b / 4) && ref_wr_strb[b % 4]) begin
+        wr_new_word[8*b +: 8] = ref_wr_data[8*(b % 4) +: 8];
       end
     end
   end
