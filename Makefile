@@ -6,6 +6,7 @@ include $(ROOT)/flow/minke_fde.mk
 
 SIGNOFF ?= signoff
 BUILD = $(ROOT)/build
+include $(ROOT)/tests/scan/scan.mk
 design_list = $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join($(1)))")
 RTL_FILES = $(call design_list,d['files'])
 BENCH_FILES = $(call design_list,d['bench']['files'])
@@ -32,9 +33,9 @@ sim: $(BUILD)/sim/files.f
 	done; [ -z "$$failed" ]
 
 # SIGN-OFF, FUNCTION
-# lock, design description, testbench and mutants, as CI runs them
+# lock, design description, testbench, coverage and mutants, as CI runs them
 function:
-	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --only lock,design,bench --out $(BUILD)/ci/function
+	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 # SIGN-OFF, EARLY
 # Each level's constraints, at every mode and corner, on the lane's placed DEF and on
@@ -45,7 +46,7 @@ early: $(LANE_RESULTS)/3_3_place_gp.def $(MINKE_FDE_BUILD)/synth/minke_fde.v
 
 # CONTINUOUS INTEGRATION
 test: ci
-ci: model-test function fde_lane-gate fde_lane-gate-cases fde_lane-eqcheck fde_lane-eqcheck-case early fde_lane-check fde_lane-check-case minke_fde-check-case
+ci: model-test xprop xprop-case function fde_lane-gate fde_lane-gate-cases fde_lane-eqcheck fde_lane-eqcheck-case early fde_lane-check fde_lane-check-case minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.
@@ -70,3 +71,4 @@ xprop-case:
 	! $(call simulate,$(BUILD)/xprop_case/files.f,minke_fde_xprop_tb,,$(BUILD)/xprop_case/xprop.log)
 	grep -q '^XPROP FAIL' $(BUILD)/xprop_case/xprop.log
 	@echo "xprop: the check fails on the bad case, as it must"
+
