@@ -91,10 +91,10 @@ $(TOP_RESULTS)/$(1).odb: $(TOP_KEYS)/$(1).key
 	$(TOP_FLOW) do-$(1) $(5)
 endef
 TOP_GEOMETRY = $(TOP_SCRIPTS)/geometry.tcl
-$(eval $(call top_stage,2_1_floorplan,1_synth.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/outline.tcl $(TOP_SCRIPTS)/post_floorplan.tcl $(TOP_SCRIPTS)/keepout.tcl $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_SCRIPTS)/pins.tcl,FLOORPLAN PINS))
+$(eval $(call top_stage,2_1_floorplan,1_synth.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/outline.tcl $(TOP_SCRIPTS)/fastroute.tcl $(TOP_SCRIPTS)/post_floorplan.tcl $(TOP_SCRIPTS)/keepout.tcl $(TOP_SCRIPTS)/scan_swap.tcl,FLOORPLAN))
 $(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/macros.tcl,MACROS))
 $(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,,MACROS))
-$(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/pdn.tcl,MACROS GRID,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/pins.tcl,MACROS GRID PINS,do-2_floorplan do-2_floorplan.sdc))
 
 # PLACEMENT
 $(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl $(TOP_SCRIPTS)/fence_members.tcl $(TOP_SCRIPTS)/first_placement.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,PLACEMENT))

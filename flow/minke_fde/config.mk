@@ -33,8 +33,9 @@ export TOP_KEEPOUT_MARGIN = 2
 export TOP_WEST_CHANNEL = 10
 
 # PINS
-export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
 export TOP_PIN_TRACKS = 2
+export TOP_WEST_PIN_MARGIN = 1.0
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
@@ -68,3 +69,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# Pins are placed one every TOP_PIN_TRACKS tracks, M4 on the west and east edges and M5
-# on the south edge, in a fixed order so the chip sees the same pins in every run. Each
+# Pins are placed after the power grid, one every TOP_PIN_TRACKS tracks, M4 on the west
+# and east edges and M5 on the south edge, in a fixed order so the chip sees the same pins in every run. Each
 # group is centred where its logic meets the edge: rx level with the horizontal channel,
 # dec below the SRAM pin channel, AXI, clocks and scan around the vertical channel and
 # eq around the east mouth of the horizontal channel. Nothing goes on the north edge.
@@ -50,22 +50,62 @@ proc split_bus {block name controls} {
     return [concat [lrange $bits 0 [expr {$half - 1}]] [ports_of $block $controls] [lrange $bits $half end]]
 }
 
-proc place_group {names layer_name centre edge {anchor {}}} {
+# Supply wires on a layer that come within a depth of the south edge, widened by a
+# clearance, as spans of x.
+proc supply_spans {layer_name depth clearance} {
+    set spans {}
+    foreach net [$::floorplan::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name && [$box yMin] < $depth} {
+                    lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+
+proc place_group {names layer_name centre edge {anchor {}} {every {}}} {
     set block $::floorplan::block
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set tracks [expr {$edge eq "south" ? [$grid getGridX] : [$grid getGridY]}]
-    set pitch [expr {$::env(TOP_PIN_TRACKS) * [lindex $tracks 1] - $::env(TOP_PIN_TRACKS) * [lindex $tracks 0]}]
+    if {$every eq ""} {
+        set every $::env(TOP_PIN_TRACKS)
+    }
+    set depth [::floorplan::dbu 0.192]
+    set width [$layer getWidth]
+
+    # South pins stand on the M5 tracks that the grid's straps leave free, two tracks
+    # clear of each strap, because the straps end just above the pins.
+    if {$edge eq "south"} {
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set spans [supply_spans $layer_name [expr {2 * $depth}] [expr {2 * $pitch + $width / 2}]]
+        set tracks [lmap track $tracks {
+            set free 1
+            foreach span $spans {
+                if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+                    set free 0
+                    break
+                }
+            }
+            expr {$free ? $track : [continue]}
+        }]
+    }
+    set pitch [expr {$every * ([lindex $tracks 1] - [lindex $tracks 0])}]
     if {$anchor eq ""} {
         set first [expr {$centre - ([llength $names] - 1) * $pitch / 2}]
     } else {
         set first [expr {$centre - $anchor * $pitch}]
     }
-    set start [lindex $tracks [lsearch -sorted -integer -bisect $tracks $first]]
-    set width [$layer getWidth]
-    set depth [::floorplan::dbu 0.192]
-    set position $start
+    set index [lsearch -sorted -integer -bisect $tracks $first]
+    set start [lindex $tracks $index]
     foreach name $names {
+        set position [lindex $tracks $index]
         switch $edge {
             south { set location [list $position 0]; set size [list $width $depth] }
             west { set location [list 0 $position]; set size [list $depth $width] }
@@ -74,14 +114,28 @@ proc place_group {names layer_name centre edge {anchor {}}} {
         place_pin -pin_name $name -layer $layer_name \
             -location [lmap value $location {::floorplan::um $value}] \
             -pin_size [lmap value $size {::floorplan::um $value}] -force_to_die_boundary
-        set position [expr {$position + $pitch}]
+        incr index $every
     }
     puts "Pins: [llength $names] on the $edge edge, $layer_name, from [::floorplan::um $start]\
-        to [::floorplan::um [expr {$position - $pitch}]] um"
+        to [::floorplan::um $position] um"
 }
 
 # WEST
-place_group [split_bus $block rx_data {{rx_valid up} {rx_first up} {rx_cef up}}] M4 $::floorplan::cross_y west
+# The rx pins enter between the two reference SRAMs, whose M4 obstructions reach the west
+# edge. The guard-interval SRAM is taller than the south lanes, so this gap is narrower
+# than the horizontal channel, and the pins go on every track that keeps them a margin
+# clear of both SRAMs.
+set rx [split_bus $block rx_data {{rx_valid up} {rx_first up} {rx_cef up}}]
+set gap_south [expr {$::floorplan::guard_y + $::floorplan::reference_height}]
+set gap_north $::floorplan::cef_y
+set room [expr {$gap_north - $gap_south - 2 * [::floorplan::dbu $::env(TOP_WEST_PIN_MARGIN)]}]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
+set every [expr {min($::env(TOP_PIN_TRACKS), $room / (([llength $rx] - 1) * $m4_pitch))}]
+if {$every < 1} {
+    utl::error FLW 924 "[llength $rx] rx pins do not fit between the reference SRAMs"
+}
+place_group $rx M4 [expr {($gap_south + $gap_north) / 2}] west {} $every
 
 # EAST
 place_group [split_bus $block eq_data {{eq_valid up} {eq_first up} {eq_nvar down}}] M4 $::floorplan::cross_y east

@@ -81,7 +81,6 @@ close $out
 report_design_area >> $report
 
 # CONGESTION
-# A global route of the placed design, on the flow's layers and adjustment.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# A global route of the placed design, with the layers and adjustments that the
+# floorplan stored in the database.
 global_route -allow_congestion -congestion_report_file $::env(REPORT_CONGESTION) -verbose
