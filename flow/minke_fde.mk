@@ -27,6 +27,7 @@ LANE_VIEWS ?= $(MINKE_FDE_ROOT)/build/fde_lane/views
 LANE_LEF ?= $(LANE_VIEWS)/fde_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/fde_lane_SS.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/fde_lane_FF.lib
+LANE_GDS ?= $(MINKE_FDE_ROOT)/build/fde_lane/results/asap7/fde_lane/base/6_final.gds
 
 # LIBRARIES
 # Slow corner for synthesis. Standard cells come first, the macros last.
@@ -50,16 +51,25 @@ MINKE_FDE_LAYOUT_DONT_USE = $(TOP_BARRED) DFFHQN*
 
 TOP_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(MINKE_FDE_BUILD) \
     MINKE_FDE_ROOT=$(MINKE_FDE_ROOT) DONT_USE_CELLS="$(MINKE_FDE_LAYOUT_DONT_USE)" \
-    LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST)
+    LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) \
+    CTS_ARGS="$(TOP_CTS_ARGS)"
+
+# The clock tree is held to 30 ps of skew, as in the lane, well inside sign-off's window
+# around the mean arrival for port registers.
+TOP_CLOCK_MAX_SKEW = 30
+TOP_CTS_ARGS = $(call clock_tree_args,$(TOP_CLOCK_MAX_SKEW))
 
 # STAGE KEYS
 # A stage reruns only when the content of its inputs changes: its key is a digest of the
-# files it reads and of its sections of the settings. $(call top_key,STAGE,FILES,SECTIONS)
+# files it reads and of its sections of the settings. An underscore in a section's name
+# stands for a space, and TEXT is a setting from outside the settings file.
+# $(call top_key,STAGE,FILES,SECTIONS,TEXT)
 define top_key
 $(TOP_KEYS)/$(1).key: $(2) FORCE
 	@mkdir -p $(TOP_KEYS)
 	@{ cat $(2) | sha256sum; \
-	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(section)$$$$/,/^$$$$/' $(TOP_CONFIG);) \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(TOP_CONFIG);) \
+	   $(if $(4),echo '$(4)';) \
 	   echo '$(MINKE_FDE_LAYOUT_DONT_USE)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1) is out of date"; fi
 endef
@@ -84,9 +94,9 @@ $(TOP_RESULTS)/1_synth.odb: $(MINKE_FDE_NETLIST)
 	FLOW_SCAN_EN_FREE=1 $(TOP_FLOW) do-1_synth
 
 # FLOORPLAN
-# $(call top_stage,STAGE,PREVIOUS,SCRIPTS,SECTIONS,COPIES)
+# $(call top_stage,STAGE,PREVIOUS,SCRIPTS,SECTIONS,COPIES,TEXT)
 define top_stage
-$(eval $(call top_key,$(1),$(TOP_RESULTS)/$(2) $(3),$(4)))
+$(eval $(call top_key,$(1),$(TOP_RESULTS)/$(2) $(3),$(4),$(6)))
 $(TOP_RESULTS)/$(1).odb: $(TOP_KEYS)/$(1).key
 	$(TOP_FLOW) do-$(1) $(5)
 endef
@@ -103,16 +113,48 @@ $(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
 $(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,$(TOP_SCRIPTS)/place_repair.tcl,PLACEMENT))
 $(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,$(TOP_SCRIPTS)/fence_buffers.tcl,PLACEMENT,do-3_place do-3_place.sdc))
 
+# COPIES
+# Files that a stage writes beside its own database.
+$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc: $(TOP_RESULTS)/3_5_place_dp.odb ;
+$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_1_cts.odb ;
+$(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
+$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_3_fillcell.odb ;
+$(TOP_RESULTS)/6_1_fill.sdc: $(TOP_RESULTS)/6_1_fill.odb ;
+
+# CLOCK TREE
+$(eval $(call top_stage,4_1_cts,3_place.odb,$(TOP_RESULTS)/3_place.sdc $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/clock_repair.tcl $(MINKE_FDE_SDC),CLOCK_TREE REPAIR,do-4_cts,$(TOP_CTS_ARGS)))
+
+# ROUTING
+$(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_RESULTS)/4_cts.sdc,GLOBAL_ROUTE REPAIR))
+$(eval $(call top_stage,5_2_route,5_1_grt.odb,$(TOP_RESULTS)/5_1_grt.sdc,DETAILED_ROUTE))
+$(eval $(call top_stage,5_3_fillcell,5_2_route.odb,$(TOP_RESULTS)/5_1_grt.sdc,FINISH,do-5_route do-5_route.sdc))
+
+# FINISH
+# The final database, its DEF for sign-off, netlist and extracted parasitics, then the
+# GDS with the lanes' layout merged in.
+$(eval $(call top_stage,6_1_fill,5_route.odb,$(TOP_RESULTS)/5_route.sdc,FINISH,do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call top_key,6_report,$(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_SCRIPTS)/final_report.tcl,FINISH))
+$(addprefix $(TOP_RESULTS)/6_final.,odb def v spef) &: $(TOP_KEYS)/6_report.key
+	$(TOP_FLOW) do-6_report
+$(eval $(call top_key,gds,$(TOP_RESULTS)/6_final.def $(LANE_GDS),FINISH))
+$(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/gds.key
+	$(TOP_FLOW) do-gds
+
 # CHECK VIEWS
 # The floorplan check and the early sign-off read DEF.
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=write_def_$* \
 	    TOP_DATABASE=$< TOP_DEF=$@
 
-.PHONY: minke_fde-synth minke_fde-floorplan minke_fde-place minke_fde-check minke_fde-picture minke_fde-report
+.PHONY: minke_fde-synth minke_fde-floorplan minke_fde-place minke_fde-cts minke_fde-grt minke_fde-route minke_fde-final
+.PHONY: minke_fde-check minke_fde-picture minke_fde-report
 minke_fde-synth: $(TOP_RESULTS)/1_synth.odb
 minke_fde-floorplan: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
 minke_fde-place: $(TOP_RESULTS)/3_5_place_dp.odb
+minke_fde-cts: $(TOP_RESULTS)/4_1_cts.odb
+minke_fde-grt: $(TOP_RESULTS)/5_1_grt.odb
+minke_fde-route: $(TOP_RESULTS)/5_3_fillcell.odb
+minke_fde-final: $(TOP_RESULTS)/6_final.gds
 
 # The placed design held to the floorplan and scan targets.
 minke_fde-check: $(TOP_RESULTS)/3_5_place_dp.def
@@ -133,17 +175,24 @@ minke_fde-check-case:
 	@echo "The floorplan check fails on the bad case, as it must"
 
 # TIMING REPORT
-# The placed top in each mode as signed off: setup at the slow corner, hold at the fast
-# one, the worst path of each class, the design's size and a global route for congestion.
-# $(call top_report,DATABASE,SDC FILES,NAME)
+# The top in each mode as signed off: setup and hold at each corner, the worst path of
+# each class and the design's size, with placement parasitics and ideal clocks and a
+# global route for congestion, or with the tree and the extracted parasitics.
+# $(call top_report,DATABASE,SDC FILES,NAME,CLOCKED,PARASITICS)
 top_report = REPORT_DB=$(1) REPORT_SDC="$(2)" REPORT_FILE=$(MINKE_FDE_BUILD)/$(3).rpt \
-    REPORT_CONGESTION=$(MINKE_FDE_BUILD)/$(3)_congestion.rpt env -u FLOW_SCAN_EN_FREE \
-    $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_$(3) > /dev/null
+    REPORT_CONGESTION=$(MINKE_FDE_BUILD)/$(3)_congestion.rpt REPORT_CLOCKED=$(4) REPORT_PARASITICS=$(5) \
+    env -u FLOW_SCAN_EN_FREE $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_$(3) > /dev/null
+.PHONY: minke_fde-report-final
 minke_fde-report: $(TOP_RESULTS)/3_5_place_dp.odb
-	$(call top_report,$<,$(MINKE_FDE_SDC),place_func)
-	$(call top_report,$<,$(MINKE_FDE_SHIFT_SDC),place_shift)
+	$(call top_report,$<,$(MINKE_FDE_SDC),place_func,0,placement)
+	$(call top_report,$<,$(MINKE_FDE_SHIFT_SDC),place_shift,0,placement)
 	head -12 $(MINKE_FDE_BUILD)/place_func.rpt
 	head -1 $(MINKE_FDE_BUILD)/place_shift.rpt
+minke_fde-report-final: $(TOP_RESULTS)/6_final.spef
+	$(call top_report,$(TOP_RESULTS)/6_final.odb,$(MINKE_FDE_SDC),final_func,1,$<)
+	$(call top_report,$(TOP_RESULTS)/6_final.odb,$(MINKE_FDE_SHIFT_SDC),final_shift,1,$<)
+	head -14 $(MINKE_FDE_BUILD)/final_func.rpt
+	head -3 $(MINKE_FDE_BUILD)/final_shift.rpt
 
 # PICTURE
 MINKE_FDE_PICTURE ?= $(MINKE_FDE_ROOT)/runs/minke_fde_placed.png
@@ -152,3 +201,11 @@ minke_fde-picture: $(TOP_RESULTS)/3_5_place_dp.def
 	TOP_PICTURE_PNG=$(MINKE_FDE_PICTURE) $(OPENROAD) -no_init -exit \
 	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	    > $(MINKE_FDE_BUILD)/picture.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/picture.log; exit 1; }
+
+MINKE_FDE_ROUTED_PICTURE ?= $(MINKE_FDE_ROOT)/runs/minke_fde_routed.png
+.PHONY: minke_fde-picture-routed
+minke_fde-picture-routed: $(TOP_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_LEFS)" \
+	TOP_PICTURE_PNG=$(MINKE_FDE_ROUTED_PICTURE) $(OPENROAD) -no_init -exit \
+	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
+	    > $(MINKE_FDE_BUILD)/picture_routed.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/picture_routed.log; exit 1; }

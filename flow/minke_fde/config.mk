@@ -64,9 +64,28 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# The tree's skew bound and the kept clock gates come with the tools' settings. Timing is
+# repaired in the hook, after the constraints are read again with the tree built.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
+export TOP_SDC = $(MINKE_FDE_ROOT)/constraints/minke_fde_func.sdc
+export TOP_AXI_CLOCK_BUFFERS = 40
+
+# REPAIR
+# Hold is repaired at both corners, with a margin for flat timing across the levels.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 # Signals stay on M2 to M7. M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+
+# FINISH
+# The lane's GDS is merged into the top's. The reference SRAMs have no layout in the kit.
+export ADDITIONAL_GDS = $(LANE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
