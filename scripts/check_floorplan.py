@@ -193,7 +193,10 @@ def read_def(path):
             words = segment.split()
             if words:
                 design.routed_layers[words[0]] = design.routed_layers.get(words[0], 0) + 1
-                points = [(int(x) / unit, int(y) / unit) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", segment)]
+                points, last = [], [0, 0]
+                for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                    last = [last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)]
+                    points.append((last[0] / unit, last[1] / unit))
                 for (x1, y1), (x2, y2) in zip(points, points[1:]):
                     design.routed.append((words[0], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
     return design

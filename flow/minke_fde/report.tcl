@@ -1,20 +1,46 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)
+
+# CLOCKS AND PARASITICS
+# After the tree the port delays count from the mean register arrival, and the clocks are
+# propagated. REPORT_PARASITICS is placement or a SPEF file, read for each corner.
+set clocked [expr {[env_var_exists_and_non_empty REPORT_CLOCKED] && $::env(REPORT_CLOCKED)}]
+set ::clock_tree_built $clocked
+set parasitics placement
+if {[env_var_exists_and_non_empty REPORT_PARASITICS]} {
+    set parasitics $::env(REPORT_PARASITICS)
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $parasitics
+    }
+}
 foreach sdc $::env(REPORT_SDC) {
     read_sdc $sdc
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
 set report $::env(REPORT_FILE)
 
 # FIGURES
-# Setup at the slow corner, hold at the fast one, with placement parasitics and ideal
-# clocks. The lanes are timed by their Liberty views, so every path here is the top's.
+# Setup and hold at each corner. The lanes are timed by their Liberty views, so every
+# path here is the top's.
 set out [open $report w]
 puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach corner {slow fast} {
+    set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack]
+    set hold [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
+    puts $out [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+        [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : 0}] \
+        [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 0}]]
+}
 
 # PATH CLASSES
 # Worst setup slack of each class of the top's paths at the slow corner.
@@ -83,4 +109,6 @@ report_design_area >> $report
 # CONGESTION
 # A global route of the placed design, with the layers and adjustments that the
 # floorplan stored in the database.
-global_route -allow_congestion -congestion_report_file $::env(REPORT_CONGESTION) -verbose
+if {$parasitics eq "placement"} {
+    global_route -allow_congestion -congestion_report_file $::env(REPORT_CONGESTION) -verbose
+}
