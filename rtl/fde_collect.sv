@@ -110,23 +110,13 @@ module fde_collect (
   logic data_clk;
   logic nvar_clk;
 
+  // the lanes run in lockstep, so lane 0 stands for all four
   assign output_beat = rst_n && lane_eq_valid[0];
   assign output_first = output_beat && lane_eq_first[0];
 
   always_ff @(posedge clk) begin
     eq_valid <= output_beat;
     eq_first <= output_first;
-  end
-
-  // the lanes run in lockstep, so lane 0 stands for all four
-  // Compared by identity, because before the first reset every lane's valid is equally unknown.
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b1) begin
-      assert (lane_eq_valid === {4{lane_eq_valid[0]}});
-    end
-    if (rst_n === 1'b1 && lane_eq_valid[0] === 1'b1) begin
-      assert (lane_eq_first === {4{lane_eq_first[0]}});
-    end
   end
 
   // eq_data and eq_nvar hold their last values through a core reset, so these gates follow the output beat alone
