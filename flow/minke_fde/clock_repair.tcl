@@ -1,9 +1,11 @@
 set block [ord::get_db_block]
 
 # REFERENCE SRAM CLOCKS
-# Each reference SRAM's clock pin joins the clock net of the nearest register that the
-# tree clocks from its own clock port through buffers alone, so the SRAM is clocked with
-# the registers beside it.
+# Each reference SRAM gets a leaf of its own beside the leaf of the nearest register that
+# the tree clocks from the SRAM's clock port through buffers alone: a buffer of that
+# leaf's cell, driven by the same net, so the SRAM is clocked with the registers beside
+# it. Its clock pin is some forty times a flop's, which would slow the edge of a shared
+# leaf past the clock slew limit.
 proc clock_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -65,9 +67,27 @@ foreach {iterm net} $::reference_clocks {
         utl::error FLW 941 "no register on $port near [[$iterm getInst] getName]"
     }
     set leaf [[$best findITerm CLK] getNet]
-    $iterm connect $leaf
-    puts [format "Clock pin of %s joins %s, the leaf of %s, %.1f um away" [[$iterm getInst] getName] \
-        [$leaf getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_buffer ""
+    foreach other [$leaf getITerms] {
+        if {[$other isOutputSignal]} {
+            set leaf_buffer [$other getInst]
+        }
+    }
+    set parent ""
+    foreach other [$leaf_buffer getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            set parent [$other getNet]
+        }
+    }
+    set sram [$iterm getInst]
+    $iterm connect $parent
+    set micron [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell [get_lib_cells */[[$leaf_buffer getMaster] getName]] \
+        -load_pins [get_pins "[$sram getName]/clk"] \
+        -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron}]] \
+        -buffer_name clkbuf_sram -net_name clknet_sram]
+    puts [format "Clock pin of %s on a leaf of its own from %s, beside the leaf of %s, %.1f um away" \
+        [$sram getName] [$parent getName] [$best getName] [expr {$best_distance / double($micron)}]]
 }
 
 # AXI CLOCK DELAY
