@@ -10,6 +10,10 @@ Run                                        Stage      WNS (ps)  TNS (ps)  Hold(p
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
 fde_lane, EST_WIDTH 14                     placement  +24.5     0         n/a       0         n/a    7,936 (die)   fde_lane_placement.rst
 fde_lane, EST_WIDTH 16                     placement  +18.1     0         n/a       n/a       n/a    8,398 (die)   fde_lane_placement.rst
+fde_lane, ECO stages 250 ps in synthesis   placement  +18.0     0         n/a       n/a       n/a    8,067 (die)   fde_lane_routing.rst
+fde_lane, after the clock tree             cts        -3.8      -13.7     +15.0     n/a       n/a    8,067 (die)   fde_lane_routing.rst
+fde_lane, global route                     grt        -1.3      -3.9      +15.1     0         n/a    8,067 (die)   fde_lane_routing.rst
+fde_lane, routed, extracted, sign-off      signoff    +10.9     0         +11.4     0         0      8,067 (die)   fde_lane_routing.rst
 minke_fde, registers fenced, logic free    placement  -781.6    -35,437   n/a       n/a       n/a    52,656 (die)  minke_fde_placement.rst
 minke_fde, logic by its loads              placement  -339.9    -54,770   n/a       n/a       n/a    52,656 (die)  minke_fde_placement.rst
 minke_fde, setup repair before legalizing  placement  -170.1    -16,951   n/a       n/a       n/a    52,656 (die)  minke_fde_placement.rst

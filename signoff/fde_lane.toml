@@ -9,6 +9,10 @@ gds = "build/fde_lane/results/asap7/fde_lane/base/6_final.gds"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The bench is the top's, whose reference memories stand around the lane.
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fde_lane_func.sdc"]
