@@ -221,9 +221,12 @@ $(addprefix $(LANE_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_lane
 fde_lane-views: $(LANE_VIEWS)/fde_lane.lef
 
 # FLOORPLAN CHECK
-# The placed lane and its settings held to the floorplan and scan targets.
+# The placed lane and its settings held to the floorplan and scan targets. The lane is
+# read after its first placement, with the chains stitched, because the target is the
+# starting utilization, before port buffers and repair. Those add about a point by the
+# end of placement (54.5% reads 55.5%).
 .PHONY: fde_lane-check fde_lane-check-case
-fde_lane-check: $(LANE_RESULTS)/3_5_place_dp.def
+fde_lane-check: $(LANE_RESULTS)/3_1_place_gp_skip_io.def
 	python3 $(FDE_LANE_ROOT)/scripts/check_floorplan.py --def $< --config $(LANE_CONFIG) --lef $(LANE_LEFS)
 
 # The check must fail on a lane off the outline grid and ratio, with a pin on the north edge.
