@@ -77,7 +77,8 @@ foreach pattern $::env(LANE_ECO_REGISTERS) {
 }
 
 # ECO ROOM
-# Density in each ECO fence against the lane's, cells over free area.
+# Density in each ECO fence against the lane's, cells over free area. Taps, fill and
+# decaps are left out, since they only take the room that is left.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 proc placed_density {block box} {
@@ -88,6 +89,7 @@ proc placed_density {block box} {
         set dx [expr {min([$cell xMax], [lindex $box 2]) - max([$cell xMin], [lindex $box 0])}]
         set dy [expr {min([$cell yMax], [lindex $box 3]) - max([$cell yMin], [lindex $box 1])}]
         if {$dx <= 0 || $dy <= 0} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
         if {[[$inst getMaster] isBlock]} {
             set blocked [expr {$blocked + double($dx) * $dy}]
         } else {
