@@ -40,9 +40,15 @@ function:
 # SIGN-OFF, EARLY
 # Each level's constraints, at every mode and corner, on the lane's placed DEF and on
 # the top's synthesized netlist.
-early: $(LANE_RESULTS)/3_3_place_gp.def $(MINKE_FDE_BUILD)/synth/minke_fde.v
+# The top is synthesized on the placed lane's views in a build folder of its own, so that
+# CI needs no back end of the lane.
+EARLY_TOP_BUILD = $(BUILD)/ci/minke_fde
+early: $(LANE_RESULTS)/3_3_place_gp.def $(LANE_PLACED_VIEWS)/fde_lane.lef
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(EARLY_TOP_BUILD)/synth/minke_fde.v MINKE_FDE_BUILD=$(EARLY_TOP_BUILD) \
+	    LANE_LEF=$(LANE_PLACED_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(LANE_PLACED_VIEWS)/fde_lane_SS.lib \
+	    LANE_LIB_FAST=$(LANE_PLACED_VIEWS)/fde_lane_FF.lib
 	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def --out $(BUILD)/ci/early_fde_lane
-	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --early $(MINKE_FDE_BUILD)/synth/minke_fde.v --out $(BUILD)/ci/early_minke_fde
+	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --early $(EARLY_TOP_BUILD)/synth/minke_fde.v --out $(BUILD)/ci/early_minke_fde
 
 # CONTINUOUS INTEGRATION
 test: ci

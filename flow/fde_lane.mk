@@ -220,6 +220,18 @@ $(addprefix $(LANE_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_lane
 .PHONY: fde_lane-views
 fde_lane-views: $(LANE_VIEWS)/fde_lane.lef
 
+# Views of the placed lane, with ideal clocks and estimated wires, let the top be
+# synthesized for CI's early sign-off run without the lane's back end.
+LANE_PLACED_VIEWS = $(FDE_LANE_BUILD)/placed_views
+lane_placed_view = VIEW_DB=$(LANE_RESULTS)/3_5_place_dp.odb VIEW_SPEF= VIEW_SDC=$(FDE_LANE_SDC) \
+    VIEW_FOLDER=$(LANE_PLACED_VIEWS) VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
+    $(LANE_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=placed_view_$(2) > /dev/null
+$(addprefix $(LANE_PLACED_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_FF.lib) &: \
+    $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
+	mkdir -p $(LANE_PLACED_VIEWS)
+	$(call lane_placed_view,slow,SS)
+	$(call lane_placed_view,fast,FF)
+
 # FLOORPLAN CHECK
 # The placed lane and its settings held to the floorplan and scan targets. The lane is
 # read after its first placement, with the chains stitched, because the target is the

@@ -5,7 +5,13 @@ set ::env(CORNERS) $::env(VIEW_CORNER)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DB)
-read_spef $::env(VIEW_SPEF)
+
+# The placed lane's views, for CI's early run of the top, have no parasitics to read.
+if {$::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # CONSTRAINTS
 # Read with the tree built, so that every arc carries the lane's own clock insertion
