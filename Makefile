@@ -78,3 +78,22 @@ xprop-case:
 	grep -q '^XPROP FAIL' $(BUILD)/xprop_case/xprop.log
 	@echo "xprop: the check fails on the bad case, as it must"
 
+
+# TARGETS THAT THE SIGN-OFF COMMAND DOES NOT MEASURE
+# SLVT share at each level and the drop of both levels added rail by rail, from each
+# level's final DEF and its whole sign-off run.
+.PHONY: targets targets-case
+targets:
+	python3 $(ROOT)/scripts/check_targets.py \
+	    --level fde_lane=$(LANE_RESULTS)/6_final.def,$(BUILD)/signoff/fde_lane/report.json \
+	    --level minke_fde=$(TOP_RESULTS)/6_final.def,$(BUILD)/signoff/minke_fde/report.json
+
+# The check must fail on a level with two thirds SLVT cells and 2.9% of drop.
+targets-case:
+	! python3 $(ROOT)/scripts/check_targets.py \
+	    --level bad=$(ROOT)/tests/cases/targets_bad/level.def,$(ROOT)/tests/cases/targets_bad/report.json \
+	    --level fde_lane=$(ROOT)/tests/cases/targets_bad/level.def,$(ROOT)/tests/cases/targets_bad/report.json \
+	    > $(BUILD)/targets_case.log
+	grep -q "^FAIL slvt:bad" $(BUILD)/targets_case.log
+	grep -q "^FAIL drop:VDD" $(BUILD)/targets_case.log
+	@echo "The targets check fails on the bad case, as it must"
