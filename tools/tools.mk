@@ -64,3 +64,8 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 EQUIVALENCE = $(PINNED) $(EQCHECK) --config job.yaml
+
+# TIMING SESSIONS
+# The project's own timing scripts (flat timing across the levels) run in the layout tool.
+# $(call timing_session,SCRIPT)
+timing_session = $(PINNED) $(LAYPNR) -exit $(1)
