@@ -97,3 +97,27 @@ targets-case:
 	grep -q "^FAIL slvt:bad" $(BUILD)/targets_case.log
 	grep -q "^FAIL drop:VDD" $(BUILD)/targets_case.log
 	@echo "The targets check fails on the bad case, as it must"
+
+# FLAT TIMING
+# Both levels' extracted netlists and parasitics from their whole sign-off runs, every mode
+# at SS and FF.
+.PHONY: flat-timing
+flat-timing:
+	cd $(ROOT) && $(call timing_session,scripts/flat_timing.tcl)
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command on each, then the
+# project's own checks. Each step runs whatever failed before it, and the target fails at
+# the end if any did.
+SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-top xprop flat-timing targets
+.PHONY: signoff signoff-fde_lane signoff-minke_fde
+signoff-fde_lane: fde_lane-final
+	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --out $(BUILD)/signoff/fde_lane
+signoff-minke_fde: minke_fde-final
+	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --out $(BUILD)/signoff/minke_fde
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory -f $(ROOT)/Makefile $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and every own check passed"
