@@ -51,7 +51,7 @@ MINKE_FDE_LAYOUT_DONT_USE = $(TOP_BARRED) DFFHQN*
 
 TOP_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(MINKE_FDE_BUILD) \
     MINKE_FDE_ROOT=$(MINKE_FDE_ROOT) DONT_USE_CELLS="$(MINKE_FDE_LAYOUT_DONT_USE)" \
-    LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(LANE_GDS) \
+    LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) LANE_GDS=$(TOP_LANE_GDS) \
     CTS_ARGS="$(TOP_CTS_ARGS)"
 
 # The clock tree is held to 30 ps of skew, as in the lane, well inside sign-off's window
@@ -136,7 +136,14 @@ $(eval $(call top_stage,6_1_fill,5_route.odb,$(TOP_RESULTS)/5_route.sdc,FINISH,d
 $(eval $(call top_key,6_report,$(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_SCRIPTS)/final_report.tcl,FINISH))
 $(addprefix $(TOP_RESULTS)/6_final.,odb def v spef) &: $(TOP_KEYS)/6_report.key
 	$(TOP_FLOW) do-6_report
-$(eval $(call top_key,gds,$(TOP_RESULTS)/6_final.def $(LANE_GDS),FINISH))
+# The lane's via cells are renamed after the lane first, because the top's generated
+# vias can carry the same names with other shapes.
+TOP_LANE_GDS = $(MINKE_FDE_BUILD)/lane_gds/fde_lane.gds
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(TOP_LANE_GDS): $(LANE_GDS) $(MINKE_FDE_ROOT)/scripts/lane_gds.py
+	mkdir -p $(dir $@)
+	$(GDS_PYTHON) $(MINKE_FDE_ROOT)/scripts/lane_gds.py $< $@
+$(eval $(call top_key,gds,$(TOP_RESULTS)/6_final.def $(TOP_LANE_GDS),FINISH))
 $(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/gds.key
 	$(TOP_FLOW) do-gds
 
