@@ -51,8 +51,14 @@ early: $(LANE_RESULTS)/3_3_place_gp.def $(LANE_PLACED_VIEWS)/fde_lane.lef
 	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --early $(EARLY_TOP_BUILD)/synth/minke_fde.v --out $(BUILD)/ci/early_minke_fde
 
 # CONTINUOUS INTEGRATION
+# The top's floorplan case writes its log into the top's build folder, which a clean
+# clone does not have.
+.PHONY: ci-folders
+ci-folders:
+	mkdir -p $(MINKE_FDE_BUILD)
+
 test: ci
-ci: model-test xprop xprop-case function fde_lane-gate fde_lane-gate-cases fde_lane-eqcheck fde_lane-eqcheck-case early fde_lane-check fde_lane-check-case minke_fde-check-case
+ci: model-test xprop xprop-case function fde_lane-gate fde_lane-gate-cases fde_lane-eqcheck fde_lane-eqcheck-case early fde_lane-check fde_lane-check-case ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.
