@@ -218,6 +218,17 @@ Utilization       53.6%         4,755.6 / (111.024 x 79.92)
 
 Only the first row changes when the first synthesis gives the measured cell area, and the rest follows by the same steps. At the estimate the exact 1.4:1 outline on the grid, 111.888 x 79.92 um, gives 53.2%, which is outside half a point, so the narrower width is taken. At a height of 79.92 um the rule holds for cell areas from 2,991 to 3,155 um^2, and the estimate lies 9 um^2 above the lower end.
 
+The first synthesis at ``EST_WIDTH`` 16 gave a smaller cell area than the estimate, and the flow derives the outline from it by the same steps. When no outline on the grid meets both tolerances, the flow grows the core margin by whole rows. The lane as built, from its whole sign-off run at commit 8cff237:
+
+====================  =================================  ========================================
+Quantity              Value                              Note
+====================  =================================  ========================================
+Die                   106.704 x 75.6 um (8,066.8 um^2)   247 x 0.432 by 35 x 2.16, ratio 1.411
+Core                  7,887.2 um^2
+Cells                 17,358 synthesized, 19,506 placed  taps, fill and decaps not counted
+Starting utilization  54% within half a point            measured at the first placement
+====================  =================================  ========================================
+
 Inside a lane, the pins lie on the long edge that faces the horizontal channel and cluster at the end nearest the vertical channel. At one pin every 0.192 um (four M5 tracks) the 140 pins take 27 um of the 111 um edge. The five SRAMs stand in a row along the opposite edge, each with its pin channel and room for about five hold buffers an input. Data flows from the pins out to the SRAMs and the arithmetic flows back toward the pins, so the lane's input and output registers sit beside the pin cluster.
 
 Top floorplan
@@ -239,6 +250,8 @@ Ratio               1.2505               within 0.05% of 1.25
 West strip          29.376 um            267.408 - 233.712 - 4.32
 Die area            57,183 um^2
 ==================  ===================  ===========================================================
+
+On the lane as built the top's die is 256.608 x 205.2 um (52,656 um^2, ratio 1.2505), with a vertical channel of 11.688 um (the mirrored copies move 0.024 um so that their pins land on M5 tracks) and a horizontal channel of 10.80 um, as measured by the floorplan check on the placed top. The tables above keep the derivation at the planned lane size.
 
 The die height does not depend on the lane width. A new lane width moves only the cluster width and the west strip, which must keep at least 16.72 um for the reference SRAMs and about 10 um for their pin channel and the input registers.
 
