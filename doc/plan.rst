@@ -226,7 +226,7 @@ Quantity              Value                              Note
 Die                   106.704 x 75.6 um (8,066.8 um^2)   247 x 0.432 by 35 x 2.16, ratio 1.411
 Core                  7,887.2 um^2
 Cells                 17,358 synthesized, 19,506 placed  taps, fill and decaps not counted
-Starting utilization  54% within half a point            measured at the first placement
+Starting utilization  54.47%                             from the outline, within half a point
 ====================  =================================  ========================================
 
 Inside a lane, the pins lie on the long edge that faces the horizontal channel and cluster at the end nearest the vertical channel. At one pin every 0.192 um (four M5 tracks) the 140 pins take 27 um of the 111 um edge. The five SRAMs stand in a row along the opposite edge, each with its pin channel and room for about five hold buffers an input. Data flows from the pins out to the SRAMs and the arithmetic flows back toward the pins, so the lane's input and output registers sit beside the pin cluster.
