@@ -127,3 +127,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and every own check passed"
+
+# The flat timing must fail when the core clock loses 300 ps more to uncertainty.
+.PHONY: flat-timing-case
+flat-timing-case:
+	mkdir -p $(BUILD)/flat_case
+	cd $(ROOT) && ! FLAT_EXTRA_SDC=$(ROOT)/tests/cases/flat_timing_tight.sdc FLAT_LOG_FOLDER=$(BUILD)/flat_case \
+	    $(call timing_session,scripts/flat_timing.tcl) > $(BUILD)/flat_case/flat.log 2>&1
+	grep -q "^FLAT func SS setup -.*FAIL" $(BUILD)/flat_case/flat.log
+	grep -q "^FLAT TIMING FAIL" $(BUILD)/flat_case/flat.log
+	@echo "Flat timing fails on the bad case, as it must"

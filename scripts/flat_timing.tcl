@@ -14,9 +14,13 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 # SESSIONS
 if {![info exists ::env(FLAT_MODE)]} {
     set failed 0
+    set log_folder $root/build/minke_fde/flat
+    if {[info exists ::env(FLAT_LOG_FOLDER)]} {
+        set log_folder $::env(FLAT_LOG_FOLDER)
+    }
     foreach mode $modes {
         foreach corner $corners {
-            set log $root/build/minke_fde/flat/$mode.$corner.log
+            set log $log_folder/$mode.$corner.log
             file mkdir [file dirname $log]
             set ::env(FLAT_MODE) $mode
             set ::env(FLAT_CORNER) $corner
@@ -56,15 +60,17 @@ foreach netlist [list $lane_out/layout/final.v $top_out/layout/final.v] {
 link_design minke_fde
 
 # PARASITICS
-# A flat layout can have a slash in its names, and sign-off then writes the SPEF with
-# another divider, so each file is read with the divider it names.
+# The instance paths below assume the slash divider, so a SPEF written with another one
+# stops the run rather than leaving nets unannotated.
 proc read_parasitics {spef args} {
     if {![file exists $spef]} {
         error "no parasitics $spef"
     }
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    if {$divider ne "/"} {
+        error "$spef uses the divider '$divider'"
+    }
     read_spef {*}$args $spef
-    sta::set_path_divider /
 }
 read_parasitics $top_out/parasitics/$corner.spef
 foreach lane $lanes {
@@ -84,6 +90,11 @@ foreach line [split [read $lane_sdc] \n] {
 }
 close $lane_sdc
 set_propagated_clock [all_clocks]
+
+# a bad case may add constraints of its own
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+    read_sdc $::env(FLAT_EXTRA_SDC)
+}
 
 # SLACK
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
