@@ -9,24 +9,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails and M5 straps feed the top's own cells, and the M5 straps cross each reference
 # SRAM three times for each net. M6 and M7 straps run over the whole die and reach the
-# lanes' M5 supply pins. The M8 and M9 mesh carries the current from the bumps, whose
-# columns lie on M9 straps of their own net: each net's M9 straps are 10 um apart, a
-# fifth of the bump pitch, and the two nets are half a bump pitch apart at the bumps.
+# lanes' M5 supply pins, through which the lanes draw most of the current. The M8 and M9
+# mesh spreads the current from the bumps, whose
+# columns lie on M9 straps of their own net. Each net's M8 and M9 straps are a fifteenth
+# of the bump pitch apart, so the two nets' columns, half a bump pitch apart, fall on
+# straps of their own, and the M8 straps of the two nets straddle each bump row. They
+# are 0.99 um wide, just below the width from which the kit asks 1 um of spacing.
 # The keep-out halo is an obstruction on every layer, so every strap stops at it.
 lassign $::env(TOP_BUMP_ORIGIN) bump_x bump_y
-set mesh_pitch [expr {$::env(TOP_BUMP_PITCH) / 5.0}]
-set mesh_width 1.6
+set mesh_pitch [expr {$::env(TOP_BUMP_PITCH) / 15.0}]
+set mesh_width 0.99
 set mesh_offset [expr {fmod($bump_x, $mesh_pitch)}]
+# A hair under half the pitch, which the grid builder's rounding needs
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width - 0.002}]
+set row_offset [expr {fmod($bump_y, $mesh_pitch) - $mesh_pitch / 4}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 2.124 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 4.312 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $row_offset -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
