@@ -145,6 +145,50 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fde_lane" *] -
     puts "Clock arrival at [get_full_name $pin]: [get_property $pin arrival_max_rise]"
 }
 
+# INPUT PORT HOLD
+# Hold from an input port counts from the mean clock arrival, and routing took up to
+# 16 ps from those paths after they were repaired to the common margin. Registers that
+# capture an input port within a few gates get TOP_PORT_HOLD_MARGIN more hold
+# uncertainty, in the flow's constraints only. Sign-off reads the committed ones. The
+# clocks and the scan enable, which reaches every register, are left out.
+set skipped_ports {clk axi_clk scan_en}
+set port_clock_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skipped_ports || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                } elseif {[$master isSequential]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        lappend port_clock_pins [get_pins "[$inst getName]/CLK"]
+                    }
+                } else {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+puts "Input port registers: [llength $port_clock_pins]"
+set_clock_uncertainty -hold [expr {8.0 + $::env(TOP_PORT_HOLD_MARGIN)}] $port_clock_pins
+
 # REPAIR
 repair_timing_helper
 detailed_placement

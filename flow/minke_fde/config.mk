@@ -77,6 +77,7 @@ export TOP_AXI_CLOCK_BUFFERS = 40
 # Hold is repaired at both corners, with a margin for flat timing across the levels.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
+export TOP_PORT_HOLD_MARGIN = 10
 
 # ROUTING
 # Signals stay on M2 to M7. M8 and M9 carry only the power mesh.
