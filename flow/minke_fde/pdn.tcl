@@ -9,13 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails and M5 straps feed the top's own cells, and the M5 straps cross each reference
 # SRAM three times for each net. M6 and M7 straps run over the whole die and reach the
-# lanes' M5 supply pins, through which the lanes draw most of the current. The M8 and M9
-# mesh spreads the current from the bumps, whose
-# columns lie on M9 straps of their own net. Each net's M8 and M9 straps are a fifteenth
-# of the bump pitch apart, so the two nets' columns, half a bump pitch apart, fall on
-# straps of their own, and the M8 straps of the two nets straddle each bump row. They
-# are 0.99 um wide, just below the width from which the kit asks 1 um of spacing.
-# The keep-out halo is an obstruction on every layer, so every strap stops at it.
+# lanes' M5 supply pins, through which the lanes draw most of the current. The M8 and
+# M9 mesh spreads the current from the bumps, whose columns lie on M9 straps of their
+# own net. Each net's M8 and M9 straps are a fifteenth of the bump pitch apart, so the
+# two nets' columns, half a bump pitch apart, fall on straps of their own, and the M8
+# straps of the two nets straddle each bump row. They are 0.99 um wide, just below the
+# width from which the kit asks 1 um of spacing. The keep-out halo is an obstruction on
+# every layer, so every strap stops at it.
 lassign $::env(TOP_BUMP_ORIGIN) bump_x bump_y
 set mesh_pitch [expr {$::env(TOP_BUMP_PITCH) / 15.0}]
 set mesh_width 0.99
