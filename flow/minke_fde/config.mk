@@ -78,6 +78,9 @@ export TOP_AXI_CLOCK_BUFFERS = 40
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 export TOP_PORT_HOLD_MARGIN = 10
+# Slew is repaired 20% inside the limits, because the long nets of the scan enable's
+# tree came out up to 15% slower extracted than estimated.
+export SLEW_MARGIN = 20
 
 # ROUTING
 # Signals stay on M2 to M7. M8 and M9 carry only the power mesh.

@@ -42,6 +42,18 @@ foreach corner {slow fast} {
         [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 0}]]
 }
 
+# SLEW AND LOAD
+# Pins over Liberty's or the constraints' slew and load limits at each corner, listed
+# beside the report.
+foreach corner {slow fast} {
+    set listing $report.$corner.electrical
+    report_check_types -max_slew -max_capacitance -violators -corner $corner > $listing
+    set channel [open $listing]
+    set count [regexp -all {VIOLATED} [read $channel]]
+    close $channel
+    puts $out "$corner: $count slew and load violations"
+}
+
 # PATH CLASSES
 # Worst setup slack of each class of the top's paths at the slow corner.
 set lanes [get_cells -filter "ref_name == fde_lane" *]
