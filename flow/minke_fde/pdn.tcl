@@ -9,13 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails and M5 straps feed the top's own cells, and the M5 straps cross each reference
 # SRAM three times for each net. M6 and M7 straps run over the whole die and reach the
-# lanes' M5 supply pins, through which the lanes draw most of the current. The M8 and
-# M9 mesh spreads the current from the bumps, whose columns lie on M9 straps of their
-# own net. Each net's M8 and M9 straps are a fifteenth of the bump pitch apart, so the
-# two nets' columns, half a bump pitch apart, fall on straps of their own, and the M8
-# straps of the two nets straddle each bump row. They are 0.99 um wide, just below the
-# width from which the kit asks 1 um of spacing. The keep-out halo is an obstruction on
-# every layer, so every strap stops at it.
+# lanes' M5 supply pins, through which the lanes draw most of the current. M7 straps are
+# 0.64 um, the widest that the kit allows. The M8 and M9 mesh spreads the current from
+# the bumps, whose columns lie on M9 straps of their own net. Each net's M8 and M9
+# straps are a fifteenth of the bump pitch apart, so the two nets' columns, half a bump
+# pitch apart, fall on straps of their own, and the M8 straps of the two nets straddle
+# each bump row. They are 0.99 um wide, just below the width from which the kit asks
+# 1 um of spacing. The keep-out halo is an obstruction on every layer, so every strap
+# stops at it.
 lassign $::env(TOP_BUMP_ORIGIN) bump_x bump_y
 set mesh_pitch [expr {$::env(TOP_BUMP_PITCH) / 15.0}]
 set mesh_width 0.99
@@ -29,7 +30,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 2.124 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 4.312 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.64 -spacing 4.76 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $row_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
