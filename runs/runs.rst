@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Figures are func mode at SS (setup) and FF
 (hold), 888.9 ps. Placement figures use ideal clocks and estimated parasitics; every
-figure that rests on the typical-only SRAM views is an estimate.
+figure that rests on the typical-only SRAM views is an estimate. Routed rows are
+sign-off's figures, whose DRC markers all lie inside the lanes, and whose area is the
+standard cells'.
 
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
 Run                                        Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area (um^2)   Record
@@ -19,4 +21,6 @@ minke_fde, logic by its loads              placement  -339.9    -54,770   n/a   
 minke_fde, setup repair before legalizing  placement  -170.1    -16,951   n/a       n/a       n/a    52,656 (die)  minke_fde_placement.rst
 minke_fde, repair buffers leave fences     placement  +31.1     0         +5.5      655       n/a    52,656 (die)  minke_fde_placement.rst
 minke_fde, lane views at EST_WIDTH 16      placement  +7.5      0         +5.7      164       n/a    n/a           minke_fde_placement.rst
+minke_fde, routed, first sign-off          route      +34.4     0         +10.1     2         794    1,676.9       minke_fde_route.rst
+minke_fde, denser grid, slew margin        route      +33.0     0         +12.7     10        889    1,607.9       minke_fde_route.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

@@ -13,3 +13,18 @@ fde_lane,setup_slack_ns,0.010873
 fde_lane,synth_cells,17364
 fde_lane,timed_endpoints,9186
 fde_lane,wire_length_um,96323.1
+minke_fde,bench_bins_per_cycle,4
+minke_fde,bench_latency_cycles,22
+minke_fde,cell_area_um2,1607.85
+minke_fde,core_area_um2,52656
+minke_fde,die_area_um2,52656
+minke_fde,excepted_endpoints,0
+minke_fde,exceptions,2
+minke_fde,hold_slack_ns,0.012685
+minke_fde,lane_load_mw,39.1842
+minke_fde,period_ns,0.888889
+minke_fde,power_mw,178.829
+minke_fde,setup_slack_ns,0.032957
+minke_fde,synth_cells,5866
+minke_fde,timed_endpoints,7602
+minke_fde,wire_length_um,207842
