@@ -49,8 +49,8 @@ def rail_drops(report_path):
     with open(report_path) as handle:
         report = json.load(handle)
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") != "pass":
-        raise ValueError(f"{report_path}: the ir check did not pass")
+    if not check or check.get("status") not in ("pass", "fail"):
+        raise ValueError(f"{report_path}: the ir check did not run")
     drops = {}
     for item in check.get("items", []):
         name = item.get("name", "")
