@@ -69,3 +69,9 @@ EQUIVALENCE = $(PINNED) $(EQCHECK) --config job.yaml
 # The project's own timing scripts (flat timing across the levels) run in the layout tool.
 # $(call timing_session,SCRIPT)
 timing_session = $(PINNED) $(LAYPNR) -exit $(1)
+
+# $(call equivalence_refuted,FOLDER): the job in FOLDER found a difference
+equivalence_refuted = grep "Verdict: NOT-EQUIVALENT" $(1)/eqcheck.log
+
+# $(call synthesis_summary,LOG): the cell count and clock estimate of a synthesis log
+synthesis_summary = grep -h "FLOW-040" $(1) || true
