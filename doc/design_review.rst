@@ -58,7 +58,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - The scan outputs are tied low in the RTL but driven by the last flop of each chain once stitched, so an equivalence run or a netlist testbench that compares them fails.
      - moderate
      - Equivalence holds ``scan_en`` at 0 and leaves the scan outputs out, and the testbench does not judge them. A shift simulation covers the chains.
-     - ``make fde_lane-eqcheck``, scan shift simulation (not yet written)
+     - ``make fde_lane-equivalence``, scan shift simulation (not yet written)
    * - 10
      - The lanes leave reset one or more cycles after the top's port stage, so a ``rx_first`` in the first cycle after reset is lost in a lane but not in the top.
      - moderate

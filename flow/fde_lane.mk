@@ -74,7 +74,7 @@ $(FDE_LANE_BUILD)/synth/fde_lane.v: $(LANE_KEYS)/synth.key
 	SYNTH_DONT_USE="$(FDE_LANE_SYNTH_DONT_USE)" SYNTH_OUT=$(FDE_LANE_BUILD)/synth \
 	SYNTH_THREADS=$(TOOL_THREADS) FLOW_SCAN_EN_FREE=1 \
 	$(SYNTHESIS) > $(FDE_LANE_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_BUILD)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(FDE_LANE_BUILD)/synth.log || true
+	$(call synthesis_summary,$(FDE_LANE_BUILD)/synth.log)
 
 # The layout flow takes the netlist as SYNTH_NETLIST_FILES and synthesizes nothing.
 $(LANE_RESULTS)/1_synth.odb: $(FDE_LANE_BUILD)/synth/fde_lane.v
@@ -173,18 +173,18 @@ define lane_equivalence
 	$(call equivalence_job,$(1),fde_lane,$(LANE_LIBS:.gz=),clk,scan_en: 0,rst_n: 0,16,1800)
 	cd "$$(realpath $(1))" && $(EQUIVALENCE)
 endef
-.PHONY: fde_lane-eqcheck fde_lane-eqcheck-case
-LANE_EQ_FOLDER ?= $(FDE_LANE_BUILD)/eqcheck
+.PHONY: fde_lane-equivalence fde_lane-equivalence-case
+LANE_EQ_FOLDER ?= $(FDE_LANE_BUILD)/equivalence
 LANE_EQ_EDITS ?=
-fde_lane-eqcheck: $(LANE_RESULTS)/3_3_place_gp.odb
+fde_lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb
 	$(call lane_equivalence,$(LANE_EQ_FOLDER),$<,$(LANE_EQ_EDITS))
 
 # The check must find a gate that the bad input changes.
-fde_lane-eqcheck-case: $(LANE_RESULTS)/3_3_place_gp.odb
-	if $(MAKE) --no-print-directory -f $(FDE_LANE_ROOT)/flow/fde_lane.mk fde_lane-eqcheck \
-	    LANE_EQ_FOLDER=$(FDE_LANE_BUILD)/eqcheck_case LANE_EQ_EDITS=$(LANE_CASES)/fde_lane_netlist_fault.tcl; then \
+fde_lane-equivalence-case: $(LANE_RESULTS)/3_3_place_gp.odb
+	if $(MAKE) --no-print-directory -f $(FDE_LANE_ROOT)/flow/fde_lane.mk fde_lane-equivalence \
+	    LANE_EQ_FOLDER=$(FDE_LANE_BUILD)/equivalence_case LANE_EQ_EDITS=$(LANE_CASES)/fde_lane_netlist_fault.tcl; then \
 	    echo "CASE netlist_fault: the equivalence check passed a bad netlist"; exit 1; fi
-	grep "Verdict: NOT-EQUIVALENT" $(FDE_LANE_BUILD)/eqcheck_case/eqcheck.log
+	$(call equivalence_refuted,$(FDE_LANE_BUILD)/equivalence_case)
 	@echo "CASE netlist_fault: failed as expected"
 
 # DROP ESTIMATE
