@@ -330,3 +330,8 @@ Risks
 - The arithmetic between five macros must meet 1.125 GHz at SS 0.63 V with scan, clock gating, 5% OCV and 27 ps of uncertainty. The stage table leaves six cycles of room.
 - The SRAM views are typical-only, so every figure that rests on their timing is an estimate.
 - The lane outline is chosen on a coarse grid. Cell areas from 2,895 to 2,991 um^2 and from 3,156 to 3,253 um^2 have no outline on it within both tolerances.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 32854e8, after the first whole sign-off run of each level, with the lane outline at 106.704 x 75.6 um (8,066.8 um^2) and the top's die at 256.608 x 205.2 um (52,656.0 um^2). Later RTL changes need a reason from a report, a review or a failing test.
