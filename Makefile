@@ -137,3 +137,9 @@ flat-timing-case:
 	grep -q "^FLAT func SS setup -.*FAIL" $(BUILD)/flat_case/flat.log
 	grep -q "^FLAT TIMING FAIL" $(BUILD)/flat_case/flat.log
 	@echo "Flat timing fails on the bad case, as it must"
+
+# PARTS UNDER WAY
+-include $(ROOT)/tests/eco/eco.mk
+-include $(ROOT)/tests/clock/clock.mk
+-include $(ROOT)/flow/eco.mk
+-include $(ROOT)/flow/handoff.mk

@@ -90,7 +90,19 @@ endef
 $(eval $(call lane_stage,2_1_floorplan,1_synth.odb,1_synth.sdc,$(LANE_SCRIPTS)/outline.tcl $(LANE_SCRIPTS)/scan_swap.tcl,FLOORPLAN))
 $(eval $(call lane_stage,2_2_floorplan_macro,2_1_floorplan.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/macros.tcl,MACROS))
 $(eval $(call lane_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/tapcell.tcl,MACROS TAPS))
-$(eval $(call lane_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS)/pins.tcl,MACROS GRID PINS,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call lane_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS)/post_pdn.tcl $(LANE_SCRIPTS)/sram_vias.tcl $(LANE_SCRIPTS)/pins.tcl,MACROS GRID PINS,do-2_floorplan do-2_floorplan.sdc))
+
+# COPIES
+# Files that a stage writes beside its own database, under the names that the next stage
+# reads.
+$(LANE_RESULTS)/1_synth.sdc: $(LANE_RESULTS)/1_synth.odb ;
+$(LANE_RESULTS)/2_1_floorplan.sdc: $(LANE_RESULTS)/2_1_floorplan.odb ;
+$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc: $(LANE_RESULTS)/2_4_floorplan_pdn.odb ;
+$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc: $(LANE_RESULTS)/3_5_place_dp.odb ;
+$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc: $(LANE_RESULTS)/4_1_cts.odb ;
+$(LANE_RESULTS)/5_1_grt.sdc: $(LANE_RESULTS)/5_1_grt.odb ;
+$(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc: $(LANE_RESULTS)/5_3_fillcell.odb ;
+$(LANE_RESULTS)/6_1_fill.sdc: $(LANE_RESULTS)/6_1_fill.odb ;
 
 # PLACEMENT
 $(eval $(call lane_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,2_floorplan.sdc,$(LANE_SCRIPTS)/first_placement.tcl $(LANE_SCRIPTS)/scan_stitch.tcl $(LANE_SCRIPTS)/eco_room.tcl,PLACEMENT))

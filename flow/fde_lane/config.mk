@@ -44,7 +44,7 @@ export TAPCELL_TCL = $(LANE_FLOW)/tapcell.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # PINS
-export POST_PDN_TCL = $(LANE_FLOW)/pins.tcl
+export POST_PDN_TCL = $(LANE_FLOW)/post_pdn.tcl
 export LANE_PIN_PITCH = 0.288
 export LANE_PIN_EAST_MARGIN = 1.0
 

@@ -17,8 +17,7 @@ add_pdn_stripe -grid lane -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offs
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 
-# SRAM GRID
-# The SRAMs' supply pins are M4 bars across their width, joined to the M5 straps above.
-define_pdn_grid -name sram -macro -cells fakeram7_256x32 -voltage_domains CORE \
-    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid sram -layers {M4 M5}
+# SRAM VIAS
+# The SRAMs' supply pins are M4 bars across their width, which the M5 straps cross. They
+# are joined after the grid by their own vias (sram_vias.tcl), since pdngen's fill the
+# whole bar.
