@@ -190,6 +190,29 @@ def test_equalize_wraps_and_eco_saturates_and_floors():
     assert fde.equalize_bin((0, 0), (100, 100), 0, 14) == (0, 0)
 
 
+def test_eco_floor_and_saturation_bounds():
+    for width in range(12, 17):
+        f = width - 4
+        assert fde.reciprocal(1 << (2 * width - 8)) == (65535, 2 * width - 8)
+
+        # an estimate of two noise units, so that nvar 4094 puts den exactly on the floor
+        h = (1 << (f - 6), 1 << (f - 6))
+        y = (1500, -900)
+        mr = h[0] * y[0] + h[1] * y[1]
+        mi = h[0] * y[1] - h[1] * y[0]
+        floored = (fde.rnd(mr * 65535, width + 9), fde.rnd(mi * 65535, width + 9))
+        for nvar in (0, 1, 1000, 4094):
+            assert fde.equalize_bin(h, y, nvar, width, eco=True) == floored
+        above = fde.equalize_bin(h, y, 5000, width, eco=True)
+        assert above == fde.equalize_bin(h, y, 5000, width) and above != floored
+        assert fde.equalize_bin((0, 0), y, 0, width, eco=True) == (0, 0)
+
+        # |H'| = 1 with full-scale Y leaves 14 bits at both ends
+        full = fde.equalize_bin((1 << f, 0), (2047, -2048), 0, width, eco=True)
+        assert full == (8191, -8192)
+        assert fde.equalize_bin((1 << f, 0), (2047, -2048), 0, width) != full
+
+
 def test_update_direction():
     generator = random.Random(5)
     true = (700, -300)
