@@ -168,8 +168,8 @@ minke_fde-check: $(TOP_RESULTS)/3_5_place_dp.def
 	python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $< --config $(TOP_CONFIG) \
 	    --lef $(TOP_LEFS) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
 
-# The check must fail on a top with a mirrored lane turned, a keep-out left open on M7 and
-# a pin off the die edge.
+# The check must fail on a top with a mirrored lane turned, a keep-out left open on M7, a
+# pin off the die edge, and no grid over the lanes or under the bumps.
 .PHONY: minke_fde-check-case
 minke_fde-check-case:
 	! python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $(MINKE_FDE_ROOT)/tests/cases/minke_fde_floorplan_bad.def \
@@ -179,6 +179,8 @@ minke_fde-check-case:
 	grep -q "^FAIL macros:u_lane1:orientation" $(MINKE_FDE_BUILD)/check_case.log
 	grep -q "^FAIL keepout:routing" $(MINKE_FDE_BUILD)/check_case.log
 	grep -q "^FAIL pins:sides.*rx_data\[0\]" $(MINKE_FDE_BUILD)/check_case.log
+	grep -q "^FAIL grid:u_lane0:VDD:m7" $(MINKE_FDE_BUILD)/check_case.log
+	grep -q "^FAIL bumps:VDD:" $(MINKE_FDE_BUILD)/check_case.log
 	@echo "The floorplan check fails on the bad case, as it must"
 
 # TIMING REPORT
@@ -216,3 +218,34 @@ minke_fde-picture-routed: $(TOP_RESULTS)/6_final.def
 	TOP_PICTURE_PNG=$(MINKE_FDE_ROUTED_PICTURE) $(OPENROAD) -no_init -exit \
 	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	    > $(MINKE_FDE_BUILD)/picture_routed.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/picture_routed.log; exit 1; }
+
+# BUMP MAP
+# The sign-off configuration includes the bump map as points on the M9 straps, which
+# scripts/bump_map.py writes from the routed top's grid. It is committed, and rewritten
+# here only when the bump map or the grid changes.
+TOP_BUMP_PAD = 16
+TOP_BUMP_LATTICE = 4 14
+# $(call bump_map,OUTPUTS)
+bump_map = python3 $(MINKE_FDE_ROOT)/scripts/bump_map.py --def $(TOP_RESULTS)/6_final.def \
+    --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD) --origin $(TOP_BUMP_LATTICE) \
+    --keepout $(TOP_KEEPOUT) $(TOP_KEEPOUT_HALO) $(1)
+TOP_BUMP_PITCH = $(shell awk '/^export TOP_BUMP_PITCH/ {print $$4}' $(TOP_CONFIG))
+TOP_KEEPOUT = $(shell awk '/^export TOP_KEEPOUT =/ {print $$4, $$5}' $(TOP_CONFIG))
+TOP_KEEPOUT_HALO = $(shell awk '/^export TOP_KEEPOUT_HALO/ {print $$4}' $(TOP_CONFIG))
+.PHONY: minke_fde-bumps
+minke_fde-bumps: $(TOP_RESULTS)/6_final.def
+	$(call bump_map,--toml $(MINKE_FDE_ROOT)/signoff/minke_fde_bumps.toml)
+
+# DROP ESTIMATE
+# Static drop of the routed top at the slow corner, fed at the bump pads, with estimated
+# activity in the top's cells and each lane copy at its own run's power.
+TOP_DROP_LANE_W ?= 0.040
+.PHONY: minke_fde-drop
+minke_fde-drop: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(MINKE_FDE_BUILD)/drop
+	$(call bump_map,--vsrc $(MINKE_FDE_BUILD)/drop --volts 0.63)
+	DROP_DB=$(TOP_RESULTS)/6_final.odb DROP_SDC=$(MINKE_FDE_SDC) DROP_FOLDER=$(MINKE_FDE_BUILD)/drop \
+	DROP_ACTIVITY=0.1 DROP_SRAM_W=0.009 DROP_LANE_W=$(TOP_DROP_LANE_W) \
+	    env -u FLOW_SCAN_EN_FREE $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/drop.tcl RUN_LOG_NAME_STEM=drop > /dev/null
+	python3 $(MINKE_FDE_ROOT)/scripts/drop_summary.py --volts 0.63 $(MINKE_FDE_BUILD)/drop/VDD.csv $(MINKE_FDE_BUILD)/drop/VSS.csv \
+	    | tee $(MINKE_FDE_BUILD)/drop/drop.rpt

@@ -29,10 +29,14 @@ REFERENCE = "fakeram_256x128"
 REFERENCE_ORIENTATION = "FN"
 CEF_PATTERN = re.compile(r"cef", re.I)
 STRAPS_OVER_SRAM = 2
+# The top's M6 and M7 straps of each net over the lanes, derived in the plan.
+LANE_FEED_PITCH = 5.4
 TOP_LAYER = {LANE: "M5", TOP: "M7"}
 TOP_SUPPLY_LAYER = {LANE: "M5", TOP: "M9"}
 SUPPLY_PIN_LAYER = {LANE: "M5", TOP: "M9"}
-BUMP_PITCH = 50.0
+# Farthest that a point of the die outside the keep-out may lie from a contact point of a
+# bump pad of each rail, about a step of the checkerboard (the pitch over root two).
+BUMP_REACH = 36.0
 SIDES = [("west", re.compile(r"rx_")), ("east", re.compile(r"eq_")),
          ("south", re.compile(r"dec_|s_axi_|clk$|axi_clk$|rst_n$|axi_rst_n$|scan_"))]
 LANE_CHAINS = 4
@@ -524,6 +528,37 @@ def check_top(design, macros, layers, settings, signoff, unstitched):
         report(len(values) == 4 and max(values) - min(values) <= 0.1 and max(values) <= 10.0, "lanes:cross",
                "nearest lane pins " + ", ".join(f"{value:.3f}" for value in values) + " um from the vertical channel's centre line")
 
+        # Lane supply: every M5 supply pin of a lane is crossed by an M6 strap of its net at
+        # least every LANE_FEED_PITCH, and M7 straps of each net run over the lane at most
+        # that far apart.
+        for name, (lx, ly, ux, uy, orient, master) in lanes.items():
+            for net in ("VDD", "VSS"):
+                pins = []
+                for layer, a, b, c, d in master.pins.get(net, ("", "", []))[2]:
+                    if layer != "M5":
+                        continue
+                    corners = [transform(orient, a, b, master.width, master.height), transform(orient, c, d, master.width, master.height)]
+                    pins.append((lx + min(p[0] for p in corners), ly + min(p[1] for p in corners),
+                                 lx + max(p[0] for p in corners), ly + max(p[1] for p in corners)))
+                shapes = design.special.get(net, [])
+                m6 = [shape for shape in shapes if shape[0] == "M6" and shape[3] - shape[1] > shape[4] - shape[2]]
+                short = 0
+                for pin in pins:
+                    middle = (pin[0] + pin[2]) / 2
+                    crossings = sorted((shape[2] + shape[4]) / 2 for shape in m6
+                                       if shape[1] <= middle <= shape[3] and pin[1] <= (shape[2] + shape[4]) / 2 <= pin[3])
+                    edges = [pin[1]] + crossings + [pin[3]]
+                    if not crossings or max(b - a for a, b in zip(edges, edges[1:])) > LANE_FEED_PITCH + 1e-3:
+                        short += 1
+                report(bool(pins) and short == 0, f"grid:{name}:{net}:m6",
+                       f"{len(pins) - short} of {len(pins)} M5 supply pins crossed by M6 straps of {net} at most {LANE_FEED_PITCH} um apart")
+                m7 = sorted((shape[1] + shape[3]) / 2 for shape in shapes if shape[0] == "M7" and shape[4] - shape[2] > shape[3] - shape[1]
+                            and shape[2] <= ly and shape[4] >= uy and lx <= (shape[1] + shape[3]) / 2 <= ux)
+                edges = [lx] + m7 + [ux]
+                widest = max(b - a for a, b in zip(edges, edges[1:]))
+                report(bool(m7) and widest <= LANE_FEED_PITCH + 1e-3, f"grid:{name}:{net}:m7",
+                       f"{len(m7)} M7 straps of {net} over the lane, at most {widest:.2f} um apart (limit {LANE_FEED_PITCH})")
+
     # Reference SRAMs
     srams = {name: component for name, component in design.components.items() if component[0] == REFERENCE}
     report(len(srams) == 2, "macros:references", f"{len(srams)} reference SRAMs, target 2")
@@ -596,18 +631,28 @@ def check_top(design, macros, layers, settings, signoff, unstitched):
 
     # Bumps
     if signoff:
-        sources = tomllib.loads(Path(signoff).read_text()).get("power", {}).get("sources", {})
+        sources = {}
+        configuration = tomllib.loads(Path(signoff).read_text())
+        included = configuration.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            part = tomllib.loads((Path(signoff).parent.parent / name).read_text())
+            sources.update(part.get("power", {}).get("sources", {}))
+        sources.update(configuration.get("power", {}).get("sources", {}))
         for net in ("VDD", "VSS"):
             points = sources.get(net, [])
             off = [p for p in points if not any(s[0] == p[0] and s[1] <= p[1] <= s[3] and s[2] <= p[2] <= s[4]
                                                 for s in design.special.get(net, []))]
             report(bool(points) and not off, f"bumps:{net}", f"{len(points) - len(off)} of {len(points)} source points on M9 straps of {net}"
                    + (f"; off: {off[:3]}" if off else ""))
-            xs = sorted({p[1] for p in points})
-            ys = sorted({p[2] for p in points})
-            spaced = all(near(b - a, BUMP_PITCH) for a, b in zip(xs, xs[1:])) and all(near(b - a, BUMP_PITCH) for a, b in zip(ys, ys[1:]))
-            report(bool(points) and spaced and len(points) == len(xs) * len(ys), f"bumps:{net}:pitch",
-                   f"{len(xs)} columns by {len(ys)} rows, {BUMP_PITCH} um apart")
+            farthest = 0.0
+            if points:
+                for x in range(int(design.die[0]), int(design.die[2]) + 1, 2):
+                    for y in range(int(design.die[1]), int(design.die[3]) + 1, 2):
+                        if halo[0] <= x <= halo[2] and y >= halo[1]:
+                            continue
+                        farthest = max(farthest, min((p[1] - x) ** 2 + (p[2] - y) ** 2 for p in points) ** 0.5)
+            report(bool(points) and farthest <= BUMP_REACH, f"bumps:{net}:reach",
+                   f"every point of the die outside the keep-out within {farthest:.1f} um of a bump point (at most {BUMP_REACH})")
             inside = [p for p in points if overlaps((p[1], p[2], p[1], p[2]), halo) or (halo[0] <= p[1] <= halo[2] and p[2] >= halo[1])]
             report(not inside, f"bumps:{net}:keepout", f"{len(inside)} points in the keep-out halo")
 

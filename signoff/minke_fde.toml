@@ -1,4 +1,4 @@
-include = "signoff/minke_fde.limits.toml"
+include = ["signoff/minke_fde.limits.toml", "signoff/minke_fde_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -38,24 +38,9 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement, and the RTL ties the scan outputs low"
 
 # POWER
-# The points stand for the chip's bumps: each rail's are 50 um apart in both directions,
-# and the two rails interleave 25 um apart, on the M9 straps of their own net. The rows
-# start 15 um from the south edge, so that the top row stays below the keep-out halo.
-# Each lane copy carries the power of the lane's own run, so no macro_mw entry is given
-# for it.
-[power]
-sources.VDD = [
-    ["M9", 21.2, 15.0], ["M9", 71.2, 15.0], ["M9", 121.2, 15.0], ["M9", 171.2, 15.0], ["M9", 221.2, 15.0],
-    ["M9", 21.2, 65.0], ["M9", 71.2, 65.0], ["M9", 121.2, 65.0], ["M9", 171.2, 65.0], ["M9", 221.2, 65.0],
-    ["M9", 21.2, 115.0], ["M9", 71.2, 115.0], ["M9", 121.2, 115.0], ["M9", 171.2, 115.0], ["M9", 221.2, 115.0],
-    ["M9", 21.2, 165.0], ["M9", 71.2, 165.0], ["M9", 121.2, 165.0], ["M9", 171.2, 165.0], ["M9", 221.2, 165.0],
-]
-sources.VSS = [
-    ["M9", 46.2, 15.0], ["M9", 96.2, 15.0], ["M9", 146.2, 15.0], ["M9", 196.2, 15.0], ["M9", 246.2, 15.0],
-    ["M9", 46.2, 65.0], ["M9", 96.2, 65.0], ["M9", 146.2, 65.0], ["M9", 196.2, 65.0], ["M9", 246.2, 65.0],
-    ["M9", 46.2, 115.0], ["M9", 96.2, 115.0], ["M9", 146.2, 115.0], ["M9", 196.2, 115.0], ["M9", 246.2, 115.0],
-    ["M9", 46.2, 165.0], ["M9", 96.2, 165.0], ["M9", 146.2, 165.0], ["M9", 196.2, 165.0], ["M9", 246.2, 165.0],
-]
+# The bump map is in its own file, which scripts/bump_map.py writes from the routed grid:
+# 16 um pads, each rail's 50 um apart, on a checkerboard with the other rail's. Each lane
+# copy carries the power of the lane's own run, so no macro_mw entry is given for it.
 
 # LANE LOAD
 # The lanes' current must flow in the top's grid. Their SRAMs alone draw 20 mW a lane, so

@@ -7,16 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5 straps feed the top's own cells, and the M5 straps cross each reference
-# SRAM three times for each net. M6 and M7 straps run over the whole die and reach the
-# lanes' M5 supply pins, through which the lanes draw most of the current. M7 straps are
-# 0.64 um, the widest that the kit allows. The M8 and M9 mesh spreads the current from
-# the bumps, whose columns lie on M9 straps of their own net. Each net's M8 and M9
-# straps are a fifteenth of the bump pitch apart, so the two nets' columns, half a bump
-# pitch apart, fall on straps of their own, and the M8 straps of the two nets straddle
-# each bump row. They are 0.99 um wide, just below the width from which the kit asks
-# 1 um of spacing. The keep-out halo is an obstruction on every layer, so every strap
-# stops at it.
+# Rails and M5 straps feed the top's own cells. M6 and M7 straps run over the whole die
+# and reach the lanes' M5 supply pins, through which the lanes draw nine tenths of the
+# current. Each lane's M5 pins are 2.7 um apart for each net, so the M6 straps, 5.4 um
+# apart, cross every second one, and the M7 straps, also 5.4 um apart and 0.64 um wide
+# (the widest that the kit allows), bring the current down to them every 5.4 um. The M8
+# and M9 mesh spreads the current from the bump pads. Each net's M8 and M9 straps are a
+# fifteenth of the bump pitch apart, so a 16 um pad covers four or five of its own net's
+# M9 straps. They are 0.99 um wide, just below the width from which the kit asks 1 um of
+# spacing. The keep-out halo is an obstruction on every layer, so every strap stops at it.
 lassign $::env(TOP_BUMP_ORIGIN) bump_x bump_y
 set mesh_pitch [expr {$::env(TOP_BUMP_PITCH) / 15.0}]
 set mesh_width 0.99
@@ -30,7 +29,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 2.124 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.64 -spacing 4.76 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.64 -spacing 2.06 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $row_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
@@ -49,7 +48,11 @@ define_pdn_grid -name lanes -macro -cells [$::floorplan::lane_master getName] -v
 add_pdn_connect -grid lanes -layers {M5 M6}
 
 # REFERENCE SRAMS
-# The SRAMs' supply pins are M4 bars across their width, joined to the M5 straps above.
+# The SRAMs' supply pins are M4 bars across their width, 16.7 um long and 96 nm tall. A
+# macro grid lays M5 straps of each net every 1.08 um across them, so that each bar takes
+# current from a via every 1.08 um, not every 5.4 um, and joins them to the M6 straps.
 define_pdn_grid -name references -macro -cells [$::floorplan::reference_master getName] -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid references -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.27
 add_pdn_connect -grid references -layers {M4 M5}
+add_pdn_connect -grid references -layers {M5 M6}

@@ -79,12 +79,12 @@ proc place_group {names layer_name centre edge {anchor {}} {every {}}} {
     }
     set depth [::floorplan::dbu 0.192]
     set width [$layer getWidth]
+    set pitch [expr {$every * ([lindex $tracks 1] - [lindex $tracks 0])}]
 
     # South pins stand on the M5 tracks that the grid's straps leave free, two tracks
     # clear of each strap, because the straps end just above the pins.
     if {$edge eq "south"} {
-        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-        set spans [supply_spans $layer_name [expr {2 * $depth}] [expr {2 * $pitch + $width / 2}]]
+        set spans [supply_spans $layer_name [expr {2 * $depth}] [expr {2 * $pitch / $every + $width / 2}]]
         set tracks [lmap track $tracks {
             set free 1
             foreach span $spans {
@@ -96,13 +96,15 @@ proc place_group {names layer_name centre edge {anchor {}} {every {}}} {
             expr {$free ? $track : [continue]}
         }]
     }
-    set pitch [expr {$every * ([lindex $tracks 1] - [lindex $tracks 0])}]
     if {$anchor eq ""} {
         set first [expr {$centre - ([llength $names] - 1) * $pitch / 2}]
     } else {
         set first [expr {$centre - $anchor * $pitch}]
     }
-    set index [lsearch -sorted -integer -bisect $tracks $first]
+    set index [expr {max(0, [lsearch -sorted -integer -bisect $tracks $first])}]
+    if {$index + $every * ([llength $names] - 1) >= [llength $tracks]} {
+        utl::error FLW 925 "[llength $names] pins from [lindex $names 0] do not fit on the $edge edge"
+    }
     set start [lindex $tracks $index]
     foreach name $names {
         set position [lindex $tracks $index]
