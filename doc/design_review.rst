@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, the scan shift simulation through every chain is still to be written, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks. Rows whose cover is a sign-off check or the scan shift simulation are not yet covered, because neither level has reached a whole sign-off run.
 
@@ -94,5 +94,15 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - moderate
      - Each lane copy is loaded with its own run's total power in the top's analysis, and the goal ``lane_load_mw`` of the top's sign-off configuration fails when a lane carries less than 20 mW.
      - ir, goals
+   * - 17
+     - Coverage of the top leaves four lines and four branches of the register file's AXI channels unreached: the ``default`` arms of the write and read channel state cases (``fde_axi_regs.sv`` lines 216 and 217, 465 and 466) and the implied else at lines 205 and 454, where a channel in ``CHANNEL_REF`` sees the acknowledge high and its own request low.
+     - none
+     - None, because no input reaches them. The state registers load only ``CHANNEL_IDLE``, ``CHANNEL_REF`` and ``CHANNEL_RESP``, so code 3 never occurs after reset. The core drops its acknowledge at the first ``clk`` edge after the request falls, while a channel needs at least three more ``axi_clk`` edges (response, handshake, next address) to enter ``CHANNEL_REF`` again, and either reset clears both halves. A channel therefore always enters ``CHANNEL_REF`` with the acknowledge low. The arms stay as safe defaults.
+     - coverage, which lists them as unreached
+   * - 18
+     - Two mutants of the top's mutant analysis survive. One holds lane 0's clock gate of update stage 8 open (``fde_lane_update.sv`` line 68). The other removes the reset term from lane 2's settings gate (``fde_lane.sv`` line 78), so that the lane's copies of ``UPDATE_EN``, ``EQ_EN``, ``STEP`` and the noise variance keep their old values through a core reset.
+     - none
+     - None, because neither change reaches a port. Stage 9 and the squared error load stage 8 only in reset or with a beat that stage 8 took at the edge before, and the squared error counts only with its valid. The top passes no beat to a lane before a ``rx_first``, so every beat that meets the settings belongs to a block whose beat 0 has loaded them. ``eq_data`` and ``eq_nvar`` do not load during a reset. The testbench sees only the ports, as sign-off requires, and the flattened design of the mutant runs keeps no internal names.
+     - mutants, which count both as survivors within the bars
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
