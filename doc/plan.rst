@@ -199,6 +199,18 @@ lane, 45%  400.0 ps            27 ps of uncertainty and 373 ps from pin to regis
 
 The lane's constraints set 488.9 ps of outside delay on every data port, in and out, and the same split of 10 ns in ``shift``. The top's clock tree balances the top's registers to the lanes' register arrival (the lane's internal insertion delay, read from its timing view), not to the lanes' clock pins. The longest net between a top register and a lane pin runs from the west strip to the far end of an east lane's pin cluster. Flat timing across both levels, from the extracted netlists, checks the split.
 
+Clock skew between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both shares of a boundary path count from one reference, the mean clock arrival of the lane's registers, so the split holds only while the top's registers at the lane pins are clocked close to that mean. A top register clocked s late takes s from the top's 488.9 ps on the paths that it launches into the lane, and needs s more minimum delay on the paths that it captures from the lane. An early one does the reverse.
+
+Each level's sign-off holds that level's port registers within 5% of the period of their mean clock arrival, at every corner. On a boundary path only the lane's register is a port register of its level, and the top's sign-off sees the lane through its timing view, so neither holds the top's register to the lane's mean. We hold it to the same window. Every top register that drives a lane input or captures a lane output must be clocked within 44.4 ps (5% of 888.9 ps) of the mean arrival of that lane's boundary registers, at SS and at FF. The boundary registers are the lane's registers at its pins, since those are the ones on the boundary paths. The clock and scan pins are not counted, because the scan paths carry data only in ``shift``.
+
+The window fits the margins of the budgets:
+
+- Setup. At the edge of the window the top keeps 444.5 ps for its clock-to-output and wire, and the lane's share does not change. The 27 ps of setup uncertainty stays in the lane's share and is not spent on skew.
+- Hold. The budgets allow 0 ps of minimum delay outside the lane, in and out, counted from the mean. A skew on the hold side is therefore covered only by the launching flop's clock-to-output and the wire. The kit's LVT and RVT scan flops take at least 51.0 ps from clock to output at SS and 26.8 ps at FF, or 48.4 ps and 25.5 ps with the 5% early derate. At SS this covers the window, and at FF a little over half of it. Hold across the boundary at FF rests on the 15 ps of hold margin to which both levels are repaired, and on flat timing, which times every boundary path with its real clock arrivals.
+
 Lane floorplan
 --------------
 
