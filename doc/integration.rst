@@ -3,53 +3,223 @@ Minke-FDE integration notes
 
 Minke-FDE is delivered as one hard block, ``minke_fde``, that equalizes one spatial stream. The modem carries two of them, one for each stream, and each is a copy of the same views. Inside, the block holds four copies of the hardened lane ``fde_lane``, which the chip team sees only through the top's views and, for flat timing, through the lane's netlist and parasitics. Sizes, budgets and the floorplan are derived in the Minke-FDE plan, and the behaviour at every port and register is given in the Minke-FDE interface specification.
 
+The design is not signed off. The items that are still open stand at the end of these notes, each with its figure.
+
 Views
 -----
 
-``make`` builds every view from a clean checkout. We deliver them for the frozen design and again after the ECO, with the same outline and pins.
+``make handoff`` builds every view from a clean checkout. We deliver them for the frozen design and again after the ECO, with the same outline and pins. ``make handoff-frozen`` builds the frozen set and ``make handoff-eco`` the ECO's, after running the ECO's own build. Each level's files land in ``build/handoff/STATE/LEVEL``, where STATE is ``frozen`` or ``eco``, and ``SHA256SUMS`` in each state's folder lists them.
 
-=======  ===================================================================================
-View     Contents
-=======  ===================================================================================
-GDS      ``minke_fde`` merged with its lanes and SRAMs
-LEF      outline, pins on their layers, obstructions on M1 to M9 everywhere but the keep-out
-Liberty  one file for each of SS, TT and FF, each written in a run of its own
-Netlist  ``minke_fde`` and ``fde_lane``, with scan stitched
-SPEF     both levels, for each corner, from the final layout
-SDC      ``func`` and ``shift``, arranged by clock and interface
-=======  ===================================================================================
+=======  =====================================  ==========================================================================
+View     Files                                  Contents
+=======  =====================================  ==========================================================================
+GDS      ``LEVEL.gds``                          final layout, the top's with its four lanes merged in
+LEF      ``LEVEL.lef``                          outline, pins, and obstructions over the whole die on every layer that the level uses, apart from the top's keep-out
+Liberty  ``LEVEL_SS.lib``, ``_TT``, ``_FF``     timing view at each corner, each written in a session of its own
+Netlist  ``LEVEL.v``                            final netlist with scan stitched, without fill, taps and decaps
+SPEF     ``LEVEL_SS.spef``, ``_TT``, ``_FF``    parasitics extracted again from the final database, one session a corner
+SDC      ``LEVEL_MODE_CORNER.sdc``              ``func`` and ``shift`` at each corner, as signed off, with the port budgets
+=======  =====================================  ==========================================================================
 
-The Liberty views are written from constraints without a driving cell on the clock ports, so that the clock-to-output of each arc contains only the block's own delay. Flat timing of the chip reads the top's netlist and parasitics and those of the lane once for each of ``u_lane0`` to ``u_lane3``. Note that the SRAM views inside are typical-only, so the block's slow and fast views rest in part on derated typical figures.
+The lane's LEF and Liberty views are the ones that the top was built on. The top's Liberty views are written from the functional constraints without a driving cell on the clock ports, so that the clock-to-output of each arc contains only the block's own delay. Note that the SRAM views inside are typical-only, so the block's slow and fast views rest in part on derated typical figures.
+
+The kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Flat timing of the chip reads the top's netlist and parasitics, and those of the lane once for each of ``u_lane0`` to ``u_lane3`` (``read_spef -path u_lane0`` and so on).
+
+Sign-off counts every port budget from the mean clock arrival at the registers, through a reference register inside the design. The hand-off SDC gives that arrival as a number instead. It is added to every input delay and taken from every output delay, and the first line of the file states it for each clock. The file then reads without the design's registers or the sign-off's procedures, and serves the netlist and the Liberty view alike. Sign-off also derates the clock path of its reference register by 5%, which the number leaves out. In a timing session of the frozen lane at SS with both forms, the hand-off form gave ``rx_data[0]`` 22 ps and ``eq_data[0]`` 11 ps more slack than the sign-off form.
+
+In the GDS the SRAM cells ``fakeram7_256x32`` and ``fakeram_256x128`` are empty, because the kit has no layout for them. The chip's memories must replace them by name.
 
 Placing the block
 -----------------
 
-The outline, the pin sides and the keep-out are given in the Minke-FDE plan, section Top floorplan. The block's width and height are multiples of 0.432 um and 2.16 um, so an origin on that grid keeps its pins on the chip's tracks and its rails on matching rows, in any orientation.
+The block is 256.608 x 205.2 um (52,656 um^2). Its width and height are multiples of 0.432 um and 2.16 um, so an origin on that grid keeps its pins on the chip's tracks and its rails on matching rows, in any orientation. In the frozen GDS, grid shapes reach up to 23 nm beyond the north and south edges.
+
+=====  ======================================================================================  ====  =====  ====================
+Edge   Ports                                                                                   Pins  Layer  Span (um)
+=====  ======================================================================================  ====  =====  ====================
+West   ``rx_*``                                                                                99    M4     y 84.972 to 89.676
+South  ``dec_*``                                                                               82    M5     x 18.060 to 26.844
+South  ``s_axi_*``, ``axi_rst_n``, ``axi_clk``, ``clk``, ``rst_n``, ``scan_en``, ``scan_*``    153   M5     x 128.988 to 145.932
+East   ``eq_*``, ``eq_nvar``                                                                   130   M4     y 79.116 to 91.500
+North  none                                                                                    0
+=====  ======================================================================================  ====  =====  ====================
+
+The spans are those of the pin centres in the frozen top's LEF.
 
 - The received spectrum enters on the west edge from the adjacent FFT, the decision spectrum and the AXI4-Lite bus on the south edge, and the equalized spectrum leaves on the east edge toward the adjacent IFFT. The port budgets assume these neighbours, so a mirrored copy needs its neighbours mirrored with it.
 - Nothing enters or leaves on the north edge.
-- The block routes signals on M1 to M7 and power on M8 and M9 over the whole die, apart from the keep-out. The chip routes nothing over the block outside the keep-out.
+- The block routes signals on M2 to M7, and its grid uses M1 and M2 rails and M5 to M9 straps, over the whole die apart from the keep-out. The chip routes nothing over the block outside the keep-out.
+
+Port budgets
+------------
+
+Every input is registered in the top's first stage and every output comes from a top register. Each budget below is the time that the chip takes outside the block, counted from the mean clock arrival at the block's registers on the port's clock. Every minimum delay is 0. The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF.
+
+==================  =============================================  ===========  ==================  =================
+Interface           Ports                                          Clock        ``func``            ``shift``
+==================  =============================================  ===========  ==================  =================
+Received spectrum   ``rx_valid``, ``rx_first``, ``rx_cef``,        ``clk``      400 ps in           4.0 ns in
+                    ``rx_data[95:0]``
+Decision spectrum   ``dec_valid``, ``dec_first``, ``dec_data``     ``clk``      480 ps in           4.0 ns in
+Equalized spectrum  ``eq_valid``, ``eq_first``, ``eq_data``,       ``clk``      400 ps out          4.0 ns out
+                    ``eq_nvar``
+AXI4-Lite           ``s_axi_*``                                    ``axi_clk``  800 ps in and out   4.0 ns in and out
+Core reset          ``rst_n``                                      ``clk``      400 ps in           4.0 ns in
+AXI reset           ``axi_rst_n``                                  ``axi_clk``  400 ps in           4.0 ns in
+Chains 0 to 17      ``scan_in[17:0]``, ``scan_out[17:0]``          ``clk``      400 ps in and out   4.0 ns in and out
+Chain 18            ``scan_in[18]``, ``scan_out[18]``              ``axi_clk``  400 ps in and out   4.0 ns in and out
+==================  =============================================  ===========  ==================  =================
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, by case analysis.
+
+Lane budgets and placements
+---------------------------
+
+The lane is hardened once and placed four times. Every lane input is captured by a register at the pin and every lane output comes from a register. Every lane port has 488.889 ps of outside delay in ``func``, in and out, with a minimum of 0, counted from the mean clock arrival of the lane's registers. That leaves the lane 400 ps, of which 27 ps are uncertainty. In ``shift`` the split is 5.5 ns of the 10 ns period. The driver and load are those of the top's ports. The lane's SDC files in the hand-off carry these budgets.
+
+===============  =======================================================================  =========  =====
+Group            Ports                                                                    Direction  Cycle
+===============  =======================================================================  =========  =====
+Received bin     ``rx_valid``, ``rx_first``, ``rx_cef``, ``rx_data[23:0]``                in         2
+Control          ``cfg_step[3:0]``, ``cfg_nvar[15:0]``, ``cfg_update_en``, ``cfg_eq_en``  in         3
+Decision bin     ``ref_valid``, ``ref_data[31:0]``                                        in         4
+Squared error    ``err_valid``, ``err_sq[15:0]``                                          out        9
+Equalized bin    ``eq_valid``, ``eq_first``, ``eq_data[27:0]``                            out        21
+Clock and reset  ``clk``, ``rst_n``                                                       in
+Scan             ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``                         in, out
+===============  =======================================================================  =========  =====
+
+The cycle is the register stage, counted from the top's received-spectrum port, that captures the input or drives the output at the lane pin.
+
+The 140 lane pins lie on M5 along the lane's south edge, one every 0.288 um, at the east end, which faces the vertical channel. In the lane's own coordinates (106.704 x 75.6 um) they run west to east in this order:
+
+=========================================================================  ====  ====================
+Group                                                                      Pins  x (um)
+=========================================================================  ====  ====================
+``cfg_*``                                                                  22    58.620 to 65.676
+``ref_*``                                                                  33    66.156 to 76.956
+``rx_*``                                                                   27    77.244 to 85.932
+``rst_n``, ``clk``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``       11    86.412 to 89.676
+``err_*``                                                                  17    89.964 to 95.388
+``eq_*``                                                                   30    95.868 to 105.660
+=========================================================================  ====  ====================
+
+The four copies face the centre of the cross between them. The vertical channel runs from x = 133.92 to 145.608 um (11.688 um) and the horizontal channel from y = 79.92 to 90.72 um (10.80 um), so the cross is centred at (139.764, 85.32).
+
+========  ==========  =================  ================  ========  ====================
+Instance  Position    Orientation (DEF)  Origin x, y (um)  Pin edge  Pins in the top (um)
+========  ==========  =================  ================  ========  ====================
+u_lane0   north-west  R0 (N)             27.216, 90.72     south     x 85.836 to 132.876
+u_lane1   north-east  MY (FN)            145.608, 90.72    south     x 146.652 to 193.692
+u_lane2   south-west  MX (FS)            27.216, 4.32      north     x 85.836 to 132.876
+u_lane3   south-east  R180 (S)           145.608, 4.32     north     x 146.652 to 193.692
+========  ==========  =================  ================  ========  ====================
+
+In every copy the ``eq_*`` end of the cluster lies next to the vertical channel, 1.044 um from the lane's edge. One set of lane budgets serves all four placements. Flat timing across both levels, with each copy's netlist and parasitics in its place, passes in every mode (``make flat-timing`` at commit 1a56d07, with setup +10.5 ps at SS and hold +10.1 ps at FF in ``func``).
 
 Clocks and resets
 -----------------
 
 ``clk`` and ``axi_clk`` come from the chip's clock controller, divided from the same source and phase-aligned, so that every rising edge of ``axi_clk`` coincides with a rising edge of ``clk`` at the block's pins. The block has no synchronizer between them and times every crossing path in one ``clk`` period. Any skew between the two clocks at the pins comes out of that period, so the chip's timing must include the crossing paths with the real arrivals of both clocks.
 
+=============  ===========  ==========  =================  =================================
+Clock          ``func``     ``shift``   Pin capacitance    Mean register arrival, SS/TT/FF
+=============  ===========  ==========  =================  =================================
+``clk``        888.889 ps   10 ns       13.0 fF            349.2 / 249.1 / 191.5 ps
+``axi_clk``    1777.778 ps  10 ns       2.5 fF             366.0 / 265.0 / 206.5 ps
+=============  ===========  ==========  =================  =================================
+
+Both clocks have 27 ps of setup and 8 ps of hold uncertainty in both modes. The pin capacitance is that of the SS view. The arrivals are the mean clock arrival at the top's registers from each clock pin, with no driving cell, as the Liberty views were written (``make handoff-frozen`` at commit aced499, on the top's final database of its fourth sign-off run).
+
 The port budgets count from the mean clock arrival at the block's port registers. The block's clock insertion delay is part of its Liberty view, and the chip's tree must balance against it, not against the clock pins.
 
-``rst_n`` and ``axi_rst_n`` are active low and synchronous to their own clocks, so the chip's reset controller must assert and release each one on its own clock and time it as data. Their minimum lengths, and what a reset of one domain alone does, are given in the Minke-FDE interface specification, section Resets. Either reset may be asserted alone at any time, or both together in any order. The estimates are undefined after power-up, so ``eq_valid`` stays low until a block with the channel-estimation field has seeded them.
+``rst_n`` and ``axi_rst_n`` are active low and synchronous to their own clocks, so the chip's reset controller must assert and release each one on its own clock and time it as data. The minimum lengths are these:
+
+- ``rst_n`` must be low for at least 16 ``clk`` cycles. Counting from the first edge that samples it low (t0) and the first that samples it high again (t1), the core is in reset from edge t0 + 4 to t1 + 3, and the first beat that it accepts is the one sampled at t1 + 4.
+- ``axi_rst_n`` must be low for at least 8 ``axi_clk`` cycles. Counting in the same way on ``axi_clk`` (a0 and a1), the AXI side is in reset from edge a0 + 2 to a1 + 1 and accepts its first access at a1 + 2.
+
+What a reset of one domain alone does is given in the Minke-FDE interface specification, section Resets. Either reset may be asserted alone at any time, or both together in any order. The estimates are undefined after power-up, so ``eq_valid`` stays low until a block with the channel-estimation field has seeded them.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, with its pins on the M9 straps. The chip connects its bumps to those straps at the points that the Minke-FDE plan, section Power, places for each rail. The block's static drop budget runs from those points to every cell inside, lanes included, so the chip's own drop above the bumps is not part of it. The block's power figure comes from the sign-off analysis of the testbench's workload at the typical corner, with the SRAMs counted as the Minke-FDE requirements give them (section Physical requirements).
+The block has one supply, ``VDD`` and ``VSS``, with its pins on the M9 straps. The abstract also lists the ends of the grid's lower straps at the die edge as pin shapes, and the chip should connect only to M9.
+
+The drop analysis assumes 16 um bump pads on the M9 straps, 24 for each rail. Each rail's pads are 50 um apart on a checkerboard with the other rail's, so the lattice steps 35.355 um in x and y, starting 4 um from the west edge and 14 um from the south edge. Pads are kept inside the die, and two that would touch the keep-out halo move to its nearest side. The sign-off configuration feeds each pad at points on the M9 straps of its net under it, which ``make minke_fde-bumps`` writes from the routed top.
+
+===  =======  ====================================  ====================================
+Row  y (um)   ``VDD`` pad centres, x (um)           ``VSS`` pad centres, x (um)
+===  =======  ====================================  ====================================
+1    14.000   8.000, 74.711, 145.421, 216.132       39.355, 110.066, 180.777, 248.608
+2    49.355   39.355, 110.066, 180.777, 248.608     8.000, 74.711, 145.421, 216.132
+3    84.711   8.000, 74.711, 145.421, 216.132       39.355, 110.066, 180.777, 248.608
+4    120.066  39.355, 110.066, 180.777, 248.608     8.000, 74.711, 145.421, 216.132
+5    155.421  8.000, 74.711, 145.421, 216.132       39.355, 110.066, 180.777, 248.608
+6    190.777  39.355, 95.304, 180.777, 248.608      8.000, 74.711, 161.304, 216.132
+===  =======  ====================================  ====================================
+
+The centres are those that ``scripts/bump_map.py`` places with the flow's settings.
+
+The static drop limit of 3% a rail is shared between the levels, because their drops add. The analysis runs at the typical corner, 0.7 V, from the bumps to every cell inside, lanes included, so the chip's own drop above the bumps is not part of it.
+
+==============  =====  =======  ================  ================
+Level           Share  Drop     Measured ``VDD``  Measured ``VSS``
+==============  =====  =======  ================  ================
+``fde_lane``    0.5%   3.5 mV   0.19%             0.19%
+``minke_fde``   2.5%   17.5 mV  2.09%             3.02%
+Sum             3%     21 mV    2.28%             3.21%
+==============  =====  =======  ================  ================
+
+The lane's figures come from its third sign-off run (commit 8cff237) and the top's from its fourth (commit a330385), which fed the grid at 20 points a rail on an earlier map, 50 um apart with the rails interleaved 25 um apart. ``make targets`` adds the levels. With the present bump map, the flow's own estimate at SS with estimated activity gave 1.17% on ``VDD`` and 1.07% on ``VSS`` (``make minke_fde-drop``, commit 7310ed1), which no sign-off run has confirmed yet.
+
+The SRAMs draw the power that the Minke-FDE requirements give them (section Physical requirements):
+
+=====================  =====  ================  =======
+Macro                  Power  Count             Total
+=====================  =====  ================  =======
+``fakeram7_256x32``    4 mW   5 in each lane    80 mW
+``fakeram_256x128``    9 mW   2 in the top      18 mW
+=====================  =====  ================  =======
+
+In the top's analysis each lane copy carries the power of the lane's own run. The block drew 178.8 mW from the testbench's workload at the typical corner, of which 39.2 mW went to each lane (the top's fourth sign-off run).
 
 The PLL keep-out
 ----------------
 
-The block keeps an empty area at the middle of its north edge for the chip's baseband PLL. No cell, route or grid shape of the block lies there, and no grid shape lies within the halo around it, whose width is given in the Minke-FDE plan, section Top floorplan. The area touches the north edge of the block, so the PLL's supply and signals reach it from the north without crossing the block. Every copy of the block keeps the area empty, whether or not it holds the PLL.
+The block keeps an empty area at the middle of its north edge for the chip's baseband PLL, 40 x 30 um from x = 108.304 to 148.304 um and y = 175.2 um to the north edge. No cell, route or grid shape of the block lies there, and no grid shape lies within the 5 um halo around it (x = 103.304 to 153.304 um, y from 170.2 um). The north lanes end at y = 166.32 um, 3.88 um below the halo. The area touches the north edge of the block, so the PLL's supply and signals reach it from the north without crossing the block. Every copy of the block keeps the area empty, whether or not it holds the PLL.
+
+The top's LEF leaves the keep-out free of obstructions on every layer, through the north edge, and keeps the halo obstructed. Over the halo the GDS holds only the layout flow's placement-blockage marker, on layer 31/0, besides the die-area layer.
 
 Scan
 ----
 
-Every flop of the block is a scan flop, and every clock gate opens while ``scan_en`` is 1. Each bit of ``scan_in`` starts a chain that ends at the same bit of ``scan_out``, and every chain stays on one clock. The chip's test controller drives ``scan_en``, ``scan_in`` and both clocks at the shift period of the Minke-FDE plan, section Modes, and reads ``scan_out``. In functional mode ``scan_en`` must be held at 0. The order of the chains on the scan ports and their length bound are given in the Minke-FDE plan, section Scan and clock gating, and the order of the flops in each chain is in the delivered netlist.
+Every flop of the block is a scan flop, and every clock gate opens while ``scan_en`` is 1. Each bit of ``scan_in`` starts a chain that ends at the same bit of ``scan_out``, and every chain stays on one clock. The chip's test controller drives ``scan_en``, ``scan_in`` and both clocks at 10 ns, and reads ``scan_out``. In functional mode ``scan_en`` must be held at 0. The order of the flops in each chain is in the delivered netlist.
+
+===================  ===========  ==============  ==================  ==================
+Chains               Clock        Where           Flops               Inverted
+===================  ===========  ==============  ==================  ==================
+4i to 4i + 3         ``clk``      ``u_lane`` i    542, 543, 542, 543  4i + 1 and 4i + 3
+16 and 17            ``clk``      top             660 and 660         neither
+18                   ``axi_clk``  top             167                 yes
+===================  ===========  ==============  ==================  ==================
+
+Here i runs from 0 to 3. An inverted chain delivers the complement of what was shifted in, because the kit's scan flop has only an inverted output. The longest chain takes 6.6 us a load at 100 MHz. The lengths and polarities come from the scan shift simulation (``make scan-shift``) on the lane of the third sign-off run and the top of the fourth, which shifted a walking one and a 0011 pattern through all 19 chains.
+
+Open items
+----------
+
+The design is not signed off. The misses below stand on the sign-off's list of open items with their figures.
+
+==============================  ==============================================================  =====================================
+Item                            Figure                                                          Source
+==============================  ==============================================================  =====================================
+Top static drop, ``VSS``        3.02% against the top's 2.5%, at the guard-interval SRAM        top sign-off run 4, earlier bump map
+Top static drop, ``VDD``        2.09% at the centre of ``u_lane3``, judged against 2% then      top sign-off run 4, earlier bump map
+Drop of both levels, ``VSS``    3.21% against 3% (``VDD`` 2.28%)                                ``make targets`` on runs 3 and 4
+Top DRC, M4.W.3 and M4.S.2      885 and 4 markers, every one inside a lane, on the lane's       top sign-off run 4
+                                via pads over its SRAMs
+==============================  ==============================================================  =====================================
+
+The DRC markers lie on the lane's supply vias over its ``fakeram7_256x32`` SRAMs. The lane's own run passes DRC, because it adds the SRAMs' pins, which the top's run adds only for the top's own macros. The lane has since been changed to draw those vias inside the SRAMs' M4 supply bars (commit 17ee2aa), and no sign-off run has judged that lane yet.
+
+The ECO is still under way, so the ECO's half of the hand-off (``make handoff-eco``) has not been built.

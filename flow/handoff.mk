@@ -12,9 +12,9 @@ HANDOFF_MODES = func shift
 HANDOFF_frozen_fde_lane = $(LANE_RESULTS)
 HANDOFF_frozen_fde_lane_views = $(LANE_VIEWS)
 HANDOFF_frozen_minke_fde = $(TOP_RESULTS)
-HANDOFF_eco_fde_lane = $(BUILD)/fde_lane_eco
+HANDOFF_eco_fde_lane = $(BUILD)/fde_lane_eco/results/asap7/fde_lane/base
 HANDOFF_eco_fde_lane_views = $(BUILD)/fde_lane_eco/views
-HANDOFF_eco_minke_fde = $(BUILD)/minke_fde_eco
+HANDOFF_eco_minke_fde = $(BUILD)/minke_fde_eco/results/asap7/minke_fde/base
 HANDOFF_ECO_TARGETS = fde_lane-eco minke_fde-eco
 
 # LIBRARIES
