@@ -25,7 +25,7 @@ The lane's LEF and Liberty views are the ones that the top was built on. The top
 
 The kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Flat timing of the chip reads the top's netlist and parasitics, and those of the lane once for each of ``u_lane0`` to ``u_lane3`` (``read_spef -path u_lane0`` and so on).
 
-Sign-off counts every port budget from the mean clock arrival at the registers, through a reference register inside the design. The hand-off SDC gives that arrival as a number instead. It is added to every input delay and taken from every output delay, and the first line of the file states it for each clock. The file then reads without the design's registers or the sign-off's procedures, and serves the netlist and the Liberty view alike. Sign-off also derates the clock path of its reference register by 5%, which the number leaves out. In a timing session of the frozen lane at SS with both forms, the hand-off form gave ``rx_data[0]`` 22 ps and ``eq_data[0]`` 11 ps more slack than the sign-off form.
+Sign-off counts every port budget from the mean clock arrival at the registers, through a reference register inside the design. The hand-off SDC gives that arrival as a number instead. It is added to every input delay and taken from every output delay, and the first line of the file states it for each clock. The file then reads without the design's registers or the sign-off's procedures, with the netlist or with the Liberty view. Sign-off also derates the clock path of its reference register by 5%, which the number leaves out. In a timing session of the frozen lane at SS with both forms, the hand-off form gave ``rx_data[0]`` 22 ps and ``eq_data[0]`` 11 ps more slack than the sign-off form.
 
 In the GDS the SRAM cells ``fakeram7_256x32`` and ``fakeram_256x128`` are empty, because the kit has no layout for them. The chip's memories must replace them by name.
 
@@ -129,7 +129,7 @@ Clock          ``func``     ``shift``   Pin capacitance    Mean register arrival
 ``axi_clk``    1777.778 ps  10 ns       2.5 fF             366.0 / 265.0 / 206.5 ps
 =============  ===========  ==========  =================  =================================
 
-Both clocks have 27 ps of setup and 8 ps of hold uncertainty in both modes. The pin capacitance is that of the SS view. The arrivals are the mean clock arrival at the top's registers from each clock pin, with no driving cell, as the Liberty views were written (``make handoff-frozen`` at commit aced499, on the top's final database of its fourth sign-off run).
+Both clocks have 27 ps of setup and 8 ps of hold uncertainty in both modes. The pin capacitance is that of the SS view. The arrivals are the mean clock arrival at the top's registers from each clock pin, with no driving cell, as the Liberty views were written (``make handoff-frozen`` at commit aced499, on the top's final database of its fourth sign-off run). With the ``BUFx4_ASAP7_75t_R`` that the constraints put on each clock pin, the arrivals at SS are 386.0 ps on ``clk`` and 377.4 ps on ``axi_clk``, and the SDC files count from those.
 
 The port budgets count from the mean clock arrival at the block's port registers. The block's clock insertion delay is part of its Liberty view, and the chip's tree must balance against it, not against the clock pins.
 
