@@ -95,8 +95,13 @@ foreach {iterm net} $::reference_clocks {
 # lanes' internal registers and is far longer than the register file's. Buffers of the
 # tree's own root cell are added at the axi_clk port, one at a time, until the mean
 # arrival at axi_clk's registers at the slow corner is within half a buffer of clk's.
+# The scan enable stays free and timed, as in the rest of the flow. A case analysis from
+# a plain read would stay in the written constraints, and repair would then pass over
+# the enable's tree.
 set ::clock_tree_built 1
+set ::env(FLOW_SCAN_EN_FREE) 1
 source $::env(TOP_SDC)
+unset ::env(FLOW_SCAN_EN_FREE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set port [$block findBTerm axi_clk]

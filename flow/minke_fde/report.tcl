@@ -44,7 +44,9 @@ foreach corner {slow fast} {
 
 # SLEW AND LOAD
 # Pins over Liberty's or the constraints' slew and load limits at each corner, listed
-# beside the report.
+# beside the report. Both modes hold the scan enable by case analysis, which would leave
+# the enable's own tree unchecked, so it is read free here.
+unset_case_analysis [get_ports scan_en]
 foreach corner {slow fast} {
     set listing $report.$corner.electrical
     report_check_types -max_slew -max_capacitance -violators -corner $corner > $listing
