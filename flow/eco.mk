@@ -1,0 +1,166 @@
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef LANE_FLOW
+include $(ECO_ROOT)/flow/fde_lane.mk
+endif
+ifndef TOP_FLOW
+include $(ECO_ROOT)/flow/minke_fde.mk
+endif
+
+# LANE ECO SOURCES
+# The ECO'd RTL is a patched copy of rtl/ under build/eco, which eco-rtl makes.
+FDE_LANE_ECO_DESIGN ?= $(ECO_ROOT)/eco/fde_lane.json
+FDE_LANE_ECO_FILES ?= $(addprefix $(ECO_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FDE_LANE_ECO_DESIGN)'))['files']))" 2>/dev/null))
+FDE_LANE_ECO_COPY ?= $(ECO_ROOT)/build/eco/rtl.done
+
+# FROZEN LANE
+# The routed lane as the frozen flow leaves it. The ECO only reads it.
+LANE_FROZEN ?= $(LANE_RESULTS)
+
+# LANE ECO BUILD
+FDE_LANE_ECO_BUILD ?= $(ECO_ROOT)/build/fde_lane_eco
+ECO_RESULTS = $(FDE_LANE_ECO_BUILD)/results/asap7/fde_lane/base
+ECO_KEYS = $(FDE_LANE_ECO_BUILD)/keys
+ECO_SCRIPTS = $(ECO_ROOT)/flow/fde_lane_eco
+ECO_VIEWS = $(FDE_LANE_ECO_BUILD)/views
+LANE_ECO_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_ECO_BUILD) \
+    FDE_LANE_ROOT=$(ECO_ROOT) DONT_USE_CELLS="$(FDE_LANE_LAYOUT_DONT_USE)" CTS_ARGS="$(LANE_CTS_ARGS)"
+
+# STAGE KEYS
+# As in the lane's flow, a stage reruns only when the content of what it reads changes.
+# $(call eco_key,STAGE,FILES,SECTIONS,TEXT)
+define eco_key
+$(ECO_KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(ECO_KEYS)
+	@{ cat $(2) | sha256sum; \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(LANE_CONFIG);) \
+	   $(if $(4),echo '$(4)';) \
+	   echo '$(FDE_LANE_LAYOUT_DONT_USE)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "ECO stage $(1) is out of date"; fi
+endef
+
+# SYNTHESIS OF THE ECO'D LANE
+# The same script and settings as the frozen lane's synthesis, on the patched copy.
+$(eval $(call eco_key,synth,$(FDE_LANE_ECO_COPY) $(FDE_LANE_ECO_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),,$(FDE_LANE_SYNTH_DONT_USE)))
+$(FDE_LANE_ECO_BUILD)/synth/fde_lane.v: $(ECO_KEYS)/synth.key
+	rm -rf $(FDE_LANE_ECO_BUILD)/synth
+	mkdir -p $(FDE_LANE_ECO_BUILD)
+	SYNTH_TOP=fde_lane SYNTH_FILES="$(FDE_LANE_ECO_FILES)" SYNTH_PARAMETERS="$(FDE_LANE_PARAMETERS)" \
+	SYNTH_LIBS="$(LANE_LIBS)" SYNTH_LEFS="$(LANE_LEFS)" SYNTH_SDC=$(FDE_LANE_SDC) \
+	SYNTH_DONT_USE="$(FDE_LANE_SYNTH_DONT_USE)" SYNTH_OUT=$(FDE_LANE_ECO_BUILD)/synth \
+	SYNTH_THREADS=$(TOOL_THREADS) FLOW_SCAN_EN_FREE=1 \
+	$(SYNTHESIS) > $(FDE_LANE_ECO_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_ECO_BUILD)/synth.log; exit 1; }
+	$(call synthesis_summary,$(FDE_LANE_ECO_BUILD)/synth.log)
+
+# PATCH, PLACEMENT AND ROUTING
+# One session on the frozen routed lane: the changed registers' logic is brought in,
+# placed with every unchanged cell locked, routed incrementally, repaired where it
+# misses and filled. The scan enable stays free, as in the frozen flow's repair. The
+# frozen lane's constraints come along unchanged.
+ECO_REPORT = $(FDE_LANE_ECO_BUILD)/eco.rpt
+$(eval $(call eco_key,eco,$(LANE_FROZEN)/6_final.odb $(LANE_FROZEN)/6_final.sdc $(FDE_LANE_ECO_BUILD)/synth/fde_lane.v \
+    $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/netlist_patch.tcl $(FDE_LANE_SDC),REPAIR FINISH))
+$(ECO_RESULTS)/6_1_fill.odb $(ECO_REPORT) &: $(ECO_KEYS)/eco.key
+	mkdir -p $(ECO_RESULTS)
+	ECO_FROZEN_DB=$(LANE_FROZEN)/6_final.odb ECO_NETLIST=$(FDE_LANE_ECO_BUILD)/synth/fde_lane.v \
+	ECO_SDC=$(FDE_LANE_SDC) ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_REPORT=$(ECO_REPORT) \
+	ECO_FREE_PORTS='scan_out*' ECO_INVERTER=INVx2_ASAP7_75t_R FLOW_SCAN_EN_FREE=1 \
+	    $(LANE_ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null \
+	    || { tail -20 $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/eco.log; exit 1; }
+	cp $(LANE_FROZEN)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(LANE_FROZEN)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cat $(ECO_REPORT)
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb ;
+
+# FINISH
+# The stock final report and GDS, as for the frozen lane.
+$(eval $(call eco_key,6_report,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc,FINISH))
+$(addprefix $(ECO_RESULTS)/6_final.,odb def v spef) &: $(ECO_KEYS)/6_report.key
+	$(LANE_ECO_FLOW) do-6_report
+$(eval $(call eco_key,gds,$(ECO_RESULTS)/6_final.def,FINISH))
+$(ECO_RESULTS)/6_final.gds: $(ECO_KEYS)/gds.key
+	$(LANE_ECO_FLOW) do-gds
+
+# VIEWS
+# One session a corner, from the ECO'd lane and its extracted parasitics.
+# $(call eco_view,CORNER,NAME)
+eco_view = VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=$(FDE_LANE_SDC) \
+    VIEW_FOLDER=$(ECO_VIEWS) VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
+    $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=view_$(2) > /dev/null
+$(addprefix $(ECO_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_lane_FF.lib) &: \
+    $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
+	mkdir -p $(ECO_VIEWS)
+	$(call eco_view,slow,SS)
+	$(call eco_view,typ,TT)
+	$(call eco_view,fast,FF)
+	grep -h "mean register clock arrival" $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/view_*.log
+
+# TIMING REPORT
+# Both modes as signed off, with the ECO'd lane's extracted parasitics.
+# $(call eco_report,SDC,REPORT)
+eco_report = REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SDC="$(1)" REPORT_FILE=$(2) REPORT_CLOCKED=1 \
+    REPORT_PARASITICS=$(ECO_RESULTS)/6_final.spef env -u FLOW_SCAN_EN_FREE \
+    $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report > /dev/null
+.PHONY: fde_lane-eco fde_lane-eco-report
+fde_lane-eco: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/fde_lane.lef
+	cat $(ECO_REPORT)
+fde_lane-eco-report: $(ECO_RESULTS)/6_final.spef
+	$(call eco_report,$(FDE_LANE_SDC),$(FDE_LANE_ECO_BUILD)/final_func.rpt)
+	$(call eco_report,$(FDE_LANE_SHIFT_SDC),$(FDE_LANE_ECO_BUILD)/final_shift.rpt)
+	head -3 $(FDE_LANE_ECO_BUILD)/final_func.rpt $(FDE_LANE_ECO_BUILD)/final_shift.rpt
+
+# TOP ECO
+# The top's routed database stays as the frozen flow left it. Only the lane's views
+# change under it, and its GDS is merged again with the ECO'd lane's.
+MINKE_FDE_ECO_BUILD ?= $(ECO_ROOT)/build/minke_fde_eco
+TOP_FROZEN ?= $(TOP_RESULTS)
+TOP_ECO_RESULTS = $(MINKE_FDE_ECO_BUILD)/results/asap7/minke_fde/base
+TOP_ECO_KEYS = $(MINKE_FDE_ECO_BUILD)/keys
+TOP_ECO_LANE_GDS = $(MINKE_FDE_ECO_BUILD)/lane_gds/fde_lane.gds
+TOP_ECO_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(MINKE_FDE_ECO_BUILD) \
+    MINKE_FDE_ROOT=$(ECO_ROOT) DONT_USE_CELLS="$(MINKE_FDE_LAYOUT_DONT_USE)" \
+    LANE_LEF=$(ECO_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(ECO_VIEWS)/fde_lane_SS.lib \
+    LANE_LIB_FAST=$(ECO_VIEWS)/fde_lane_FF.lib LANE_GDS=$(TOP_ECO_LANE_GDS) CTS_ARGS="$(TOP_CTS_ARGS)"
+
+# $(call top_eco_key,STAGE,FILES,SECTIONS)
+define top_eco_key
+$(TOP_ECO_KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(TOP_ECO_KEYS)
+	@{ cat $(2) | sha256sum; \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(TOP_CONFIG);) \
+	   echo '$(MINKE_FDE_LAYOUT_DONT_USE)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Top ECO stage $(1) is out of date"; fi
+endef
+
+# FROZEN TOP
+TOP_ECO_FILES = $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb def v spef sdc)
+$(eval $(call top_eco_key,copy,$(addprefix $(TOP_FROZEN)/6_final.,odb def v spef sdc)))
+$(TOP_ECO_FILES) &: $(TOP_ECO_KEYS)/copy.key
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(addprefix $(TOP_FROZEN)/6_final.,odb def v spef sdc) $(TOP_ECO_RESULTS)/
+
+# GDS
+# The ECO'd lane's GDS, with its via cells renamed after the lane as for the frozen top.
+$(TOP_ECO_LANE_GDS): $(ECO_RESULTS)/6_final.gds $(ECO_ROOT)/scripts/lane_gds.py
+	mkdir -p $(dir $@)
+	$(GDS_PYTHON) $(ECO_ROOT)/scripts/lane_gds.py $< $@
+$(eval $(call top_eco_key,gds,$(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_LANE_GDS) $(ECO_VIEWS)/fde_lane.lef,FINISH))
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_KEYS)/gds.key
+	mkdir -p $(MINKE_FDE_ECO_BUILD)/logs/asap7/minke_fde/base
+	$(TOP_ECO_FLOW) do-gds
+
+# TIMING REPORT
+# The unchanged top on the ECO'd lane's views, both modes with the top's own parasitics.
+# A miss here would call for a repair of the top.
+# $(call top_eco_report,SDC,NAME)
+top_eco_report = REPORT_DB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_SDC="$(1)" REPORT_FILE=$(MINKE_FDE_ECO_BUILD)/$(2).rpt \
+    REPORT_CONGESTION=$(MINKE_FDE_ECO_BUILD)/$(2)_congestion.rpt REPORT_CLOCKED=1 \
+    REPORT_PARASITICS=$(TOP_ECO_RESULTS)/6_final.spef env -u FLOW_SCAN_EN_FREE \
+    $(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_$(2) > /dev/null
+
+.PHONY: minke_fde-eco minke_fde-eco-report
+minke_fde-eco: $(TOP_ECO_RESULTS)/6_final.gds
+minke_fde-eco-report: $(TOP_ECO_FILES) $(ECO_VIEWS)/fde_lane.lef
+	$(call top_eco_report,$(MINKE_FDE_SDC),final_func)
+	$(call top_eco_report,$(MINKE_FDE_SHIFT_SDC),final_shift)
+	head -14 $(MINKE_FDE_ECO_BUILD)/final_func.rpt
+	head -3 $(MINKE_FDE_ECO_BUILD)/final_shift.rpt
