@@ -164,3 +164,28 @@ minke_fde-eco-report: $(TOP_ECO_FILES) $(ECO_VIEWS)/fde_lane.lef
 	$(call top_eco_report,$(MINKE_FDE_SHIFT_SDC),final_shift)
 	head -14 $(MINKE_FDE_ECO_BUILD)/final_func.rpt
 	head -3 $(MINKE_FDE_ECO_BUILD)/final_shift.rpt
+
+# TOP LAYOUT CHECK
+# Sign-off's frozen check cannot compare a layout with an equal copy of itself, and the
+# top's ECO leaves the top's DEF and netlist exactly as frozen. This check holds them to
+# the frozen top's, byte for byte.
+# $(call top_eco_same,FROZEN FOLDER,ECO FOLDER)
+top_eco_same = failed=""; for kind in def v; do \
+      if cmp -s $(1)/6_final.$$kind $(2)/6_final.$$kind; then echo "pass top:$$kind equals the frozen top's"; \
+      else echo "FAIL top:$$kind differs from the frozen top's, or is missing"; failed=1; fi; \
+    done; [ -z "$$failed" ]
+.PHONY: minke_fde-eco-check minke_fde-eco-check-case
+minke_fde-eco-check: $(TOP_ECO_FILES)
+	@$(call top_eco_same,$(TOP_FROZEN),$(TOP_ECO_RESULTS))
+
+# The check must fail when a lane of the ECO'd top has moved.
+TOP_ECO_CASE = $(MINKE_FDE_ECO_BUILD)/case
+minke_fde-eco-check-case: $(TOP_ECO_FILES)
+	rm -rf $(TOP_ECO_CASE)
+	mkdir -p $(TOP_ECO_CASE)
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_CASE)/
+	sed -f $(ECO_ROOT)/tests/cases/minke_fde_eco_lane_moved.sed $(TOP_ECO_RESULTS)/6_final.def > $(TOP_ECO_CASE)/6_final.def
+	! { $(call top_eco_same,$(TOP_FROZEN),$(TOP_ECO_CASE)); } > $(TOP_ECO_CASE)/check.log
+	grep -q "^FAIL top:def" $(TOP_ECO_CASE)/check.log
+	grep -q "^pass top:v" $(TOP_ECO_CASE)/check.log
+	@echo "CASE lane_moved: the top's ECO check fails, as it must"

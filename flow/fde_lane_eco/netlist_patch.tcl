@@ -33,7 +33,7 @@ proc eco::model {master} {
     if {[info exists models($master)]} {
         return $models($master)
     }
-    set model [dict create kind physical inputs {} outputs {}]
+    set model [dict create kind physical inputs {} outputs {} single 0]
     set cell [lindex [get_lib_cells -quiet */$master] 0]
     set db_master [[ord::get_db] findMaster $master]
     if {$db_master ne "NULL" && [$db_master isBlock]} {
@@ -52,6 +52,9 @@ proc eco::model {master} {
         dict set model inputs $inputs
         if {[dict get $model kind] ne "opaque"} {
             dict set model kind logic
+        }
+        if {[llength $inputs] == 1 && [dict size $functions] == 1 && [regexp {^!?[A-Za-z0-9_]+$} [lindex $functions 1]]} {
+            dict set model single 1
         }
         dict for {pin function} $functions {
             if {[regexp {^(IQN?)$} $function -> state]} {
@@ -485,10 +488,53 @@ proc eco::realize {net} {
     return $db_net
 }
 
+# SCAN CHAINS
+# Each chain is followed from its scan input to each SI pin, through buffers and the
+# inverter pairs that repair may have put in.
+proc eco::scan_chains {block} {
+    variable state
+    set state(chain_of) [dict create]
+    set state(chain_lengths) {}
+    for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+        set length 0
+        set nets [list [$port getNet]]
+        while {[llength $nets] > 0} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set model [model [[$inst getMaster] getName]]
+                    if {[[$iterm getMTerm] getName] eq "SI" && [dict get $model kind] eq "register"} {
+                        dict set state(chain_of) $inst $index
+                        incr length
+                        set next [list [[$inst findITerm QN] getNet]]
+                        break
+                    }
+                    if {[dict get $model single]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+        lappend state(chain_lengths) $length
+    }
+    puts "ECO scan chains: [join $state(chain_lengths) {, }] flops"
+}
+
 # ADDED REGISTERS
-# A new register takes the scan twin of its master, the clock leaf and scan enable of a
-# register of the same bus on the same gated clock, and enters the scan chain just ahead
-# of it. Every scan flop has only QN, so the chain still inverts at each link.
+# A new register takes the scan twin of its master, and the clock leaf, scan enable and
+# fence of a register of the same bus on the same gated clock. It enters the scan chain
+# just ahead of the nearest flop of a chain that is at most one flop longer than the
+# shortest, so that the chains stay even. Every scan flop has only QN, so the chain
+# still inverts at each link.
 proc eco::add_register {name} {
     variable state
     set master [dict get $state(new_masters) $name]
@@ -520,19 +566,41 @@ proc eco::add_register {name} {
         utl::error FLW 908 "no register in the database shares the clock of $name"
     }
     set neighbour [dict get $state(db_names) $sibling]
+
+    set longest [expr {[tcl::mathfunc::min {*}$state(chain_lengths)] + 1}]
+    set box [$neighbour getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set successor ""
+    dict for {flop chain} $state(chain_of) {
+        if {[lindex $state(chain_lengths) $chain] > $longest} {
+            continue
+        }
+        set box [$flop getBBox]
+        set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$successor eq "" || $gap < $nearest} {
+            set successor $flop
+            set nearest $gap
+        }
+    }
+    set chain [dict get $state(chain_of) $successor]
+
     set inst [odb::dbInst_create $state(block) [[ord::get_db] findMaster SDFHx${drive}_$flavor] [string map {[ \\[ ] \\]} $name]]
     [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
     [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-    [$inst findITerm SI] connect [[$neighbour findITerm SI] getNet]
+    [$inst findITerm SI] connect [[$successor findITerm SI] getNet]
     set output [odb::dbNet_create $state(block) [name net]]
     [$inst findITerm QN] connect $output
-    [$neighbour findITerm SI] disconnect
-    [$neighbour findITerm SI] connect $output
+    [$successor findITerm SI] disconnect
+    [$successor findITerm SI] connect $output
+    dict set state(chain_of) $inst $chain
+    lset state(chain_lengths) $chain [expr {[lindex $state(chain_lengths) $chain] + 1}]
+
     lappend state(new_insts) $inst
     dict set state(found) [dict get $pins QN] $output
     dict set state(cone) [dict get $pins QN] {}
     dict set state(groups) $inst [group_of $neighbour]
-    puts "ECO register $name: scan flop ahead of $sibling"
+    puts "ECO register $name: clocked as $sibling, on scan chain $chain ahead of [$successor getName]"
     return $inst
 }
 
@@ -649,6 +717,9 @@ proc eco::patch {block netlist free_ports inverter} {
         puts "ECO register $name stays in its scan chain, with nothing to drive"
     }
 
+    if {[llength $added] > 0} {
+        scan_chains $block
+    }
     foreach inst [lmap name $added {add_register $name}] name $added {
         dict set state(db_names) $name $inst
     }
