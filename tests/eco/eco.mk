@@ -3,16 +3,16 @@
 # under build/eco with its patch from eco/ applied, and eco/design.json and eco/fde_lane.json
 # name those copies. A copy is made again whenever the digest of its folder and patch changes.
 ECO_BUILD = $(BUILD)/eco
-ECO_KEYS = $(ECO_BUILD)/keys
+ECO_COPY_KEYS = $(ECO_BUILD)/keys
 
 # $(call eco_copy,FOLDER)
 define eco_copy
-$(ECO_KEYS)/$(1).key: FORCE
-	@mkdir -p $(ECO_KEYS)
+$(ECO_COPY_KEYS)/$(1).key: FORCE
+	@mkdir -p $(ECO_COPY_KEYS)
 	@cd $(ROOT) && sha256sum $$$$(find $(1) -type f | sort) eco/$(1).patch > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "ECO copy of $(1) is out of date"; fi
 
-$(ECO_BUILD)/$(1).done: $(ECO_KEYS)/$(1).key
+$(ECO_BUILD)/$(1).done: $(ECO_COPY_KEYS)/$(1).key
 	rm -rf $(ECO_BUILD)/$(1) $$@
 	cp -r $(ROOT)/$(1) $(ECO_BUILD)/$(1)
 	cd $(ECO_BUILD) && patch -p1 --batch --no-backup-if-mismatch < $(ROOT)/eco/$(1).patch
