@@ -18,19 +18,19 @@ LANE_FROZEN ?= $(LANE_RESULTS)
 
 # LANE ECO BUILD
 FDE_LANE_ECO_BUILD ?= $(ECO_ROOT)/build/fde_lane_eco
-ECO_RESULTS = $(FDE_LANE_ECO_BUILD)/results/asap7/fde_lane/base
-ECO_KEYS = $(FDE_LANE_ECO_BUILD)/keys
-ECO_SCRIPTS = $(ECO_ROOT)/flow/fde_lane_eco
-ECO_VIEWS = $(FDE_LANE_ECO_BUILD)/views
+LANE_ECO_RESULTS = $(FDE_LANE_ECO_BUILD)/results/asap7/fde_lane/base
+LANE_ECO_KEYS = $(FDE_LANE_ECO_BUILD)/keys
+LANE_ECO_SCRIPTS = $(ECO_ROOT)/flow/fde_lane_eco
+LANE_ECO_VIEWS = $(FDE_LANE_ECO_BUILD)/views
 LANE_ECO_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_ECO_BUILD) \
     FDE_LANE_ROOT=$(ECO_ROOT) DONT_USE_CELLS="$(FDE_LANE_LAYOUT_DONT_USE)" CTS_ARGS="$(LANE_CTS_ARGS)"
 
 # STAGE KEYS
 # As in the lane's flow, a stage reruns only when the content of what it reads changes.
-# $(call eco_key,STAGE,FILES,SECTIONS,TEXT)
-define eco_key
-$(ECO_KEYS)/$(1).key: $(2) FORCE
-	@mkdir -p $(ECO_KEYS)
+# $(call lane_eco_key,STAGE,FILES,SECTIONS,TEXT)
+define lane_eco_key
+$(LANE_ECO_KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(LANE_ECO_KEYS)
 	@{ cat $(2) | sha256sum; \
 	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(LANE_CONFIG);) \
 	   $(if $(4),echo '$(4)';) \
@@ -40,8 +40,8 @@ endef
 
 # SYNTHESIS OF THE ECO'D LANE
 # The same script and settings as the frozen lane's synthesis, on the patched copy.
-$(eval $(call eco_key,synth,$(FDE_LANE_ECO_COPY) $(FDE_LANE_ECO_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),,$(FDE_LANE_SYNTH_DONT_USE)))
-$(FDE_LANE_ECO_BUILD)/synth/fde_lane.v: $(ECO_KEYS)/synth.key
+$(eval $(call lane_eco_key,synth,$(FDE_LANE_ECO_COPY) $(FDE_LANE_ECO_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),,$(FDE_LANE_SYNTH_DONT_USE)))
+$(FDE_LANE_ECO_BUILD)/synth/fde_lane.v: $(LANE_ECO_KEYS)/synth.key
 	rm -rf $(FDE_LANE_ECO_BUILD)/synth
 	mkdir -p $(FDE_LANE_ECO_BUILD)
 	SYNTH_TOP=fde_lane SYNTH_FILES="$(FDE_LANE_ECO_FILES)" SYNTH_PARAMETERS="$(FDE_LANE_PARAMETERS)" \
@@ -56,56 +56,56 @@ $(FDE_LANE_ECO_BUILD)/synth/fde_lane.v: $(ECO_KEYS)/synth.key
 # placed with every unchanged cell locked, routed incrementally, repaired where it
 # misses and filled. The scan enable stays free, as in the frozen flow's repair. The
 # frozen lane's constraints come along unchanged.
-ECO_REPORT = $(FDE_LANE_ECO_BUILD)/eco.rpt
-$(eval $(call eco_key,eco,$(LANE_FROZEN)/6_final.odb $(LANE_FROZEN)/6_final.sdc $(FDE_LANE_ECO_BUILD)/synth/fde_lane.v \
-    $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/netlist_patch.tcl $(FDE_LANE_SDC),REPAIR FINISH))
-$(ECO_RESULTS)/6_1_fill.odb $(ECO_REPORT) &: $(ECO_KEYS)/eco.key
-	mkdir -p $(ECO_RESULTS)
+LANE_ECO_REPORT = $(FDE_LANE_ECO_BUILD)/eco.rpt
+$(eval $(call lane_eco_key,eco,$(LANE_FROZEN)/6_final.odb $(LANE_FROZEN)/6_final.sdc $(FDE_LANE_ECO_BUILD)/synth/fde_lane.v \
+    $(LANE_ECO_SCRIPTS)/eco.tcl $(LANE_ECO_SCRIPTS)/netlist_patch.tcl $(FDE_LANE_SDC),REPAIR FINISH))
+$(LANE_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_REPORT) &: $(LANE_ECO_KEYS)/eco.key
+	mkdir -p $(LANE_ECO_RESULTS)
 	ECO_FROZEN_DB=$(LANE_FROZEN)/6_final.odb ECO_NETLIST=$(FDE_LANE_ECO_BUILD)/synth/fde_lane.v \
-	ECO_SDC=$(FDE_LANE_SDC) ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_REPORT=$(ECO_REPORT) \
+	ECO_SDC=$(FDE_LANE_SDC) ECO_SCRIPTS=$(LANE_ECO_SCRIPTS) ECO_REPORT=$(LANE_ECO_REPORT) \
 	ECO_FREE_PORTS='scan_out*' ECO_INVERTER=INVx2_ASAP7_75t_R FLOW_SCAN_EN_FREE=1 \
-	    $(LANE_ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null \
+	    $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null \
 	    || { tail -20 $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/eco.log; exit 1; }
-	cp $(LANE_FROZEN)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(LANE_FROZEN)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cat $(ECO_REPORT)
-$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb ;
+	cp $(LANE_FROZEN)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(LANE_FROZEN)/6_final.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	cat $(LANE_ECO_REPORT)
+$(LANE_ECO_RESULTS)/6_1_fill.sdc: $(LANE_ECO_RESULTS)/6_1_fill.odb ;
 
 # FINISH
 # The stock final report and GDS, as for the frozen lane.
-$(eval $(call eco_key,6_report,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc,FINISH))
-$(addprefix $(ECO_RESULTS)/6_final.,odb def v spef) &: $(ECO_KEYS)/6_report.key
+$(eval $(call lane_eco_key,6_report,$(LANE_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_1_fill.sdc,FINISH))
+$(addprefix $(LANE_ECO_RESULTS)/6_final.,odb def v spef) &: $(LANE_ECO_KEYS)/6_report.key
 	$(LANE_ECO_FLOW) do-6_report
-$(eval $(call eco_key,gds,$(ECO_RESULTS)/6_final.def,FINISH))
-$(ECO_RESULTS)/6_final.gds: $(ECO_KEYS)/gds.key
+$(eval $(call lane_eco_key,gds,$(LANE_ECO_RESULTS)/6_final.def,FINISH))
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_KEYS)/gds.key
 	$(LANE_ECO_FLOW) do-gds
 
 # VIEWS
 # One session a corner, from the ECO'd lane and its extracted parasitics.
-# $(call eco_view,CORNER,NAME)
-eco_view = VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=$(FDE_LANE_SDC) \
-    VIEW_FOLDER=$(ECO_VIEWS) VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
+# $(call lane_eco_view,CORNER,NAME)
+lane_eco_view = VIEW_DB=$(LANE_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_ECO_RESULTS)/6_final.spef VIEW_SDC=$(FDE_LANE_SDC) \
+    VIEW_FOLDER=$(LANE_ECO_VIEWS) VIEW_CORNER=$(1) VIEW_NAME=$(2) env -u FLOW_SCAN_EN_FREE \
     $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=view_$(2) > /dev/null
-$(addprefix $(ECO_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_lane_FF.lib) &: \
-    $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
-	mkdir -p $(ECO_VIEWS)
-	$(call eco_view,slow,SS)
-	$(call eco_view,typ,TT)
-	$(call eco_view,fast,FF)
+$(addprefix $(LANE_ECO_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_lane_FF.lib) &: \
+    $(LANE_ECO_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.spef $(LANE_SCRIPTS)/views.tcl $(FDE_LANE_SDC)
+	mkdir -p $(LANE_ECO_VIEWS)
+	$(call lane_eco_view,slow,SS)
+	$(call lane_eco_view,typ,TT)
+	$(call lane_eco_view,fast,FF)
 	grep -h "mean register clock arrival" $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/view_*.log
 
 # TIMING REPORT
 # Both modes as signed off, with the ECO'd lane's extracted parasitics.
-# $(call eco_report,SDC,REPORT)
-eco_report = REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SDC="$(1)" REPORT_FILE=$(2) REPORT_CLOCKED=1 \
-    REPORT_PARASITICS=$(ECO_RESULTS)/6_final.spef env -u FLOW_SCAN_EN_FREE \
+# $(call lane_eco_report,SDC,REPORT)
+lane_eco_report = REPORT_DB=$(LANE_ECO_RESULTS)/6_final.odb REPORT_SDC="$(1)" REPORT_FILE=$(2) REPORT_CLOCKED=1 \
+    REPORT_PARASITICS=$(LANE_ECO_RESULTS)/6_final.spef env -u FLOW_SCAN_EN_FREE \
     $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report > /dev/null
 .PHONY: fde_lane-eco fde_lane-eco-report
-fde_lane-eco: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/fde_lane.lef
-	cat $(ECO_REPORT)
-fde_lane-eco-report: $(ECO_RESULTS)/6_final.spef
-	$(call eco_report,$(FDE_LANE_SDC),$(FDE_LANE_ECO_BUILD)/final_func.rpt)
-	$(call eco_report,$(FDE_LANE_SHIFT_SDC),$(FDE_LANE_ECO_BUILD)/final_shift.rpt)
+fde_lane-eco: $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ECO_VIEWS)/fde_lane.lef
+	cat $(LANE_ECO_REPORT)
+fde_lane-eco-report: $(LANE_ECO_RESULTS)/6_final.spef
+	$(call lane_eco_report,$(FDE_LANE_SDC),$(FDE_LANE_ECO_BUILD)/final_func.rpt)
+	$(call lane_eco_report,$(FDE_LANE_SHIFT_SDC),$(FDE_LANE_ECO_BUILD)/final_shift.rpt)
 	head -3 $(FDE_LANE_ECO_BUILD)/final_func.rpt $(FDE_LANE_ECO_BUILD)/final_shift.rpt
 
 # TOP ECO
@@ -118,8 +118,8 @@ TOP_ECO_KEYS = $(MINKE_FDE_ECO_BUILD)/keys
 TOP_ECO_LANE_GDS = $(MINKE_FDE_ECO_BUILD)/lane_gds/fde_lane.gds
 TOP_ECO_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(MINKE_FDE_ECO_BUILD) \
     MINKE_FDE_ROOT=$(ECO_ROOT) DONT_USE_CELLS="$(MINKE_FDE_LAYOUT_DONT_USE)" \
-    LANE_LEF=$(ECO_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(ECO_VIEWS)/fde_lane_SS.lib \
-    LANE_LIB_FAST=$(ECO_VIEWS)/fde_lane_FF.lib LANE_GDS=$(TOP_ECO_LANE_GDS) CTS_ARGS="$(TOP_CTS_ARGS)"
+    LANE_LEF=$(LANE_ECO_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(LANE_ECO_VIEWS)/fde_lane_SS.lib \
+    LANE_LIB_FAST=$(LANE_ECO_VIEWS)/fde_lane_FF.lib LANE_GDS=$(TOP_ECO_LANE_GDS) CTS_ARGS="$(TOP_CTS_ARGS)"
 
 # $(call top_eco_key,STAGE,FILES,SECTIONS)
 define top_eco_key
@@ -140,10 +140,10 @@ $(TOP_ECO_FILES) &: $(TOP_ECO_KEYS)/copy.key
 
 # GDS
 # The ECO'd lane's GDS, with its via cells renamed after the lane as for the frozen top.
-$(TOP_ECO_LANE_GDS): $(ECO_RESULTS)/6_final.gds $(ECO_ROOT)/scripts/lane_gds.py
+$(TOP_ECO_LANE_GDS): $(LANE_ECO_RESULTS)/6_final.gds $(ECO_ROOT)/scripts/lane_gds.py
 	mkdir -p $(dir $@)
 	$(GDS_PYTHON) $(ECO_ROOT)/scripts/lane_gds.py $< $@
-$(eval $(call top_eco_key,gds,$(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_LANE_GDS) $(ECO_VIEWS)/fde_lane.lef,FINISH))
+$(eval $(call top_eco_key,gds,$(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_LANE_GDS) $(LANE_ECO_VIEWS)/fde_lane.lef,FINISH))
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_KEYS)/gds.key
 	mkdir -p $(MINKE_FDE_ECO_BUILD)/logs/asap7/minke_fde/base
 	$(TOP_ECO_FLOW) do-gds
@@ -159,7 +159,7 @@ top_eco_report = REPORT_DB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_SDC="$(1)" REPO
 
 .PHONY: minke_fde-eco minke_fde-eco-report
 minke_fde-eco: $(TOP_ECO_RESULTS)/6_final.gds
-minke_fde-eco-report: $(TOP_ECO_FILES) $(ECO_VIEWS)/fde_lane.lef
+minke_fde-eco-report: $(TOP_ECO_FILES) $(LANE_ECO_VIEWS)/fde_lane.lef
 	$(call top_eco_report,$(MINKE_FDE_SDC),final_func)
 	$(call top_eco_report,$(MINKE_FDE_SHIFT_SDC),final_shift)
 	head -14 $(MINKE_FDE_ECO_BUILD)/final_func.rpt
@@ -189,3 +189,11 @@ minke_fde-eco-check-case: $(TOP_ECO_FILES)
 	grep -q "^FAIL top:def" $(TOP_ECO_CASE)/check.log
 	grep -q "^pass top:v" $(TOP_ECO_CASE)/check.log
 	@echo "CASE lane_moved: the top's ECO check fails, as it must"
+
+# SIGN-OFF OF THE ECO
+# Each level's whole run on its ECO build. The top's levels check reads the lane's.
+.PHONY: signoff-fde_lane_eco signoff-minke_fde_eco
+signoff-fde_lane_eco: fde_lane-eco
+	cd $(ECO_ROOT) && $(SIGNOFF) run signoff/fde_lane_eco.toml --out $(ECO_ROOT)/build/signoff/fde_lane_eco
+signoff-minke_fde_eco: minke_fde-eco minke_fde-eco-check
+	cd $(ECO_ROOT) && $(SIGNOFF) run signoff/minke_fde_eco.toml --out $(ECO_ROOT)/build/signoff/minke_fde_eco

@@ -298,10 +298,13 @@ proc eco::read_netlist {file} {
             }
             continue
         }
+        if {[regexp {^assign\s} $statement]} {
+            utl::error FLW 909 "$file: assign statements are not read"
+        }
         if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)$} $statement -> master name body]} {
             continue
         }
-        if {$master in {module wire input output assign}} {
+        if {$master in {module wire}} {
             continue
         }
         set name [net_name $name]
