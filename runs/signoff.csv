@@ -1,30 +1,30 @@
 name,figure,value
 fde_lane,bench_bins_per_cycle,4
 fde_lane,bench_latency_cycles,22
-fde_lane,cell_area_um2,2771.95
+fde_lane,cell_area_um2,2756.14
 fde_lane,core_area_um2,7887.2
 fde_lane,die_area_um2,8066.82
 fde_lane,excepted_endpoints,0
 fde_lane,exceptions,2
-fde_lane,hold_slack_ns,0.01143
+fde_lane,hold_slack_ns,0.003648
 fde_lane,period_ns,0.888889
-fde_lane,power_mw,37.5926
-fde_lane,setup_slack_ns,0.010873
+fde_lane,power_mw,37.5276
+fde_lane,setup_slack_ns,0.014349
 fde_lane,synth_cells,17364
 fde_lane,timed_endpoints,9186
-fde_lane,wire_length_um,96323.1
+fde_lane,wire_length_um,96056.2
 minke_fde,bench_bins_per_cycle,4
 minke_fde,bench_latency_cycles,22
-minke_fde,cell_area_um2,1607.85
+minke_fde,cell_area_um2,1587.3
 minke_fde,core_area_um2,52656
 minke_fde,die_area_um2,52656
 minke_fde,excepted_endpoints,0
 minke_fde,exceptions,2
-minke_fde,hold_slack_ns,0.012685
+minke_fde,hold_slack_ns,0.014077
 minke_fde,lane_load_mw,39.1842
 minke_fde,period_ns,0.888889
-minke_fde,power_mw,178.829
-minke_fde,setup_slack_ns,0.032957
-minke_fde,synth_cells,5866
+minke_fde,power_mw,178.276
+minke_fde,setup_slack_ns,0.062918
+minke_fde,synth_cells,5919
 minke_fde,timed_endpoints,7602
-minke_fde,wire_length_um,207842
+minke_fde,wire_length_um,207641
