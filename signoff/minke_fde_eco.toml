@@ -47,11 +47,15 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement, and the RTL ties the scan outputs low"
 
 # FROZEN TOP
-# The ECO changes only the lanes' contents, so the top keeps its ports, pins, outline,
-# netlist and placement exactly.
+# The ECO changes only the lanes' contents, so the top keeps its ports, pins, pin order,
+# outline, netlist and placement exactly, and its DEF is the frozen top's own. Sign-off
+# refuses to compare a layout with an equal copy of itself, so this table reads the
+# frozen top's netlist for ports and connections, and make minke_fde-eco-check holds the
+# DEF, and with it pins, pin order, outline and placement, to the frozen top's byte for
+# byte.
 [frozen]
-start = "$frozen/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement"]
+start = "$frozen/6_final.v"
+keep = ["ports", "netlist"]
 
 # POWER
 # The bump map is the frozen top's. Each lane copy carries the power of the ECO'd lane's
