@@ -351,7 +351,7 @@ Let t0 be the first edge that samples ``rst_n`` low and t1 the first that sample
 - ``eq_valid`` is low from edge t0 + 4 until the first output of a block that opens after the reset, and no beat sampled before the reset gives output after edge t0 + 4.
 - ``eq_data`` and ``eq_nvar`` do not change at any edge from t0 + 4 until that first output. The reset drops the settings of the open block together with every beat in flight, and the first block after the reset takes its settings at its own ``rx_first``, so nothing of the interrupted block reaches the ports.
 - The lane state (bank pointers, ``seeded``, history), the estimator, the statistics and the sticky status bits are cleared as stated above. The reference memories and the lanes' banks keep their contents.
-- Estimate writes and estimator updates still in flight at edge t0 + 4 may or may not take place. Either way the next complete CEF block seeds every estimate again.
+- Estimate writes and estimator updates still in flight at edge t0 + 4 may or may not take place. Either way the next complete CEF block seeds every estimate again. An estimate write that takes place stores the beat's H', so until then each of these bins holds either its estimate from before the write or that H'.
 - After power-up the outputs are undefined until edge t0 + 4 of the first core reset, and the AXI outputs until edge a0 + 2 of the first AXI reset.
 - An AXI access to a reference memory that is accepted at an edge from t0 + 4 to t1 + 3, or that has not completed by t0 + 4, gets ``SLVERR``. One accepted at t1 + 4 or later is served. Register accesses go on as normal.
 
@@ -367,10 +367,26 @@ Both resets may be asserted together, in any order and at any time.
 Change after the ECO
 --------------------
 
-After the ECO two rules change, and the model takes them with its ``eco`` option:
+The ECO changes two steps of the equalization and nothing else. Estimates, errors, the noise estimator, the registers and the edges of every port stay as specified above, and the latency stays 22 cycles for every bin. The model takes the new rules with its ``eco`` option.
 
-- the denominator has a floor at 1/64 of full scale, ``den = max(den, 2^(2W - 8))``. Full scale is that of ``|H|^2`` with one component at its largest magnitude, ``2^(2W - 2)`` (``|H| = 8``), so the floor is ``|H|^2 = 1``;
-- the output saturates, ``Z = sat(rnd(M * r1, p + 17 - W), 14)``, in place of wrap-around.
+The denominator is raised to a floor once it is formed, after a zero sum has been made 1:
+
+- ``den = max(den, 2^(2W - 8))``. den is an unsigned integer of 2W bits with 2F fraction bits, so the floor is ``|H'|^2 = 1``, which is 0x0100_0000 at W = 16. Full scale of den is ``2^(2W - 2)``, the value of ``|H'|^2`` with one component at ``-2^(W-1)``, and the floor is 1/64 of it.
+- The floor applies to the whole sum, noise term included, and comes before p, m, i, r0 and r1 are found. A floored bin has ``p = 2W - 8``, ``m = 2^15``, ``i = 0``, ``r0 = 65280`` and ``r1 = 65535``, so ``Z = rnd(M * 65535, W + 9)`` before saturation.
+
+Each component of the output saturates in place of wrap-around, ``Z = sat(rnd(M * r1, p + 17 - W), 14)``. I and Q are clamped separately:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rnd(M * r1, p + 17 - W)``
+     - Component on ``eq_data``
+   * - above 8191
+     - 8191 (0x1FFF)
+   * - from -8192 to 8191
+     - the value itself
+   * - below -8192
+     - -8192 (0x2000)
 
 Partition boundary
 ------------------

@@ -347,3 +347,83 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 32854e8, after the first whole sign-off run of each level, with the lane outline at 106.704 x 75.6 um (8,066.8 um^2) and the top's die at 256.608 x 205.2 um (52,656.0 um^2). Later RTL changes need a reason from a report, a review or a failing test.
+
+ECO
+---
+
+The ECO floors the MMSE denominator at 1/64 of full scale and saturates the equalized output, with the arithmetic of the Minke-FDE interface specification, section Change after the ECO. Both changes lie in ``fde_lane`` after the estimate write, so the four copies take them with the lane's new netlist, and the estimates, the errors and the noise estimator do not change. The latency stays at 22 cycles, and the two reserve cycles are not used.
+
+The frozen RTL, testbench and scripts stay as they are, and make still rebuilds the frozen databases from them. The ECO's changes are patches that make applies to copies under ``build/eco``:
+
+==================  ===============================================================
+Patch               Change
+==================  ===============================================================
+``eco/rtl.patch``   floor in ``fde_lane_reciprocal``, saturation in ``fde_lane_equalizer``
+``eco/tb.patch``    the testbench's model takes the ECO rules, and a deep-fade run
+==================  ===============================================================
+
+The model needs no patch, because its ``eco`` option already gives the new rules.
+
+Floor
+~~~~~
+
+We apply the floor in the reciprocal's first stage (cycle 13), to keep it off the adder of cycle 12. den has 2W = 32 bits, so a den below the floor of 2^24 has eight or more leading zeros. The normalizer counts them anyway, and bits 4 and 3 of its count are the test. A floored den loads the mantissa register with 0 (m = 2^15) and the count with 7, which is the floor normalized. The seed table, the Newton step and the exponent shift of cycle 18 are unchanged. Since the count never exceeds 7 after the floor, its two upper bits are constant 0 from ``leading_13`` to ``leading_17``, and synthesis may remove those flops.
+
+The frozen rule that turns a zero sum into 1 (``zero_11``) is kept. The floor covers it, and removing it would only move more of the routed lane.
+
+Saturation
+~~~~~~~~~~
+
+Cycle 20 scales M r1 to a = floor(M r1 / 2^(p + 16 - W)), and cycle 21 rounds it to Z = floor((a + 1) / 2). The frozen RTL kept 15 bits of a and so wrapped. With the floor, den is at least ``max(|H'|^2, 2^(2W - 8))`` and ``|M| <= |H'| |Y|``, so ``|a| <= 16 |Y| (1 + 2^-15)``, at most 46,342 for a 12-bit Y. Seventeen bits therefore hold a whole.
+
+- ``scaled_r_20`` and ``scaled_i_20`` widen from 15 to 17 bits.
+- Cycle 21 forms a + 1 in 17 bits. Z is its bits 16 to 1, and it fits 14 bits when bits 16 to 14 agree. Otherwise the component loads 0x1FFF or 0x2000 by its sign.
+
+==============================================  ====================================================
+Register                                        Change
+==============================================  ====================================================
+``u_reciprocal.mantissa_13``, ``leading_13``    load the floor when den is below 2^24
+``u_reciprocal.leading_13`` to ``leading_17``   bits 4 and 3 are constant 0
+``scaled_r_20``, ``scaled_i_20``                15 to 17 bits, two new flops each
+``eq_data``                                     saturated in place of wrapped
+==============================================  ====================================================
+
+Every other register keeps its name and its function. The new logic is four flops and the gates of the floor's mux and the two clamps.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench of the ECO'd copy is the frozen one with ``eco/tb.patch``. Its model floors and saturates, its model run compares the outputs with ``expect_eco.hex``, which the vector generator writes from the same stimulus through the model's ``eco`` option, and it has a tenth run, ``deepfade``. That run seeds and tracks eight kinds of bin, by bin mod 8:
+
+- 0, a null, and 1, a deep fade of 1 to 30 in the channel's scale of 1024;
+- 2, a channel that halves at every data block after the preamble, which the estimate follows down through the floor;
+- 3, a channel of about 1024, so that ``|H'|^2`` lies on either side of the floor;
+- 4 and 5, a guard-interval reference of 1,100 on one component, with the channel below and above the floor, so that Z passes 14 bits;
+- 6, the usual channel;
+- 7, a channel at the floor near 45 degrees with full-scale interference in data blocks, so that a passes 2^15 in both components.
+
+A first frame, a CEF block and six data blocks, runs with ``NVAR_INIT`` at 0 and ``STEP`` at 0. A second frame, a CEF block and four data blocks, runs its first two data blocks at ``NVAR_INIT`` 0x0FFF, whose noise term lies just under the floor, and its last two at 0x1000, whose noise term equals it. The run fails if fewer than 1,000 output bins are floored or fewer than 100 saturate.
+
+``make eco-rtl`` writes the copies, ``make eco-sim`` runs every testbench run on the ECO'd copy, ``make eco-deepfade`` the deep-fade run, and ``make eco-deepfade-frozen`` the same run of the ECO'd testbench on the frozen RTL, which passes only when that run fails on the equalized bins and on nothing else.
+
+The design descriptions ``eco/design.json`` (top) and ``eco/fde_lane.json`` (lane) name the copies under ``build/eco``, so ``make eco-rtl`` must run before the sign-off command reads them. Paths in a description are taken from the project's root, and the sign-off's design check accepts built files there.
+
+The runs on the ECO'd copy at commit 6aa64c8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco-sim`` (the simulator)
+     - all ten runs pass
+   * - ``make eco-deepfade``
+     - passes, with 4,487 output bins floored and 1,078 saturated
+   * - ``make eco-deepfade-frozen``
+     - the run fails on the frozen RTL as it must, in 1,811 output beats and nothing else
+   * - sign-off ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` on ``signoff/minke_fde_eco.toml``
+     - pass: every run, latency 22 cycles, 4 bins a cycle, 99.5% of lines and 98.7% of branches, 29 of 30 mutants and 19 of 20 in control logic caught
+   * - sign-off ``lock``, ``design``, ``bench`` on ``signoff/fde_lane_eco.toml``
+     - pass
+
+The sign-off's bench runs in another simulator, whose random draws differ, so its deep-fade figures are not the ones above. The two surviving mutants (a reset term stuck at 0 in the enables of ``u_update.u_gate_8`` and ``u_gate_cfg``) lie outside the ECO's logic and survive in the frozen design's own run as well. Of the ECO's own logic one mutant was drawn, in the rounding of cycle 21, and it was caught.
