@@ -3,7 +3,7 @@ Minke-FDE integration notes
 
 Minke-FDE is delivered as one hard block, ``minke_fde``, that equalizes one spatial stream. The modem carries two of them, one for each stream, and each is a copy of the same views. Inside, the block holds four copies of the hardened lane ``fde_lane``, which the chip team sees only through the top's views and, for flat timing, through the lane's netlist and parasitics. Sizes, budgets and the floorplan are derived in the Minke-FDE plan, and the behaviour at every port and register is given in the Minke-FDE interface specification.
 
-The design is not signed off. The items that are still open stand at the end of these notes, each with its figure.
+The design is not signed off. What is still open stands at the end of these notes.
 
 Views
 -----
@@ -32,7 +32,7 @@ In the GDS the SRAM cells ``fakeram7_256x32`` and ``fakeram_256x128`` are empty,
 Placing the block
 -----------------
 
-The block is 256.608 x 205.2 um (52,656 um^2). Its width and height are multiples of 0.432 um and 2.16 um, so an origin on that grid keeps its pins on the chip's tracks and its rails on matching rows, in any orientation. In the frozen GDS, grid shapes reach up to 23 nm beyond the north and south edges.
+The block is 256.608 x 205.2 um (52,656 um^2). Its width and height are multiples of 0.432 um and 2.16 um, so an origin on that grid keeps its pins on the chip's tracks and its rails on matching rows, in any orientation. In the frozen GDS, grid shapes reach 23 nm beyond the north and south edges.
 
 =====  ======================================================================================  ====  =====  ====================
 Edge   Ports                                                                                   Pins  Layer  Span (um)
@@ -125,11 +125,11 @@ Clocks and resets
 =============  ===========  ==========  =================  =================================
 Clock          ``func``     ``shift``   Pin capacitance    Mean register arrival, SS/TT/FF
 =============  ===========  ==========  =================  =================================
-``clk``        888.889 ps   10 ns       13.0 fF            349.2 / 249.1 / 191.5 ps
-``axi_clk``    1777.778 ps  10 ns       2.5 fF             366.0 / 265.0 / 206.5 ps
+``clk``        888.889 ps   10 ns       11.8 fF            309.1 / 220.9 / 170.1 ps
+``axi_clk``    1777.778 ps  10 ns       2.4 fF             336.8 / 244.5 / 190.7 ps
 =============  ===========  ==========  =================  =================================
 
-Both clocks have 27 ps of setup and 8 ps of hold uncertainty in both modes. The pin capacitance is that of the SS view. The arrivals are the mean clock arrival at the top's registers from each clock pin, with no driving cell, as the Liberty views were written (``make handoff-frozen`` at commit aced499, on the top's final database of its fourth sign-off run). With the ``BUFx4_ASAP7_75t_R`` that the constraints put on each clock pin, the arrivals at SS are 386.0 ps on ``clk`` and 377.4 ps on ``axi_clk``, and the SDC files count from those.
+Both clocks have 27 ps of setup and 8 ps of hold uncertainty in both modes. The pin capacitance is that of the SS view. The arrivals are the mean clock arrival at the top's registers from each clock pin, with no driving cell, as the Liberty views were written (``make handoff-frozen`` on the top's final database of its sixth sign-off run, commit 6afd532). With the ``BUFx4_ASAP7_75t_R`` that the constraints put on each clock pin, the arrivals at SS are 343.9 ps on ``clk`` and 347.8 ps on ``axi_clk``, and the SDC files count from those.
 
 The port budgets count from the mean clock arrival at the block's port registers. The block's clock insertion delay is part of its Liberty view, and the chip's tree must balance against it, not against the clock pins.
 
@@ -165,12 +165,12 @@ The static drop limit of 3% a rail is shared between the levels, because their d
 ==============  =====  =======  ================  ================
 Level           Share  Drop     Measured ``VDD``  Measured ``VSS``
 ==============  =====  =======  ================  ================
-``fde_lane``    0.5%   3.5 mV   0.19%             0.19%
-``minke_fde``   2.5%   17.5 mV  2.09%             3.02%
-Sum             3%     21 mV    2.28%             3.21%
+``fde_lane``    0.5%   3.5 mV   0.201%            0.148%
+``minke_fde``   2.5%   17.5 mV  0.695%            1.173%
+Sum             3%     21 mV    0.90%             1.32%
 ==============  =====  =======  ================  ================
 
-The lane's figures come from its third sign-off run (commit 8cff237) and the top's from its fourth (commit a330385), which fed the grid at 20 points a rail on an earlier map, 50 um apart with the rails interleaved 25 um apart. ``make targets`` adds the levels. With the present bump map, the flow's own estimate at SS with estimated activity gave 1.17% on ``VDD`` and 1.07% on ``VSS`` (``make minke_fde-drop``, commit 7310ed1), which no sign-off run has confirmed yet.
+The lane's figures come from its fourth sign-off run, fed at its own M5 supply pins, and the top's from its sixth (commit 6afd532), fed at the bump map above. They hold only for that map, so a chip bump map with fewer or more distant pads needs the top's analysis again.
 
 The SRAMs draw the power that the Minke-FDE requirements give them (section Physical requirements):
 
@@ -181,7 +181,7 @@ Macro                  Power  Count             Total
 ``fakeram_256x128``    9 mW   2 in the top      18 mW
 =====================  =====  ================  =======
 
-In the top's analysis each lane copy carries the power of the lane's own run. The block drew 178.8 mW from the testbench's workload at the typical corner, of which 39.2 mW went to each lane (the top's fourth sign-off run).
+In the top's analysis each lane copy carries the power of the lane's own run. The block drew 178.3 mW from the testbench's workload at the typical corner, of which 39.1 mW went to each lane (the top's sixth sign-off run).
 
 The PLL keep-out
 ----------------
@@ -208,18 +208,8 @@ Here i runs from 0 to 3. An inverted chain delivers the complement of what was s
 Open items
 ----------
 
-The design is not signed off. The misses below stand on the sign-off's list of open items with their figures.
+The design is not signed off. Both levels' last whole runs pass every check of the sign-off's list, and nothing stands on its list of open items, but these remain:
 
-==============================  ==============================================================  =====================================
-Item                            Figure                                                          Source
-==============================  ==============================================================  =====================================
-Top static drop, ``VSS``        3.02% against the top's 2.5%, at the guard-interval SRAM        top sign-off run 4, earlier bump map
-Top static drop, ``VDD``        2.09% at the centre of ``u_lane3``, judged against 2% then      top sign-off run 4, earlier bump map
-Drop of both levels, ``VSS``    3.21% against 3% (``VDD`` 2.28%)                                ``make targets`` on runs 3 and 4
-Top DRC, M4.W.3 and M4.S.2      885 and 4 markers, every one inside a lane, on the lane's       top sign-off run 4
-                                via pads over its SRAMs
-==============================  ==============================================================  =====================================
-
-The DRC markers lie on the lane's supply vias over its ``fakeram7_256x32`` SRAMs. The lane's own run passes DRC, because it adds the SRAMs' pins, which the top's run adds only for the top's own macros. The lane has since been changed to draw those vias inside the SRAMs' M4 supply bars (commit 17ee2aa), and no sign-off run has judged that lane yet.
-
-The ECO is still under way, so the ECO's half of the hand-off (``make handoff-eco``) has not been built.
+- The top's sixth run failed only its record check, because the recorded figures were still those of its fourth run. They have been updated since (commit c33df28), and no run has judged them yet.
+- The ECO'd lane and top are built (``make fde_lane-eco``, ``make minke_fde-eco``) and have no sign-off run yet. Their views, as ``make handoff-eco`` builds them, are therefore not signed off either.
+- No whole ``make signoff`` run, from a clean checkout with the ECO, has yet passed at every level.
