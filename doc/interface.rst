@@ -351,7 +351,7 @@ Let t0 be the first edge that samples ``rst_n`` low and t1 the first that sample
 - ``eq_valid`` is low from edge t0 + 4 until the first output of a block that opens after the reset, and no beat sampled before the reset gives output after edge t0 + 4.
 - ``eq_data`` and ``eq_nvar`` do not change at any edge from t0 + 4 until that first output. The reset drops the settings of the open block together with every beat in flight, and the first block after the reset takes its settings at its own ``rx_first``, so nothing of the interrupted block reaches the ports.
 - The lane state (bank pointers, ``seeded``, history), the estimator, the statistics and the sticky status bits are cleared as stated above. The reference memories and the lanes' banks keep their contents.
-- Estimate writes and estimator updates still in flight at edge t0 + 4 may or may not take place. Either way the next complete CEF block seeds every estimate again.
+- Estimate writes and estimator updates still in flight at edge t0 + 4 may or may not take place. Either way the next complete CEF block seeds every estimate again. An estimate write that takes place stores the beat's H', so until then each of these bins holds either its estimate from before the write or that H'.
 - After power-up the outputs are undefined until edge t0 + 4 of the first core reset, and the AXI outputs until edge a0 + 2 of the first AXI reset.
 - An AXI access to a reference memory that is accepted at an edge from t0 + 4 to t1 + 3, or that has not completed by t0 + 4, gets ``SLVERR``. One accepted at t1 + 4 or later is served. Register accesses go on as normal.
 
