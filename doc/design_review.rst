@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, the scan shift simulation through every chain is still to be written, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks. Rows whose cover is a sign-off check or the scan shift simulation are not yet covered, because neither level has reached a whole sign-off run.
 
@@ -104,5 +104,15 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - none
      - None, because neither change reaches a port. Stage 9 and the squared error load stage 8 only in reset or with a beat that stage 8 took at the edge before, and the squared error counts only with its valid. The top passes no beat to a lane before a ``rx_first``, so every beat that meets the settings belongs to a block whose beat 0 has loaded them. ``eq_data`` and ``eq_nvar`` do not load during a reset. The testbench sees only the ports, as sign-off requires, and the flattened design of the mutant runs keeps no internal names.
      - mutants, which count both as survivors within the bars
+   * - 19
+     - Seven mutants of the lane's mutant analysis survive. Five hold the clock gate of a lane data stage open in every cycle: reciprocal stage 17 (``fde_lane_reciprocal.sv`` line 36, two mutants) and update stages 6, 9 and 10 (``fde_lane_update.sv`` lines 66, 69 and 70). The sixth opens the gate of update stage 6 in every cycle outside a reset, and during a reset only with a beat. The seventh drops bit 12 of the estimate from the zero test of the denominator (``fde_lane_equalizer.sv`` line 92).
+     - none
+     - None, because none of them reaches a port. A data stage is read only by the next stage, at an edge at which a beat moves on, and that beat was loaded into it at the edge before. The estimate memory writes only with the valid of cycle 10 as well. The extra loads in idle cycles and the loads that the reset no longer forces therefore change registers that are loaded again before they are read, and the lanes' outputs during a reset, which the top's port register does not take. The zero test turns a zero denominator into 1, and the mutant also adds 1 for the estimate 0x0000_1000 with a noise variance of 0, where den is 2^24. The normalizer keeps only the 16 bits from the leading one down, so p, m, r1 and Z stay as they were.
+     - mutants, which count all seven as survivors within the bars
+   * - 20
+     - A mutant of the lane's mutant analysis survived that keeps the beat valids of update stages 5 to 10 through a core reset (``fde_lane.sv`` line 258). The beats in those stages still write their estimates after the reset has cleared their eligibility, so all but the most advanced write the estimate that they read, which the block before wrote, unchanged. A short preamble after the reset leaves those bins unseeded, and the next data block equalizes them with an estimate that is neither the old one nor the update. The testbench took every estimate write in flight at a core reset as unknown and never judged those bins.
+     - none
+     - The specification now states that an estimate write that takes place stores the beat's H', so each such bin holds its old estimate or H'. The testbench keeps both values for each such bin and accepts an output with either. The preamble run stops a tracking block with a core reset, follows it with a 64-beat preamble and judges the bins in flight in the next data block against both values, and fails when fewer than 32 of them were judged.
+     - ``+test=preamble``, which fails on that mutant
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
