@@ -37,6 +37,11 @@ sim: $(BUILD)/sim/files.f
 function:
 	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
+# The same checks of the ECO'd copy, which make writes under build/eco from the patches.
+.PHONY: eco-function
+eco-function: eco-rtl
+	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco_function
+
 # SIGN-OFF, EARLY
 # Each level's constraints, at every mode and corner, on the lane's placed DEF and on
 # the top's synthesized netlist.
@@ -58,7 +63,7 @@ ci-folders:
 	mkdir -p $(MINKE_FDE_BUILD)
 
 test: ci
-ci: model-test xprop xprop-case function fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early fde_lane-check fde_lane-check-case ci-folders minke_fde-check-case
+ci: model-test xprop xprop-case function eco-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early fde_lane-check fde_lane-check-case ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.
@@ -113,9 +118,11 @@ flat-timing:
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each, then the
-# project's own checks. Each step runs whatever failed before it, and the target fails at
-# the end if any did.
-SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-top xprop flat-timing targets
+# project's own checks, first on the frozen design and then on the ECO'd one. Each step
+# runs whatever failed before it, and the target fails at the end if any did.
+SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-top xprop flat-timing clock-skew targets \
+    eco-rtl eco-deepfade-frozen signoff-fde_lane_eco signoff-minke_fde_eco scan-shift-lane-eco scan-shift-top-eco \
+    xprop-eco flat-timing-eco clock-skew-eco targets-eco
 .PHONY: signoff signoff-fde_lane signoff-minke_fde
 signoff-fde_lane: fde_lane-final
 	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --out $(BUILD)/signoff/fde_lane
@@ -138,8 +145,8 @@ flat-timing-case:
 	grep -q "^FLAT TIMING FAIL" $(BUILD)/flat_case/flat.log
 	@echo "Flat timing fails on the bad case, as it must"
 
-# PARTS UNDER WAY
--include $(ROOT)/tests/eco/eco.mk
--include $(ROOT)/tests/clock/clock.mk
--include $(ROOT)/flow/eco.mk
--include $(ROOT)/flow/handoff.mk
+# ECO, CLOCK SKEW AND HAND-OFF
+include $(ROOT)/tests/eco/eco.mk
+include $(ROOT)/tests/clock/clock.mk
+include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/handoff.mk

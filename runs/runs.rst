@@ -3,9 +3,10 @@ Runs
 
 One row for each run that decided something. Figures are func mode at SS (setup) and FF
 (hold), 888.9 ps. Placement figures use ideal clocks and estimated parasitics; every
-figure that rests on the typical-only SRAM views is an estimate. Routed rows are
-sign-off's figures, whose DRC markers all lie inside the lanes, and whose area is the
-standard cells'.
+figure that rests on the typical-only SRAM views is an estimate. Routed and sign-off
+rows are sign-off's figures unless marked (flow), and their area is the standard cells'.
+DRC counts the markers of the rules that sign-off judges; the 794 and 889 of the top's
+first two runs all lay inside the lanes.
 
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
 Run                                        Stage      WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC    Area (um^2)   Record
@@ -23,4 +24,7 @@ minke_fde, repair buffers leave fences     placement  +31.1     0         +5.5  
 minke_fde, lane views at EST_WIDTH 16      placement  +7.5      0         +5.7      164       n/a    n/a           minke_fde_placement.rst
 minke_fde, routed, first sign-off          route      +34.4     0         +10.1     2         794    1,676.9       minke_fde_route.rst
 minke_fde, denser grid, slew margin        route      +33.0     0         +12.7     10        889    1,607.9       minke_fde_route.rst
+fde_lane, SRAM bar vias inside the bars    signoff    +14.3     0         +3.6      0         0      8,067 (die)   fde_lane_drc.rst
+minke_fde, bump pads, M7 5.4 um (flow)     route      +23.1     0         +14.3     1         n/a    n/a           minke_fde_drop.rst
+minke_fde, scan enable free in repair      signoff    +62.9     0         +14.1     0         0      1,587.3       minke_fde_drop.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
