@@ -283,7 +283,7 @@ The origin is the lower-left corner of the placed outline. The four pin clusters
 - The west strip holds the two 16.72 x 84 um reference SRAMs stacked, guard interval at the south end and CEF above, in MY so that their pins face the cluster across their own pin channel. It also holds the rx and dec port registers and the X adders.
 - The eq port registers lie in the east mouth of the horizontal channel.
 
-The top holds about 10,000 cells, about 1,200 um^2, so its white space lies in the strips and not between the lanes. The rx and X buses run from the west strip along the horizontal channel and over the west lanes on M6 to the cross, and the equalized buses run from the cross to the east edge.
+The requirements estimate the top at about 10,000 cells. Its first synthesis gave about 5,900 (1,590 um^2 placed), so its white space lies in the strips and not between the lanes. The rx and X buses run from the west strip along the horizontal channel and over the west lanes on M6 to the cross, and the equalized buses run from the cross to the east edge.
 
 =====  =========================================================  ====  ===============================================
 Edge   Ports                                                      Pins  Where
@@ -300,19 +300,23 @@ That is 464 pins. Every group fits on its part of the edge at one pin every two 
 Power
 -----
 
-The lane grid uses M1 and M2 rails, M4 straps and M5 straps, with its supply pins on M5. Over each SRAM the M5 straps of each rail are at most 4.18 um apart, half the width of a 256x32, so that every SRAM's M4 supply pins are crossed by at least two straps of each rail. The top's own areas have M5 straps too, at most 8.36 um apart over each reference SRAM for the same reason. The top has M6 and M7 straps over the whole die, which reach the lanes' M5 pins, and an M8 and M9 mesh. No grid shape comes within 5 um of the keep-out.
+The lane grid uses M1 and M2 rails and M5 straps 2.7 um apart for each net, with its supply pins on those M5 straps. Over each SRAM the M5 straps of each rail are at most 4.18 um apart, half the width of a 256x32, so that every SRAM's M4 supply bars are crossed by at least two straps of each rail. Each crossing gets one via whose M4 pad lies inside the 96 nm bar, so that the pad is legal also where the SRAM's pin shapes are not drawn (the top's view of the lane).
 
-The static drop limit of 3% per rail is split between the levels, since their drops add. The drop is analyzed at the typical corner, 0.7 V.
+The top's own areas have M5 straps too, and over each reference SRAM a macro grid adds 0.216 um M5 straps of each net every 1.08 um, so that each 16.7 um supply bar takes current from a via every 1.08 um. The top has M6 and M7 straps over the whole die and an M8 and M9 mesh. No grid shape comes within 5 um of the keep-out.
 
-=============  =====  =====  ============================================
-Level          Share  Drop   Fed at
-=============  =====  =====  ============================================
-``fde_lane``   1%     7 mV   its M5 supply pins
-``minke_fde``  2%     14 mV  points on M9 that stand for the chip's bumps
-Sum            3%     21 mV
-=============  =====  =====  ============================================
+The lanes draw about nine tenths of the top's current (39 mW a lane in the top's workload, about 6.9 uA/um^2 over a lane) through their M5 pins. The top's M6 straps, 0.576 um wide and 5.4 um apart for each net, cross every M5 pin of their net once every 5.4 um along it. Each M6 strap then collects the current of a 5.4 um band, 37 uA for each um of its length. Fed from M7 straps P apart, a segment drops i r P^2 / 8, with r = 0.38 / 0.576 = 0.66 ohm/um, which is 0.36 mV at P = 10.8 um and 0.09 mV at 5.4 um. We take P = 5.4 um, the M6 pitch, for 0.64 um M7 straps, the widest that the kit allows, so that the M6 and M7 part of the path stays near a tenth of a millivolt and the drop is set by the bumps and the mesh. The floorplan check holds every lane's pins to an M6 crossing and an M7 strap of their net at most 5.4 um apart.
 
-Each rail's bump points are 50 um apart in both directions, and the two rails interleave 25 um apart, which gives 20 points a rail on this die. The SRAMs draw 4 mW for each 256x32 and 9 mW for each 256x128, so 20 mW in each lane and 18 mW in the top. In the top's analysis each lane copy is loaded with its own total power (SRAMs, cells and clock tree) from the top's workload, so the M6 to M9 grid carries the lanes' current as well as the top's. A lane without a load fails the analysis.
+The static drop limit of 3% per rail is split between the levels, since their drops add. The drop is analyzed at the typical corner, 0.7 V. The first split was 1% for the lane and 2% for the top. The lane's first sign-off read 0.19% on each rail, so the specification's split is now:
+
+=============  =====  =======  ============================================
+Level          Share  Drop     Fed at
+=============  =====  =======  ============================================
+``fde_lane``   0.5%   3.5 mV   its M5 supply pins
+``minke_fde``  2.5%   17.5 mV  the bump pads on M9
+Sum            3%     21 mV    held by ``make targets`` rail by rail
+=============  =====  =======  ============================================
+
+The bump map is ours to design. Each rail has 16 um pads, 50 um apart in both directions, so one pad of each rail for every 50 x 50 um, on a checkerboard with the other rail's: the pads of both rails form one lattice 35.36 um (50 / sqrt 2) apart, alternating by rail. Every point inside the lattice then lies within 35.36 um of a pad centre of each rail, and the lattice's first column at x = 4 um puts pads of both rails over the west strip. A pad that would touch the keep-out moves to its nearest side. That gives 24 pads a rail. A pad feeds every M9 strap of its net under it, four or five of them, which sign-off reads as points 4 um apart along each strap (``scripts/bump_map.py``). The SRAMs draw 4 mW for each 256x32 and 9 mW for each 256x128, so 20 mW in each lane and 18 mW in the top. In the top's analysis each lane copy is loaded with its own total power (SRAMs, cells and clock tree) from the top's workload, so the M6 to M9 grid carries the lanes' current as well as the top's. A lane without a load fails the analysis.
 
 Scan and clock gating
 ---------------------
