@@ -5,6 +5,9 @@ endif
 ifndef TOP_FLOW
 include $(ECO_ROOT)/flow/minke_fde.mk
 endif
+ifndef SYNTHESIS_LIKE
+include $(ECO_ROOT)/tools/eco.mk
+endif
 
 # LANE ECO SOURCES
 # The ECO'd RTL is a patched copy of rtl/ under build/eco, which eco-rtl makes.
@@ -38,17 +41,42 @@ $(LANE_ECO_KEYS)/$(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "ECO stage $(1) is out of date"; fi
 endef
 
+# FROZEN SYNTHESIS, ONCE MORE
+# The frozen lane's RTL, script and settings run again to write the choices of its
+# operators. Its netlist must equal the frozen lane's, or the choices would describe
+# another build, so the choices are removed when it differs.
+LANE_ECO_FROZEN_SYNTH = $(FDE_LANE_ECO_BUILD)/frozen_synth
+$(eval $(call lane_eco_key,frozen_synth,$(FDE_LANE_FILES) $(FDE_LANE_SDC) $(FDE_LANE_BUILD)/synth/fde_lane.v $(SYNTH_ECO_SCRIPT_FILES),,$(FDE_LANE_SYNTH_DONT_USE) $(FDE_LANE_PARAMETERS)))
+$(LANE_ECO_FROZEN_SYNTH)/choices.txt: $(LANE_ECO_KEYS)/frozen_synth.key
+	rm -rf $(LANE_ECO_FROZEN_SYNTH)
+	mkdir -p $(FDE_LANE_ECO_BUILD)
+	SYNTH_TOP=fde_lane SYNTH_FILES="$(FDE_LANE_FILES)" SYNTH_PARAMETERS="$(FDE_LANE_PARAMETERS)" \
+	SYNTH_LIBS="$(LANE_LIBS)" SYNTH_LEFS="$(LANE_LEFS)" SYNTH_SDC=$(FDE_LANE_SDC) \
+	SYNTH_DONT_USE="$(FDE_LANE_SYNTH_DONT_USE)" SYNTH_OUT=$(LANE_ECO_FROZEN_SYNTH) \
+	SYNTH_THREADS=$(TOOL_THREADS) FLOW_SCAN_EN_FREE=1 \
+	$(SYNTHESIS_CHOICES) > $(FDE_LANE_ECO_BUILD)/frozen_synth.log 2>&1 || { tail -20 $(FDE_LANE_ECO_BUILD)/frozen_synth.log; exit 1; }
+	$(call synthesis_summary,$(FDE_LANE_ECO_BUILD)/frozen_synth.log)
+	@if cmp -s $(LANE_ECO_FROZEN_SYNTH)/fde_lane.v $(FDE_LANE_BUILD)/synth/fde_lane.v; then \
+	    echo "frozen synthesis once more: the netlist equals the frozen lane's"; \
+	else \
+	    echo "FAIL frozen synthesis once more: the netlist differs from $(FDE_LANE_BUILD)/synth/fde_lane.v"; \
+	    rm -f $@; exit 1; \
+	fi
+	@test -s $@ || { echo "FAIL frozen synthesis once more: no choices in $@"; exit 1; }
+
 # SYNTHESIS OF THE ECO'D LANE
-# The same script and settings as the frozen lane's synthesis, on the patched copy.
-$(eval $(call lane_eco_key,synth,$(FDE_LANE_ECO_COPY) $(FDE_LANE_ECO_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),,$(FDE_LANE_SYNTH_DONT_USE)))
+# The same script and settings as the frozen lane's synthesis, on the patched copy, with
+# every operator built as the frozen run built it, so that the unchanged ones keep their
+# structure and the equivalence check can pair their registers.
+$(eval $(call lane_eco_key,synth,$(FDE_LANE_ECO_COPY) $(FDE_LANE_ECO_FILES) $(FDE_LANE_SDC) $(LANE_ECO_FROZEN_SYNTH)/choices.txt $(SYNTH_ECO_SCRIPT_FILES),,$(FDE_LANE_SYNTH_DONT_USE)))
 $(FDE_LANE_ECO_BUILD)/synth/fde_lane.v: $(LANE_ECO_KEYS)/synth.key
 	rm -rf $(FDE_LANE_ECO_BUILD)/synth
 	mkdir -p $(FDE_LANE_ECO_BUILD)
 	SYNTH_TOP=fde_lane SYNTH_FILES="$(FDE_LANE_ECO_FILES)" SYNTH_PARAMETERS="$(FDE_LANE_PARAMETERS)" \
 	SYNTH_LIBS="$(LANE_LIBS)" SYNTH_LEFS="$(LANE_LEFS)" SYNTH_SDC=$(FDE_LANE_SDC) \
 	SYNTH_DONT_USE="$(FDE_LANE_SYNTH_DONT_USE)" SYNTH_OUT=$(FDE_LANE_ECO_BUILD)/synth \
-	SYNTH_THREADS=$(TOOL_THREADS) FLOW_SCAN_EN_FREE=1 \
-	$(SYNTHESIS) > $(FDE_LANE_ECO_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_ECO_BUILD)/synth.log; exit 1; }
+	SYNTH_THREADS=$(TOOL_THREADS) FLOW_SCAN_EN_FREE=1 SYNTH_LIKE=$(LANE_ECO_FROZEN_SYNTH)/choices.txt \
+	$(SYNTHESIS_LIKE) > $(FDE_LANE_ECO_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_ECO_BUILD)/synth.log; exit 1; }
 	$(call synthesis_summary,$(FDE_LANE_ECO_BUILD)/synth.log)
 
 # PATCH, PLACEMENT AND ROUTING
