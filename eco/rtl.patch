@@ -7,49 +7,55 @@ diff -ruN a/rtl/fde_lane_equalizer.sv b/rtl/fde_lane_equalizer.sv
  module fde_lane_equalizer #(
    parameter int EST_WIDTH = 16
  ) (
-@@ -185,16 +185,28 @@
+@@ -184,17 +184,34 @@
+     shift_19 <= shift_18;
    end
  
-   // CYCLE 20: M R1 SCALED BY 2^(1 - S), S = P + 17 - W
--  logic [14:0] scaled_r_20;
--  logic [14:0] scaled_i_20;
-+  logic [16:0] scaled_r_20;
-+  logic [16:0] scaled_i_20;
- 
+-  // CYCLE 20: M R1 SCALED BY 2^(1 - S), S = P + 17 - W
++  // CYCLE 20: M R1 SCALED BY 2^(1 - S), S = P + 17 - W, AND THE CLAMPS
++  logic [19:0] scaled_r;
++  logic [19:0] scaled_i;
+   logic [14:0] scaled_r_20;
+   logic [14:0] scaled_i_20;
+-
 -  // rnd(x, s) is floor((floor(x / 2^(s-1)) + 1) / 2), of which 14 bits are kept
++  logic        over_r_20;  // a >= 16383, Z above 8191
++  logic        over_i_20;
++  logic        under_r_20; // a < -16384
++  logic        under_i_20;
++
 +  // rnd(x, s) is floor((floor(x / 2^(s-1)) + 1) / 2). With the floor on den the scaled
-+  // value stays within 16 |Y|, so 17 bits hold it whole for the saturation.
++  // value a stays within 128 |Y|, so 20 bits hold it whole.
++  assign scaled_r = 20'(out_r_19 >>> shift_19);
++  assign scaled_i = 20'(out_i_19 >>> shift_19);
++
++  // The clamps are decided from a in this stage, which has slack, so that cycle 21 keeps
++  // its rounding and adds one mux. Z passes -8192 only below a = -16385, but under also
++  // takes a = -16385, whose rounding gives -8192 as well, to spare a test of the low bits.
    always_ff @(posedge clk_20) begin
 -    scaled_r_20 <= 15'(out_r_19 >>> shift_19);
 -    scaled_i_20 <= 15'(out_i_19 >>> shift_19);
-+    scaled_r_20 <= 17'(out_r_19 >>> shift_19);
-+    scaled_i_20 <= 17'(out_i_19 >>> shift_19);
++    scaled_r_20 <= scaled_r[14:0];
++    scaled_i_20 <= scaled_i[14:0];
++    over_r_20 <= !scaled_r[19] & ((scaled_r[18:14] != 5'd0) | (&scaled_r[13:0]));
++    over_i_20 <= !scaled_i[19] & ((scaled_i[18:14] != 5'd0) | (&scaled_i[13:0]));
++    under_r_20 <= scaled_r[19] & !(&scaled_r[18:14]);
++    under_i_20 <= scaled_i[19] & !(&scaled_i[18:14]);
    end
  
 -  // CYCLE 21: ROUNDING AND PORT REGISTERS
 +  // CYCLE 21: ROUNDING, SATURATION AND PORT REGISTERS
-+  logic [16:0] rounded_r;
-+  logic [16:0] rounded_i;
-+  logic        over_r;
-+  logic        over_i;
-+
-+  // Z is rounded[16:1], and fits 14 bits when rounded[16:14] agree
-+  assign rounded_r = scaled_r_20 + 17'd1;
-+  assign rounded_i = scaled_i_20 + 17'd1;
-+  assign over_r = (rounded_r[16:14] != 3'b000) & (rounded_r[16:14] != 3'b111);
-+  assign over_i = (rounded_i[16:14] != 3'b000) & (rounded_i[16:14] != 3'b111);
-+
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        eq_valid <= 1'b0;
-@@ -206,8 +218,8 @@
+@@ -206,8 +223,8 @@
    end
  
    always_ff @(posedge clk_21) begin
 -    eq_data[13:0] <= 14'((scaled_r_20 + 15'd1) >> 1);
 -    eq_data[27:14] <= 14'((scaled_i_20 + 15'd1) >> 1);
-+    eq_data[13:0] <= over_r ? {rounded_r[16], {13{!rounded_r[16]}}} : rounded_r[14:1];
-+    eq_data[27:14] <= over_i ? {rounded_i[16], {13{!rounded_i[16]}}} : rounded_i[14:1];
++    eq_data[13:0] <= over_r_20 ? 14'h1FFF : under_r_20 ? 14'h2000 : 14'((scaled_r_20 + 15'd1) >> 1);
++    eq_data[27:14] <= over_i_20 ? 14'h1FFF : under_i_20 ? 14'h2000 : 14'((scaled_i_20 + 15'd1) >> 1);
    end
  
  endmodule
@@ -75,7 +81,7 @@ diff -ruN a/rtl/fde_lane_reciprocal.sv b/rtl/fde_lane_reciprocal.sv
    logic [31:0] aligned_4;
    logic [31:0] aligned_5;
    logic [4:0]  leading;
-+  logic        below_floor; // den below 2^(DEN_WIDTH - 8)
++  logic        below_floor; // den below 2^(DEN_WIDTH - 14)
    logic [14:0] mantissa_13; // m without its leading one
    logic [4:0]  leading_13;
  
@@ -83,15 +89,15 @@ diff -ruN a/rtl/fde_lane_reciprocal.sv b/rtl/fde_lane_reciprocal.sv
    assign leading[0] = !aligned_4[31];
    assign aligned_5 = leading[0] ? (aligned_4 << 1) : aligned_4;
  
-+  // A den with eight or more leading zeros is replaced by the floor, whose m is 2^15 with
-+  // seven leading zeros. Taking it after the count keeps it off the adder of cycle 12.
-+  assign below_floor = leading[4] | leading[3];
++  // A den with 14 or more leading zeros is replaced by the floor, whose m is 2^15 with
++  // 13 leading zeros. The test reads den itself, so it runs beside the normalizer.
++  assign below_floor = (aligned_0[31:18] == 14'd0);
 +
    always_ff @(posedge clk_13) begin
 -    mantissa_13 <= 15'(aligned_5 >> 16);
 -    leading_13 <= leading;
 +    mantissa_13 <= below_floor ? 15'd0 : 15'(aligned_5 >> 16);
-+    leading_13 <= below_floor ? 5'd7 : leading;
++    leading_13 <= below_floor ? 5'd13 : leading;
    end
  
    // CYCLE 14: SEED TABLE
