@@ -104,7 +104,7 @@ def equalize_bin(h, y, nvar, width, eco=False):
     if den == 0:
         den = 1
     if eco:
-        den = max(den, 1 << (2 * width - 8))
+        den = max(den, 1 << (2 * width - 14))
     r1, p = reciprocal(den)
     shift = p + 17 - width
     zr = rnd(mr * r1, shift)

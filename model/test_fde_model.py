@@ -178,39 +178,72 @@ def test_equalize_against_exact_division(width):
 
 def test_equalize_wraps_and_eco_saturates_and_floors():
     h = (40, 0)
-    y = (1500, -1500)
+    y = (150, -150)
     z = fde.equalize_bin(h, y, 0, 14)
-    raw = fde.rnd((40 * 1500) * fde.reciprocal(1600)[0], fde.reciprocal(1600)[1] + 3)
+    raw = fde.rnd((40 * 150) * fde.reciprocal(1600)[0], fde.reciprocal(1600)[1] + 3)
     assert raw > 8191
     assert z[0] == fde.wrap(raw, 14)
     eco = fde.equalize_bin(h, y, 0, 14, eco=True)
-    floored = Fraction(40 * 1500 * 2 ** 13, 1 << 20)
+    floored = Fraction(40 * 150 * 2 ** 13, 1 << 14)
     assert abs(eco[0] - floored) <= 1 and abs(eco[1] + floored) <= 1
+    assert fde.equalize_bin(h, (1500, -1500), 0, 14, eco=True) == (8191, -8192)
     assert fde.equalize_bin((1024, 0), (2047, 0), 0, 14, eco=True)[0] == 8191
     assert fde.equalize_bin((0, 0), (100, 100), 0, 14) == (0, 0)
+
+
+def test_eco_floor_leaves_a_weak_channel_alone():
+    # |H'| = 0.5 at the reset noise variance, which a floor at |H'|^2 = 1 would flatten to 768
+    h = (2048, 0)
+    y = (192, 192)
+    z = fde.equalize_bin(h, y, 0x40, 16, eco=True)
+    assert z == fde.equalize_bin(h, y, 0x40, 16) == (2891, 2891)
+    assert min(LEVELS, key=lambda level: abs(z[0] / 8 - level)) == 384
+    assert fde.rnd(2048 * 192 * 65535, 16 + 9) == 768
 
 
 def test_eco_floor_and_saturation_bounds():
     for width in range(12, 17):
         f = width - 4
-        assert fde.reciprocal(1 << (2 * width - 8)) == (65535, 2 * width - 8)
+        assert fde.reciprocal(1 << (2 * width - 14)) == (65535, 2 * width - 14)
 
-        # an estimate of two noise units, so that nvar 4094 puts den exactly on the floor
+        # an estimate of two noise units, so that nvar 62 puts den exactly on the floor
         h = (1 << (f - 6), 1 << (f - 6))
-        y = (1500, -900)
+        y = (500, -300)
         mr = h[0] * y[0] + h[1] * y[1]
         mi = h[0] * y[1] - h[1] * y[0]
-        floored = (fde.rnd(mr * 65535, width + 9), fde.rnd(mi * 65535, width + 9))
-        for nvar in (0, 1, 1000, 4094):
+        floored = (fde.rnd(mr * 65535, width + 3), fde.rnd(mi * 65535, width + 3))
+        for nvar in (0, 1, 30, 62):
             assert fde.equalize_bin(h, y, nvar, width, eco=True) == floored
-        above = fde.equalize_bin(h, y, 5000, width, eco=True)
-        assert above == fde.equalize_bin(h, y, 5000, width) and above != floored
+        above = fde.equalize_bin(h, y, 63, width, eco=True)
+        assert above == fde.equalize_bin(h, y, 63, width) and above != floored
         assert fde.equalize_bin((0, 0), y, 0, width, eco=True) == (0, 0)
+
+        # the floor is |H'| = 1/8, and a weaker estimate takes it
+        edge = (1 << (f - 3), 0)
+        weaker = ((1 << (f - 3)) - 1, 0)
+        assert fde.equalize_bin(edge, (100, -100), 0, width, eco=True) == (6400, -6400)
+        assert fde.equalize_bin(weaker, (100, -100), 0, width, eco=True) == \
+            (fde.rnd(weaker[0] * 100 * 65535, width + 3), fde.rnd(-weaker[0] * 100 * 65535, width + 3))
+        assert fde.equalize_bin(weaker, (100, -100), 0, width) != \
+            fde.equalize_bin(weaker, (100, -100), 0, width, eco=True)
 
         # |H'| = 1 with full-scale Y leaves 14 bits at both ends
         full = fde.equalize_bin((1 << f, 0), (2047, -2048), 0, width, eco=True)
         assert full == (8191, -8192)
         assert fde.equalize_bin((1 << f, 0), (2047, -2048), 0, width) != full
+
+
+def test_eco_clamp_edges():
+    # on the floor, Z = floor((a + 1) / 2) with a = floor(M 65535 / 2^18)
+    for yr, expected in ((127, 8128), (128, 8191), (-128, -8192), (-129, -8192), (-2048, -8192)):
+        assert fde.equalize_bin((512, 0), (yr, 0), 0, 16, eco=True)[0] == expected
+    assert fde.equalize_bin((512, 0), (128, 0), 0, 16)[0] == -8192
+    # an estimate just under the floor with full-scale Y gives the largest a, which needs 20 bits
+    h = (357, 367)
+    r1, p = fde.reciprocal(1 << 18)
+    a = ((h[0] + h[1]) * -2048 * r1) >> p
+    assert a == -370683 and -(1 << 19) <= a < -(1 << 18)
+    assert fde.equalize_bin(h, (-2048, -2048), 0, 16, eco=True)[0] == -8192
 
 
 def test_update_direction():
@@ -591,11 +624,20 @@ def test_other_widths(width):
 
 
 def test_eco_option_changes_only_the_output():
+    def weak_seed(beat):
+        return [(round(i / 16), round(q / 16)) for i, q in cef_received(beat)]
+
     plain = Driver()
     eco = Driver(eco=True)
     for driver in (plain, eco):
         driver.reset()
-        standard_run(driver, 4)
+        # a seed 24 dB under the channel and no noise term, so that the floor and the clamps act
+        driver.model.write_register("NVAR_INIT", 0)
+        driver.block(weak_seed, cef=True)
+        driver.idle(71)
+        for number in range(1, 5):
+            driver.block(data_received(number), decisions=true_decisions(number - 2) if number >= 2 else None)
+            driver.idle(71)
     assert [b.total for b in plain.model.blocks] == [b.total for b in eco.model.blocks]
     assert plain.model.estimates == eco.model.estimates
     assert any(a.eq_bins != b.eq_bins for a, b in zip(plain.outputs, eco.outputs) if a.eq_valid)
