@@ -533,11 +533,20 @@ proc eco::scan_chains {block} {
 }
 
 # ADDED REGISTERS
+proc eco::shared_start {first second} {
+    set length 0
+    while {$length < [string length $first] && [string index $first $length] eq [string index $second $length]} {
+        incr length
+    }
+    return $length
+}
+
 # A new register takes the scan twin of its master, and the clock leaf, scan enable and
-# fence of a register of the same bus on the same gated clock. It enters the scan chain
-# just ahead of the nearest flop of a chain that is at most one flop longer than the
-# shortest, so that the chains stay even. Every scan flop has only QN, so the chain
-# still inverts at each link.
+# fence of a register of the same bus on the same gated clock. A single register takes
+# those of the register on its clock whose name shares the longest start with its own.
+# It enters the scan chain just ahead of the nearest flop of a chain that is at most one
+# flop longer than the shortest, so that the chains stay even. Every scan flop has only
+# QN, so the chain still inverts at each link.
 proc eco::add_register {name} {
     variable state
     set master [dict get $state(new_masters) $name]
@@ -546,7 +555,7 @@ proc eco::add_register {name} {
     }
     set pins [dict get $state(new_connections) $name]
     set clock [dict get $pins CLK]
-    regexp {^(.*)\[(\d+)\](.*)$} $name -> base index tail
+    set bus [regexp {^(.*)\[(\d+)\](.*)$} $name -> base index tail]
     set sibling ""
     set distance 0
     dict for {other other_master} $state(new_masters) {
@@ -557,8 +566,10 @@ proc eco::add_register {name} {
             continue
         }
         set score 1000000
-        if {[regexp {^(.*)\[(\d+)\](.*)$} $other -> other_base other_index other_tail] && $other_base eq $base && $other_tail eq $tail} {
+        if {$bus && [regexp {^(.*)\[(\d+)\](.*)$} $other -> other_base other_index other_tail] && $other_base eq $base && $other_tail eq $tail} {
             set score [expr {abs($other_index - $index)}]
+        } elseif {!$bus} {
+            set score [expr {1000000 - [shared_start $name $other]}]
         }
         if {$sibling eq "" || $score < $distance} {
             set sibling $other
