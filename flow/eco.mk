@@ -225,3 +225,67 @@ signoff-fde_lane_eco: fde_lane-eco
 	cd $(ECO_ROOT) && $(SIGNOFF) run signoff/fde_lane_eco.toml --out $(ECO_ROOT)/build/signoff/fde_lane_eco
 signoff-minke_fde_eco: minke_fde-eco minke_fde-eco-check
 	cd $(ECO_ROOT) && $(SIGNOFF) run signoff/minke_fde_eco.toml --out $(ECO_ROOT)/build/signoff/minke_fde_eco
+
+# OWN CHECKS OF THE ECO'D LEVELS
+# The frozen levels' own checks, on the ECO's databases and on the whole sign-off runs of
+# both ECO'd levels, whose folders ECO_LANE_SIGNOFF and ECO_TOP_SIGNOFF name.
+ECO_LANE_SIGNOFF ?= $(ECO_ROOT)/build/signoff/fde_lane_eco
+ECO_TOP_SIGNOFF ?= $(ECO_ROOT)/build/signoff/minke_fde_eco
+eco_signoff_runs = FLAT_LANE_SIGNOFF=$(ECO_LANE_SIGNOFF) FLAT_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
+
+# FLAT TIMING AND CLOCK SKEW
+.PHONY: flat-timing-eco clock-skew-eco flat-timing-eco-case
+flat-timing-eco:
+	cd $(ECO_ROOT) && $(eco_signoff_runs) FLAT_LOG_FOLDER=$(MINKE_FDE_ECO_BUILD)/flat \
+	    $(call timing_session,scripts/flat_timing.tcl)
+clock-skew-eco:
+	cd $(ECO_ROOT) && $(eco_signoff_runs) CLOCK_SKEW_LOG_FOLDER=$(MINKE_FDE_ECO_BUILD)/clock_skew \
+	    $(call timing_session,scripts/clock_skew.tcl)
+
+# Both checks must fail, and name the lane's run, when that run holds no netlist, so that
+# neither can pass on the frozen runs in its place.
+ECO_FLAT_CASE = $(MINKE_FDE_ECO_BUILD)/flat_case
+flat-timing-eco-case:
+	rm -rf $(ECO_FLAT_CASE)
+	mkdir -p $(ECO_FLAT_CASE)/lane_signoff
+	! $(MAKE) --no-print-directory -f $(ECO_ROOT)/Makefile flat-timing-eco clock-skew-eco -k \
+	    ECO_LANE_SIGNOFF=$(ECO_FLAT_CASE)/lane_signoff MINKE_FDE_ECO_BUILD=$(ECO_FLAT_CASE) > $(ECO_FLAT_CASE)/case.log 2>&1
+	grep -q "^FLAT TIMING FAIL" $(ECO_FLAT_CASE)/case.log
+	grep -q "^CLOCK SKEW FAIL" $(ECO_FLAT_CASE)/case.log
+	[ "$$(grep -l 'no netlist $(ECO_FLAT_CASE)/lane_signoff/layout/final.v' $(ECO_FLAT_CASE)/flat/*.log $(ECO_FLAT_CASE)/clock_skew/*.log | wc -l)" -eq 6 ]
+	@echo "CASE missing lane run: flat timing and clock skew of the ECO fail, as they must"
+
+# SCAN SHIFT
+# The frozen levels' shift simulation in a folder of its own, on the ECO'd lane and on the
+# ECO'd top, whose lanes are the ECO'd lane.
+SCAN_ECO_BUILD = $(ECO_ROOT)/build/scan_eco
+scan_eco = $(MAKE) --no-print-directory -f $(ECO_ROOT)/Makefile $(1) SCAN_BUILD=$(SCAN_ECO_BUILD) \
+    SCAN_LANE_DB=$(LANE_ECO_RESULTS)/6_final.odb SCAN_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+    LANE_LEF=$(LANE_ECO_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(LANE_ECO_VIEWS)/fde_lane_SS.lib \
+    LANE_LIB_FAST=$(LANE_ECO_VIEWS)/fde_lane_FF.lib
+.PHONY: scan-shift-lane-eco scan-shift-top-eco
+scan-shift-lane-eco: $(LANE_ECO_RESULTS)/6_final.odb
+	$(call scan_eco,scan-shift-lane)
+scan-shift-top-eco: $(LANE_ECO_RESULTS)/6_final.odb $(TOP_ECO_FILES) $(LANE_ECO_VIEWS)/fde_lane.lef
+	$(call scan_eco,scan-shift-top)
+
+# FOUR-STATE RESET CHECK
+# The frozen design's check on the patched copy, which must hold the same files.
+XPROP_ECO_BUILD = $(ECO_ROOT)/build/xprop_eco
+.PHONY: xprop-eco
+xprop-eco: eco-rtl
+	@test "$(sort $(ECO_RTL_FILES))" = "$(sort $(addprefix build/eco/,$(RTL_FILES)))" \
+	    || { echo "FAIL xprop-eco: eco/design.json lists other RTL files than the frozen design"; exit 1; }
+	mkdir -p $(XPROP_ECO_BUILD)
+	$(call xprop_files,$(ECO_BUILD),$(XPROP_ECO_BUILD)/files.f)
+	$(call simulate,$(XPROP_ECO_BUILD)/files.f,minke_fde_xprop_tb,,$(XPROP_ECO_BUILD)/xprop.log) \
+	    || { tail -20 $(XPROP_ECO_BUILD)/xprop.log; exit 1; }
+	grep -q '^XPROP PASS' $(XPROP_ECO_BUILD)/xprop.log
+	@echo "xprop-eco: no control output of the ECO'd RTL is unknown after reset"
+
+# TARGETS THAT THE SIGN-OFF COMMAND DOES NOT MEASURE
+.PHONY: targets-eco
+targets-eco:
+	python3 $(ECO_ROOT)/scripts/check_targets.py \
+	    --level fde_lane=$(LANE_ECO_RESULTS)/6_final.def,$(ECO_LANE_SIGNOFF)/report.json \
+	    --level minke_fde=$(TOP_ECO_RESULTS)/6_final.def,$(ECO_TOP_SIGNOFF)/report.json

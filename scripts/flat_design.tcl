@@ -1,6 +1,14 @@
 # SIGN-OFF RUNS
+# The frozen levels' whole runs, unless FLAT_TOP_SIGNOFF and FLAT_LANE_SIGNOFF name others
 set top_out $root/build/signoff/minke_fde
 set lane_out $root/build/signoff/fde_lane
+if {[info exists ::env(FLAT_TOP_SIGNOFF)]} {
+    set top_out $::env(FLAT_TOP_SIGNOFF)
+}
+if {[info exists ::env(FLAT_LANE_SIGNOFF)]} {
+    set lane_out $::env(FLAT_LANE_SIGNOFF)
+}
+puts "Sign-off runs read: top $top_out, lane $lane_out"
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # LIBRARIES
