@@ -371,8 +371,9 @@ The ECO changes two steps of the equalization and nothing else. Estimates, error
 
 The denominator is raised to a floor once it is formed, after a zero sum has been made 1:
 
-- ``den = max(den, 2^(2W - 8))``. den is an unsigned integer of 2W bits with 2F fraction bits, so the floor is ``|H'|^2 = 1``, which is 0x0100_0000 at W = 16. Full scale of den is ``2^(2W - 2)``, the value of ``|H'|^2`` with one component at ``-2^(W-1)``, and the floor is 1/64 of it.
-- The floor applies to the whole sum, noise term included, and comes before p, m, i, r0 and r1 are found. A floored bin has ``p = 2W - 8``, ``m = 2^15``, ``i = 0``, ``r0 = 65280`` and ``r1 = 65535``, so ``Z = rnd(M * 65535, W + 9)`` before saturation.
+- ``den = max(den, 2^(2W - 14))``. den is an unsigned integer of 2W bits with 2F fraction bits. Full scale is the unit channel, ``|H'|^2 = 1`` or ``2^(2F)``, at which Y equals X, so the floor is ``|H'|^2 = 1/64`` (``|H'| = 1/8``, 18 dB under unit gain), which is 0x0004_0000 at W = 16.
+- The floor applies to the whole sum, noise term included, and comes before p, m, i, r0 and r1 are found. A floored bin has ``p = 2W - 14``, ``m = 2^15``, ``i = 0``, ``r0 = 65280`` and ``r1 = 65535``, so ``Z = rnd(M * 65535, W + 3)`` before saturation.
+- The noise term equals the floor at ``nvar = 64`` (0x40, the reset value of ``NVAR_INIT``), so no bin is floored while nvar is 64 or more.
 
 Each component of the output saturates in place of wrap-around, ``Z = sat(rnd(M * r1, p + 17 - W), 14)``. I and Q are clamped separately:
 
