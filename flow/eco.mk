@@ -122,6 +122,17 @@ $(addprefix $(LANE_ECO_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_TT.lib fde_
 	$(call lane_eco_view,fast,FF)
 	grep -h "mean register clock arrival" $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/view_*.log
 
+# PICTURE
+# The ECO'd lane with the cells that the ECO added or resized marked, against the frozen
+# lane's DEF.
+FDE_LANE_ECO_PICTURE ?= $(ECO_ROOT)/runs/fde_lane_eco.png
+.PHONY: fde_lane-eco-picture
+fde_lane-eco-picture: $(LANE_ECO_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_FROZEN_DEF=$(LANE_FROZEN)/6_final.def PICTURE_FILE=$(FDE_LANE_ECO_PICTURE) \
+	QT_QPA_PLATFORM=offscreen $(PINNED) $(PICTURE_FLOW) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(FDE_LANE_ECO_BUILD) \
+	    FDE_LANE_ROOT=$(ECO_ROOT) run RUN_SCRIPT=$(LANE_ECO_SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture > /dev/null
+	grep -h "^Picture:" $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/picture.log
+
 # TIMING REPORT
 # Both modes as signed off, with the ECO'd lane's extracted parasitics.
 # $(call lane_eco_report,SDC,REPORT)
