@@ -59,8 +59,8 @@ eco-deepfade: $(ECO_BUILD)/sim/files.f
 	@grep '^deepfade:' $(ECO_BUILD)/sim/deepfade.log
 	@echo "deepfade: passes on the ECO'd RTL"
 
-# The frozen RTL wraps where the ECO'd one saturates, so the same run must fail there on
-# the equalized bins and on nothing else.
+# The frozen RTL has no floor and wraps where the ECO'd one saturates, so the same run must
+# fail there on the equalized bins and on nothing else.
 eco-deepfade-frozen: $(ECO_BUILD)/frozen/files.f
 	@cd $(ROOT) && ! { $(call eco_run,$<,deepfade,$(ECO_BUILD)/frozen/deepfade.log); }
 	@grep '^deepfade:' $(ECO_BUILD)/frozen/deepfade.log
