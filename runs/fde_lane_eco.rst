@@ -1,0 +1,121 @@
+Physical ECO of fde_lane
+========================
+
+The ECO floors the MMSE denominator and saturates the equalized output, as ``eco/rtl.patch`` gives it at commit 4e0addf. ``make fde_lane-eco`` applies it to the frozen lane's routed database without rebuilding the frozen lane. The patched copy is synthesized, the registers whose next state changed are found by simulating both netlists, and only their new logic is brought into the routed lane. It is placed with every other cell locked, routed incrementally and repaired where it misses, and the lane is filled again. The top keeps its frozen database and takes the ECO'd lane's views and GDS (``make minke_fde-eco``).
+
+.. image:: fde_lane_eco.png
+   :width: 480
+   :alt: the ECO'd lane, with the added cells in red and the resized ones in yellow
+
+The picture is written by ``make fde_lane-eco-picture`` from the ECO'd lane's final DEF. Wires, supply straps and fill are left out. Red marks the 209 cells that the frozen lane lacks and yellow the 5 that changed master. Nearly all lie in the two ECO fences, those of the reciprocal's first stage (upper grey box) and of cycle 20 (lower grey box), or beside the output port registers at the south edge.
+
+Equivalence
+-----------
+
+The first run of the stage synthesized the patched copy afresh. That synthesis restructured multipliers that the patch does not touch, and sign-off's equiv check left 84 of their registers undecided, because the routed lane keeps the frozen structure of every unchanged register.
+
+The frozen lane's synthesis now runs once more and writes how it built each operator, and make fails unless its netlist equals the frozen one byte for byte (it did, in ``build/fde_lane_eco/frozen_synth``). The patched copy is then synthesized with every operator built as those choices say. On the first version of the patch (commit e0b447d) 40 of 44 operators followed them, and equiv passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  frozen       4 of 4 items passed, 60 s
+   PASS  rtl          7 of 7 items passed, 230 s
+
+On the reworked patch synthesis builds only 37 of 44 operators as the choices say, and equiv fails again on three multiply-adds of cycle 11 that the patch leaves as they were:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 726 s
+         error registers: 45 of 2174 registers' next states are undecided: u_equalizer.coefficient_i_high_11[10], ...
+
+The 45 registers are bits 6 to 22 of ``coefficient_i_high_11``, ``coefficient_i_low_11`` and ``coefficient_r_high_11``. We traced it in trial syntheses outside the flow. The reciprocal's part of the patch alone keeps all 44 operators, and so does the new first line of the equalizer alone, while the equalizer's new cycle 20 alone gives 37. In that build the synthesis estimate puts the inputs of every operator 0.031 ps later than in the frozen run (135.391 ps becomes 135.422 ps, and so on), and that shift is the only difference we found in its estimate report. Giving the estimate a smaller clock tree latency did not bring them back. The rtl check, against the ECO'd RTL, passes as it does for the frozen lane, with 519 of 6,784 compare points resting on random cycles. The equiv miss remains open.
+
+The reworked patch also adds four single-bit flops (``over_*_20``, ``under_*_20``). The netlist patch took every new register for a bus bit and stopped on them. Such a register now takes the clock leaf, scan enable and fence of the register on its gated clock whose name shares the longest start with its own (commit 7f20693).
+
+Figures
+-------
+
+The ECO's own report, ``build/fde_lane_eco/eco.rpt``, of the stage on commit 4e0addf:
+
+.. code-block:: text
+
+   registers patched                        52
+   frozen cells, fill aside              21004
+   cells added                             209
+   cells removed                            49
+   cells resized                             5
+   cells moved                               1
+   unmoved share                         99.76%
+   nets with wires taken up                416
+   setup, frozen lane                     10.3 ps
+   setup, patched and routed             -63.3 ps
+   setup, repaired                         7.9 ps
+   hold, frozen lane                       0.6 ps
+   hold, patched and routed               -1.2 ps
+   hold, repaired                          0.1 ps
+
+Its slacks come from the layout tool's own extraction in one session, so they read lower than sign-off's. Sign-off's figures of the frozen lane come from its fourth whole run (commit 1cbb531), those of the ECO'd lane from the ``--only`` runs listed below, named by the check that gave each figure:
+
+==========================================  ===============  ===============  ======================
+Figure                                      Frozen lane      ECO'd lane       Check
+==========================================  ===============  ===============  ======================
+Placed cells                                19,567           19,727           ``placement``
+Cells added, removed, resized, moved        n/a              209, 49, 5, 1    ``frozen``
+Nets rerouted                               n/a              480              ``frozen``
+Unmoved share (at least 97%)                n/a              99.744%          ``goals``
+Cell area (um^2)                            2,756.1          2,771.8          ``placement``
+Setup, func, SS (ps)                        +14.3            +14.1            ``slack``
+Setup, shift, SS (ps)                       +4,114.3         +4,114.1         ``slack``
+Hold, func, SS (ps)                         +16.1            +31.9            ``slack``
+Hold, func, FF (ps)                         +3.6             +12.4            ``slack``
+Clock skew, port skew (ps)                  20.6, 11.4       20.6, 11.4       ``clocks``
+Clock slew at TT (ps, at most 60)           24.8             25.0             ``clocks``
+Static drop, VDD (at most 0.5%)             0.201%           0.201%           ``ir``
+Static drop, VSS (at most 0.5%)             0.148%           0.148%           ``ir``
+Power, workload at TT (mW)                  37.53            37.53            ``power``
+Wire length (um)                            96,056           97,512           ``routing``
+==========================================  ===============  ===============  ======================
+
+The worst setup path of both lanes runs from ``rst_n`` to the enable of ``u_update.u_gate_5``, which the ECO does not touch. The ECO's worst path of its own ends at ``eq_data[27]``, at +7.0 ps in the flow's final report. The hold repair added seven buffers. Six lie on the scan enable's tree, which feeds the patched flops, and one on ``ref_data[26]``, the frozen lane's least hold path. Hold at FF therefore rose from +3.6 to +12.4 ps. Sign-off counts 480 nets rerouted against the 416 whose wires the ECO took up, because the router also moves the wires of neighbouring nets. The drop is unchanged to the microvolt, since the worst points lie at clock buffers far from the new cells.
+
+The four new flops joined chains 1 to 3, which read 542, 544, 544 and 544 flops.
+
+What was run
+------------
+
+Every run below was pinned to four cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make fde_lane-eco``, ``make fde_lane-eco-report``
+     - built, figures above; func setup +7.0 ps and hold +12.6 ps in the flow's report
+   * - sign-off ``--only equiv,rtl,frozen,placement,goals``
+     - equiv fails (45 registers undecided); rtl, frozen, placement and goals pass
+   * - sign-off ``--only slack,electrical,clocks``
+     - pass
+   * - sign-off ``--only routing``, ``--only drc``, ``--only lvs``
+     - pass; drc ran on 36 of the lane's 88 windows, the default draw
+   * - sign-off ``--only power,ir``
+     - pass
+   * - ``make minke_fde-eco minke_fde-eco-check minke_fde-eco-check-case``
+     - the top's DEF and netlist equal the frozen top's; the case fails as it must
+   * - ``make scan-shift-lane-eco scan-shift-top-eco``
+     - pass, all 19 chains of the top on ECO'd lanes
+   * - ``make xprop-eco``
+     - pass
+   * - ``make flat-timing-eco`` on the lane of the ``slack,electrical,clocks`` run and the top's sixth whole run
+     - pass: func setup +14.9 ps at SS, hold +13.1 ps at FF, as frozen but for 0.2 ps of hold
+   * - ``make clock-skew-eco`` on the same runs
+     - pass: the top's registers lie 0.2 to 17.6 ps (SS) and -10.2 to +16.2 ps (FF) from each lane's boundary mean
+   * - ``make targets-eco`` on the lane of the ``power,ir`` run and the top's sixth whole run
+     - pass: SLVT 0% at both levels, drop of both levels 0.896% on VDD and 1.322% on VSS
+   * - ``make flat-timing-eco-case``
+     - both checks fail on a lane run without a netlist, as they must
+
+The top is unchanged byte for byte, so its sixth whole run stood in for the ECO'd top's in those three checks.
+
+Not run: the whole sign-off runs of both ECO'd levels, and with them ``flat-timing-eco``, ``clock-skew-eco`` and ``targets-eco`` on the runs that they read in ``make signoff``. No ``--only`` check ran on the ECO'd top. The lane's drc saw 36 of its 88 windows. The lane's lock, design, bench, coverage, mutant, gatesim, crossing and grid checks were not run here.
