@@ -30,7 +30,7 @@ sdc = ["constraints/fde_lane_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched after the first global placement, and the ECO's new flops join the chains beside their neighbours"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after the first global placement, and the ECO's new flops join the shortest chains"
 
 # PORT BUDGETS
 # As for the frozen lane: the top takes 55% of the period on each boundary path and the
