@@ -7,58 +7,44 @@ diff -ruN a/rtl/fde_lane_equalizer.sv b/rtl/fde_lane_equalizer.sv
  module fde_lane_equalizer #(
    parameter int EST_WIDTH = 16
  ) (
-@@ -184,17 +184,34 @@
+@@ -184,14 +184,33 @@
      shift_19 <= shift_18;
    end
  
 -  // CYCLE 20: M R1 SCALED BY 2^(1 - S), S = P + 17 - W
-+  // CYCLE 20: M R1 SCALED BY 2^(1 - S), S = P + 17 - W, AND THE CLAMPS
++  // CYCLE 20: M R1 SCALED BY 2^(1 - S), S = P + 17 - W, AND CLAMPED
 +  logic [19:0] scaled_r;
 +  logic [19:0] scaled_i;
++  logic        over_r;  // a >= 16383, Z above 8191
++  logic        over_i;
++  logic        under_r; // a < -16384
++  logic        under_i;
    logic [14:0] scaled_r_20;
    logic [14:0] scaled_i_20;
--
+ 
 -  // rnd(x, s) is floor((floor(x / 2^(s-1)) + 1) / 2), of which 14 bits are kept
-+  logic        over_r_20;  // a >= 16383, Z above 8191
-+  logic        over_i_20;
-+  logic        under_r_20; // a < -16384
-+  logic        under_i_20;
-+
 +  // rnd(x, s) is floor((floor(x / 2^(s-1)) + 1) / 2). With the floor on den the scaled
 +  // value a stays within 128 |Y|, so 20 bits hold it whole.
 +  assign scaled_r = 20'(out_r_19 >>> shift_19);
 +  assign scaled_i = 20'(out_i_19 >>> shift_19);
 +
-+  // The clamps are decided from a in this stage, which has slack, so that cycle 21 keeps
-+  // its rounding and adds one mux. Z passes -8192 only below a = -16385, but under also
-+  // takes a = -16385, whose rounding gives -8192 as well, to spare a test of the low bits.
++  // The clamps act in this stage, which is kept light for them, and leave cycle 21 as it
++  // was. A clamped component loads 0x3FFE or 0x4000, which cycle 21 rounds to 0x1FFF or
++  // 0x2000. Under also takes a = -16385, whose rounding gives -8192 as well, to spare a
++  // test of the low bits.
++  assign over_r = !scaled_r[19] & ((scaled_r[18:14] != 5'd0) | (&scaled_r[13:0]));
++  assign over_i = !scaled_i[19] & ((scaled_i[18:14] != 5'd0) | (&scaled_i[13:0]));
++  assign under_r = scaled_r[19] & !(&scaled_r[18:14]);
++  assign under_i = scaled_i[19] & !(&scaled_i[18:14]);
++
    always_ff @(posedge clk_20) begin
 -    scaled_r_20 <= 15'(out_r_19 >>> shift_19);
 -    scaled_i_20 <= 15'(out_i_19 >>> shift_19);
-+    scaled_r_20 <= scaled_r[14:0];
-+    scaled_i_20 <= scaled_i[14:0];
-+    over_r_20 <= !scaled_r[19] & ((scaled_r[18:14] != 5'd0) | (&scaled_r[13:0]));
-+    over_i_20 <= !scaled_i[19] & ((scaled_i[18:14] != 5'd0) | (&scaled_i[13:0]));
-+    under_r_20 <= scaled_r[19] & !(&scaled_r[18:14]);
-+    under_i_20 <= scaled_i[19] & !(&scaled_i[18:14]);
++    scaled_r_20 <= over_r ? 15'h3FFE : under_r ? 15'h4000 : scaled_r[14:0];
++    scaled_i_20 <= over_i ? 15'h3FFE : under_i ? 15'h4000 : scaled_i[14:0];
    end
  
--  // CYCLE 21: ROUNDING AND PORT REGISTERS
-+  // CYCLE 21: ROUNDING, SATURATION AND PORT REGISTERS
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       eq_valid <= 1'b0;
-@@ -206,8 +223,8 @@
-   end
- 
-   always_ff @(posedge clk_21) begin
--    eq_data[13:0] <= 14'((scaled_r_20 + 15'd1) >> 1);
--    eq_data[27:14] <= 14'((scaled_i_20 + 15'd1) >> 1);
-+    eq_data[13:0] <= over_r_20 ? 14'h1FFF : under_r_20 ? 14'h2000 : 14'((scaled_r_20 + 15'd1) >> 1);
-+    eq_data[27:14] <= over_i_20 ? 14'h1FFF : under_i_20 ? 14'h2000 : 14'((scaled_i_20 + 15'd1) >> 1);
-   end
- 
- endmodule
+   // CYCLE 21: ROUNDING AND PORT REGISTERS
 diff -ruN a/rtl/fde_lane_reciprocal.sv b/rtl/fde_lane_reciprocal.sv
 --- a/rtl/fde_lane_reciprocal.sv
 +++ b/rtl/fde_lane_reciprocal.sv
