@@ -246,8 +246,8 @@ def test_eco_clamp_edges():
     assert fde.equalize_bin(h, (-2048, -2048), 0, 16, eco=True)[0] == -8192
 
 
-def test_eco_clamp_decisions_cover_every_scaled_value():
-    # cycle 20 decides from the 20 bits of a, and cycle 21 rounds its 15 low bits
+def test_eco_clamp_covers_every_scaled_value():
+    # cycle 20 clamps the 15 low bits of a from its 20 bits, and cycle 21 rounds them as frozen
     def field(value, high, low):
         return (value >> low) & ((1 << (high - low + 1)) - 1)
 
@@ -255,9 +255,8 @@ def test_eco_clamp_decisions_cover_every_scaled_value():
         bits = a & 0xFFFFF
         over = not field(bits, 19, 19) and (field(bits, 18, 14) != 0 or field(bits, 13, 0) == 0x3FFF)
         under = field(bits, 19, 19) and field(bits, 18, 14) != 0x1F
-        rounded = ((field(bits, 14, 0) + 1) & 0x7FFF) >> 1
-        out = 0x1FFF if over else 0x2000 if under else rounded
-        assert out == fde.sat((a + 1) >> 1, 14) & 0x3FFF
+        scaled = 0x3FFE if over else 0x4000 if under else field(bits, 14, 0)
+        assert ((scaled + 1) & 0x7FFF) >> 1 == fde.sat((a + 1) >> 1, 14) & 0x3FFF
 
 
 def test_update_direction():
