@@ -77,8 +77,8 @@ Cycle  Level  Work
 11-12  lane   conj(H') Y beside abs(H')^2 + noise variance
 13-17  lane   reciprocal: normalize, seed table, one Newton step
 18-19  lane   Z, complex times real
-20     lane   exponent shift, rounding, 14-bit output
-21     lane   lane output register
+20     lane   exponent shift
+21     lane   rounding to 14 bits, into the lane output register
 22     top    collection and eq port register
 =====  =====  ================================================================================
 
@@ -338,7 +338,7 @@ Clock gates (``fde_clock_gate``, an ICG with its test enable on ``scan_en``) gat
 Provision for the ECO
 ---------------------
 
-The ECO adds a floor of 1/64 of full scale on the denominator and saturation of the equalized output. Both lie after the estimate write, so they change neither the estimates nor the noise estimator. The RTL keeps the stage that feeds the reciprocal (cycle 12 into cycle 13) and the output stage of cycle 20 light, with at least 150 ps of placed slack each. The floorplan leaves those two groups below the lane's average density, so that the new cells can be placed while at least 97% of the lane's instances stay where they are (at most 750 of 25,000 move). The outline and pins do not change, and the two spare latency cycles remain if a stage must be added.
+The ECO adds a floor of 1/64 of full scale on the denominator and saturation of the equalized output. Both lie after the estimate write, so they change neither the estimates nor the noise estimator. The RTL keeps the stage that feeds the reciprocal (cycle 12 into cycle 13) and the output stage of cycle 20 light, with at least 150 ps of placed slack each. The floorplan leaves those two groups below the lane's average density, so that the new cells can be placed while at least 97% of the lane's instances stay where they are. The frozen lane has 21,004 instances besides its fill cells, so at most 630 of them may move or be removed. The outline and pins do not change, and the two spare latency cycles remain if a stage must be added.
 
 Risks
 -----
@@ -355,7 +355,7 @@ The RTL is frozen at commit 32854e8, after the first whole sign-off run of each 
 ECO
 ---
 
-The ECO floors the MMSE denominator at 1/64 of full scale and saturates the equalized output, with the arithmetic of the Minke-FDE interface specification, section Change after the ECO. Both changes lie in ``fde_lane`` after the estimate write, so the four copies take them with the lane's new netlist, and the estimates, the errors and the noise estimator do not change. The latency stays at 22 cycles, and the two reserve cycles are not used.
+The ECO floors the MMSE denominator at 1/64 of full scale and saturates the equalized output, with the arithmetic of the Minke-FDE interface specification, section Change after the ECO. Full scale is the unit channel, ``|H'|^2 = 1``, so the floor is ``|H'|^2 = 1/64``, 18 dB under unit gain, and the noise term alone reaches it at the reset noise variance (0x40). Both changes lie in ``fde_lane`` after the estimate write, so the four copies take them with the lane's new netlist, and the estimates, the errors and the noise estimator do not change. The latency stays at 22 cycles, and the two reserve cycles are not used.
 
 The frozen RTL, testbench and scripts stay as they are, and make still rebuilds the frozen databases from them. The ECO's changes are patches that make applies to copies under ``build/eco``:
 
@@ -366,71 +366,82 @@ Patch               Change
 ``eco/tb.patch``    the testbench's model takes the ECO rules, and a deep-fade run
 ==================  ===============================================================
 
-The model needs no patch, because its ``eco`` option already gives the new rules.
+The model needs no patch. It gives the ECO's rules with its ``eco`` option and the frozen design's without it.
 
 Floor
 ~~~~~
 
-We apply the floor in the reciprocal's first stage (cycle 13), to keep it off the adder of cycle 12. den has 2W = 32 bits, so a den below the floor of 2^24 has eight or more leading zeros. The normalizer counts them anyway, and bits 4 and 3 of its count are the test. A floored den loads the mantissa register with 0 (m = 2^15) and the count with 7, which is the floor normalized. The seed table, the Newton step and the exponent shift of cycle 18 are unchanged. Since the count never exceeds 7 after the floor, its two upper bits are constant 0 from ``leading_13`` to ``leading_17``, and synthesis may remove those flops.
+We apply the floor in the reciprocal's first stage (cycle 13), to keep it off the adder of cycle 12. den has 2W = 32 bits, so a den below the floor of 2^18 has 14 or more leading zeros, which holds exactly when its bits 31 to 18 are all 0. The test reads those bits of den, beside the normalizer, and not the normalizer's count, which settles later. A floored den loads the mantissa register with 0 (m = 2^15) and the count with 13, which is the floor normalized. The seed table, the Newton step and the exponent shift of cycle 18 are unchanged. Since the count never exceeds 13 after the floor, its bit 4 is constant 0 from ``leading_13`` to ``leading_17``, and synthesis may remove those five flops.
 
 The frozen rule that turns a zero sum into 1 (``zero_11``) is kept. The floor covers it, and removing it would only move more of the routed lane.
 
 Saturation
 ~~~~~~~~~~
 
-Cycle 20 scales M r1 to a = floor(M r1 / 2^(p + 16 - W)), and cycle 21 rounds it to Z = floor((a + 1) / 2). The frozen RTL kept 15 bits of a and so wrapped. With the floor, den is at least ``max(|H'|^2, 2^(2W - 8))`` and ``|M| <= |H'| |Y|``, so ``|a| <= 16 |Y| (1 + 2^-15)``, at most 46,342 for a 12-bit Y. Seventeen bits therefore hold a whole.
+Cycle 20 scales M r1 to a = floor(M r1 / 2^(p + 16 - W)), and cycle 21 rounds it to Z = floor((a + 1) / 2). The frozen RTL kept 15 bits of a and so wrapped. With the floor, den is at least ``max(|H'|^2, 2^(2W - 14))``, ``|M| <= |H'| |Y|`` and r1 is at most ``2^(16 + p) / den`` times ``1 + 2^-15``, so ``|a| <= 128 |Y| (1 + 2^-15)``, at most 370,739 for a 12-bit Y (``|Y| <= 2048 sqrt(2)``). An estimate of (357, 367), just under the floor, with Y = (-2048, -2048) gives a = -370,683. So a needs 20 bits, and 19 do not hold it.
 
-- ``scaled_r_20`` and ``scaled_i_20`` widen from 15 to 17 bits.
-- Cycle 21 forms a + 1 in 17 bits. Z is its bits 16 to 1, and it fits 14 bits when bits 16 to 14 agree. Otherwise the component loads 0x1FFF or 0x2000 by its sign.
+Cycle 21 has no reserved slack. With the clamps there, the first version of the patch made it the lane's worst path (-75 ps at SS before repair, +6.3 ps after, in the layout ECO's report). Cycle 20 is one of the two stages that the frozen lane keeps light for the ECO, so the clamps act there and cycle 21 stays as it was:
+
+- The shifter of cycle 20 forms all 20 bits of a.
+- The component clamps high for a >= 16383, which is ``!a[19] & (a[18:14] != 0 | &a[13:0])``.
+- It clamps low for a < -16384, which is ``a[19] & !(&a[18:14])``. Z falls below -8192 only for a <= -16386, but at a = -16385 the rounding gives -8192 as well, so the low bits need no test.
+- ``scaled_r_20`` and ``scaled_i_20`` keep their 15 bits and load 0x3FFE on a high clamp, 0x4000 on a low one and the 15 low bits of a otherwise. The frozen rounding of cycle 21 turns 0x3FFE into 0x1FFF and 0x4000 into 0x2000.
+
+The model's tests check the clamp and the rounding against ``sat(floor((a + 1) / 2), 14)`` for every 20-bit a.
 
 ==============================================  ====================================================
 Register                                        Change
 ==============================================  ====================================================
-``u_reciprocal.mantissa_13``, ``leading_13``    load the floor when den is below 2^24
-``u_reciprocal.leading_13`` to ``leading_17``   bits 4 and 3 are constant 0
-``scaled_r_20``, ``scaled_i_20``                15 to 17 bits, two new flops each
-``eq_data``                                     saturated in place of wrapped
+``u_reciprocal.mantissa_13``, ``leading_13``    load the floor when den is below 2^18
+``u_reciprocal.leading_13`` to ``leading_17``   bit 4 is constant 0
+``scaled_r_20``, ``scaled_i_20``                clamped
 ==============================================  ====================================================
 
-Every other register keeps its name and its function. The new logic is four flops and the gates of the floor's mux and the two clamps.
+Every other register keeps its name, width and function, ``eq_data`` included, and no register is added. The new logic is the five upper bits of the shifter of cycle 20, the clamp tests, and the muxes in front of the mantissa, count and scaled registers.
+
+A trial of the layout ECO on this logic, run with the project's ECO flow at commit 608cacf in a build folder of its own, patched 50 registers and added 177 cells, removed 18, resized 3 and moved none (99.91% unmoved). The patched lane routed at +8.8 ps of setup before repair, where the first version gave -63.3 ps, and only hold needed repair. In the final report of that trial (SS, extracted) the worst path is +8.6 ps into ``scaled_i_20``.
 
 Verification
 ~~~~~~~~~~~~
 
-The testbench of the ECO'd copy is the frozen one with ``eco/tb.patch``. Its model floors and saturates, its model run compares the outputs with ``expect_eco.hex``, which the vector generator writes from the same stimulus through the model's ``eco`` option, and it has a tenth run, ``deepfade``. That run seeds and tracks eight kinds of bin, by bin mod 8:
+The testbench of the ECO'd copy is the frozen one with ``eco/tb.patch``. Its model floors and saturates, its model run compares the outputs with ``expect_eco.hex``, which the vector generator writes from the same stimulus through the model's ``eco`` option, and it has a tenth run, ``deepfade``. That run seeds and tracks eight kinds of bin, by bin mod 8, in the channel's scale of 1024, in which the floor is 128:
 
-- 0, a null, and 1, a deep fade of 1 to 30 in the channel's scale of 1024;
+- 0, a null, and 1, a deep fade of 1 to 30;
 - 2, a channel that halves at every data block after the preamble, which the estimate follows down through the floor;
-- 3, a channel of about 1024, so that ``|H'|^2`` lies on either side of the floor;
-- 4 and 5, a guard-interval reference of 1,100 on one component, with the channel below and above the floor, so that Z passes 14 bits;
-- 6, the usual channel;
-- 7, a channel at the floor near 45 degrees with full-scale interference in data blocks, so that a passes 2^15 in both components.
+- 3, a channel of 124 to 132, so that ``|H'|^2`` lies on either side of the floor;
+- 4 and 5, a guard-interval reference of 1,100 on one component, with the channel below the floor (64 to 119) and above it (140 to 399), so that Z passes 14 bits;
+- 6, the usual channel of 400 to 1,399;
+- 7, a channel at the floor near 45 degrees with full-scale interference in data blocks, so that a passes 2^18 in both components.
 
-A first frame, a CEF block and six data blocks, runs with ``NVAR_INIT`` at 0 and ``STEP`` at 0. A second frame, a CEF block and four data blocks, runs its first two data blocks at ``NVAR_INIT`` 0x0FFF, whose noise term lies just under the floor, and its last two at 0x1000, whose noise term equals it. The run fails if fewer than 1,000 output bins are floored or fewer than 100 saturate.
+A first frame, a CEF block and six data blocks, runs with ``NVAR_INIT`` at 0 and ``STEP`` at 0. A second frame, a CEF block and four data blocks, runs its first two data blocks at ``NVAR_INIT`` 0x3F, whose noise term lies just under the floor, and its last two at 0x40, whose noise term equals it. A third frame runs without noise, with ``UPDATE_EN`` and ``NVAR_INIT`` at 0, and seeds every bin with exactly H' = (512, 0), so that den is the floor itself. Its data block steps each component of Y through 121 to 136 and -136 to -121. There a = floor(512 Y 65535 / 2^18), which is 16,383 at Y = 128, the smallest a that clamps high, and -16,512 at Y = -129. The run fails if fewer than 1,000 output bins are floored or fewer than 100 saturate.
 
 ``make eco-rtl`` writes the copies, ``make eco-sim`` runs every testbench run on the ECO'd copy, ``make eco-deepfade`` the deep-fade run, and ``make eco-deepfade-frozen`` the same run of the ECO'd testbench on the frozen RTL, which passes only when that run fails on the equalized bins and on nothing else.
 
 The design descriptions ``eco/design.json`` (top) and ``eco/fde_lane.json`` (lane) name the copies under ``build/eco``, so ``make eco-rtl`` must run before the sign-off command reads them. Paths in a description are taken from the project's root, and the sign-off's design check accepts built files there.
 
-The runs on the ECO'd copy at commit 6aa64c8:
+The runs on the ECO'd copy at commit 6ff963b:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
+   * - ``make model-test``
+     - passes
    * - ``make eco-sim`` (the simulator)
      - all ten runs pass
    * - ``make eco-deepfade``
-     - passes, with 4,487 output bins floored and 1,078 saturated
+     - passes, with 3,172 output bins floored and 2,016 saturated
    * - ``make eco-deepfade-frozen``
-     - the run fails on the frozen RTL as it must, in 1,811 output beats and nothing else
+     - the run fails on the frozen RTL as it must, in 2,146 output beats and nothing else
+   * - ``deepfade`` and ``model`` runs of the ECO'd testbench on the first version of the patch (``eco/rtl.patch`` at commit e0b447d), in the simulator
+     - both fail, in 2,812 and 923 output beats
    * - sign-off ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` on ``signoff/minke_fde_eco.toml``
      - pass: every run, latency 22 cycles, 4 bins a cycle, 99.5% of lines and 98.7% of branches, 29 of 30 mutants and 19 of 20 in control logic caught
    * - sign-off ``lock``, ``design``, ``bench`` on ``signoff/fde_lane_eco.toml``
      - pass
 
-The sign-off's bench runs in another simulator, whose random draws differ, so its deep-fade figures are not the ones above. The two surviving mutants (a reset term stuck at 0 in the enables of ``u_update.u_gate_8`` and ``u_gate_cfg``) lie outside the ECO's logic and survive in the frozen design's own run as well. Of the ECO's own logic one mutant was drawn, in the rounding of cycle 21, and it was caught.
+The sign-off's bench runs in another simulator, whose random draws differ, so its deep-fade figures are not the ones above. The two surviving mutants (a reset term stuck at 0 in the enables of ``u_update.u_gate_8`` and ``u_gate_cfg``) lie outside the ECO's logic and survive in the frozen design's own run as well. Of the ECO's own logic one mutant was drawn, the low clamp of the Q component held at 0, and it was caught. The ECO flow below was run on the previous patch (commit 4e0addf), and on this one only as the trial above, so the ECO'd lane's sign-off on this patch is open.
 
 ECO flow
 ~~~~~~~~
