@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, the scan shift simulation through every chain is still to be written, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks. Rows whose cover is a sign-off check or the scan shift simulation are not yet covered, because neither level has reached a whole sign-off run.
 
@@ -114,5 +114,25 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - none
      - The specification now states that an estimate write that takes place stores the beat's H', so each such bin holds its old estimate or H'. The testbench keeps both values for each such bin and accepts an output with either. The preamble run stops a tracking block with a core reset, follows it with a 64-beat preamble and judges the bins in flight in the next data block against both values, and fails when fewer than 32 of them were judged.
      - ``+test=preamble``, which fails on that mutant
+   * - 21
+     - The ECO took full scale as the largest ``|H'|^2`` of the estimate's format (``|H'| = 8``) and so floored den at ``|H'|^2 = 1``, the unit channel, which floors every bin weaker than 0 dB. At H' = (2048, 0), a -6 dB bin, with X = (384, 384), Y = (192, 192) and the reset noise variance 0x40, the frozen design gives Z = (2891, 2891), which slices to 384, and the floor gave (768, 768), which slices to 128. At that noise variance the floor took 61.6% of the bins of the testbench's usual channel.
+     - serious
+     - Full scale is the unit channel, so the floor is ``|H'|^2 = 1/64`` (``2^(2W - 14)``, ``|H'| = 1/8``), which the noise term alone reaches at 0x40. The scaled output then reaches 128 ``|Y|`` and takes 20 bits, and the floor test is 14 or more leading zeros of den.
+     - model tests of the weak bin, the floor at every width and the clamp edges; ``+test=model`` and ``+test=deepfade`` of the ECO'd testbench, which both fail on the first patch's RTL
+   * - 22
+     - The ECO's saturation sat in cycle 21, which has no reserved slack, behind a 17-bit increment. After the layout ECO that stage was the lane's worst path, -75 ps at SS before repair and +6.3 ps after.
+     - moderate
+     - The clamps act in cycle 20, one of the two stages kept light for the ECO. From the 20-bit scaled value, ``scaled_r_20`` and ``scaled_i_20`` load 0x3FFE or 0x4000, which the frozen rounding of cycle 21 turns into 0x1FFF or 0x2000, so cycle 21 and ``eq_data`` stay as frozen and no register is added. A trial layout ECO of this logic routed at +8.8 ps before repair.
+     - the model test of the clamp for every 20-bit value, the third frame of ``+test=deepfade`` at both clamp edges; timing of the ECO'd lane's sign-off, still to be run on the new patch
+   * - 23
+     - The plan stated the ECO's move budget from the estimate, 750 of 25,000 instances, while the frozen lane has 21,004 instances besides its fill cells.
+     - minor
+     - The plan gives 630 of 21,004, which is 3%.
+     - the goal ``unmoved_share`` of the ECO'd lane's sign-off
+   * - 24
+     - The plan's stage table put the rounding in cycle 20, while the RTL rounds in cycle 21.
+     - minor
+     - The table puts the exponent shift in cycle 20 and the rounding in cycle 21.
+     - none, a correction of the plan
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
