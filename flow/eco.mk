@@ -79,6 +79,50 @@ $(FDE_LANE_ECO_BUILD)/synth/fde_lane.v: $(LANE_ECO_KEYS)/synth.key
 	$(SYNTHESIS_LIKE) > $(FDE_LANE_ECO_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_ECO_BUILD)/synth.log; exit 1; }
 	$(call synthesis_summary,$(FDE_LANE_ECO_BUILD)/synth.log)
 
+# PATCHED SYNTHESIS NETLIST
+# The frozen lane's synthesized netlist with the changed registers' logic from the ECO'd
+# synthesis, brought in as in the routed lane. The routed lane keeps the frozen structure
+# of every operator that the ECO leaves alone, and the ECO'd synthesis need not, so
+# sign-off compares the layout with this netlist.
+LANE_ECO_SYNTH_PATCHED = $(FDE_LANE_ECO_BUILD)/synth_patched
+$(eval $(call lane_eco_key,synth_patched,$(FDE_LANE_BUILD)/synth/fde_lane.v $(FDE_LANE_ECO_BUILD)/synth/fde_lane.v \
+    $(LANE_ECO_SCRIPTS)/synth_patch.tcl $(LANE_ECO_SCRIPTS)/netlist_patch.tcl))
+$(LANE_ECO_SYNTH_PATCHED)/fde_lane.v $(LANE_ECO_SYNTH_PATCHED)/fde_lane.odb &: $(LANE_ECO_KEYS)/synth_patched.key
+	rm -rf $(LANE_ECO_SYNTH_PATCHED)
+	mkdir -p $(LANE_ECO_SYNTH_PATCHED)
+	ECO_FROZEN_NETLIST=$(FDE_LANE_BUILD)/synth/fde_lane.v ECO_NETLIST=$(FDE_LANE_ECO_BUILD)/synth/fde_lane.v \
+	ECO_PATCHED_NETLIST=$(LANE_ECO_SYNTH_PATCHED)/fde_lane.v ECO_PATCHED_DB=$(LANE_ECO_SYNTH_PATCHED)/fde_lane.odb \
+	ECO_SCRIPTS=$(LANE_ECO_SCRIPTS) ECO_FREE_PORTS='scan_out*' ECO_INVERTER=INVx2_ASAP7_75t_R \
+	    $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_ECO_SCRIPTS)/synth_patch.tcl RUN_LOG_NAME_STEM=synth_patch > /dev/null \
+	    || { tail -20 $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/synth_patch.log; exit 1; }
+	grep -h "^ECO synthesis netlist:" $(FDE_LANE_ECO_BUILD)/logs/asap7/fde_lane/base/synth_patch.log
+
+# EQUIVALENCE OF THE PATCHED SYNTHESIS NETLIST
+# Against the ECO'd RTL, with scan held off as for the frozen lane's netlist, and with
+# the ECO'd synthesis' stages as hints.
+LANE_ECO_EQ_FOLDER ?= $(FDE_LANE_ECO_BUILD)/equivalence
+LANE_ECO_EQ_EDITS ?=
+.PHONY: fde_lane-eco-equivalence fde_lane-eco-equivalence-case
+fde_lane-eco-equivalence: $(LANE_ECO_SYNTH_PATCHED)/fde_lane.odb
+	rm -rf $(LANE_ECO_EQ_FOLDER)
+	mkdir -p $(LANE_ECO_EQ_FOLDER)/in
+	$(call reference,fde_lane,$(LANE_LIBS),$(LANE_ECO_EQ_FOLDER)/in/reference.v,$(FDE_LANE_PARAMETERS),$(FDE_LANE_ECO_FILES),scan_out) \
+	    > $(LANE_ECO_EQ_FOLDER)/reference.log 2>&1 || { tail -20 $(LANE_ECO_EQ_FOLDER)/reference.log; exit 1; }
+	NETLIST_DB=$< NETLIST_FILE=$(LANE_ECO_EQ_FOLDER)/in/netlist.v NETLIST_EDITS="$(LANE_ECO_EQ_EDITS)" \
+	    $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/netlist.tcl RUN_LOG_NAME_STEM=netlist > $(LANE_ECO_EQ_FOLDER)/netlist.log
+	cp -r $(FDE_LANE_ECO_BUILD)/synth/stages $(LANE_ECO_EQ_FOLDER)/in/stages
+	$(foreach lib,$(LANE_LIBS),$(if $(filter %.gz,$(lib)),zcat $(lib) > $(LANE_ECO_EQ_FOLDER)/in/$(notdir $(lib:.gz=)),cp $(lib) $(LANE_ECO_EQ_FOLDER)/in/);)
+	$(call equivalence_job,$(LANE_ECO_EQ_FOLDER),fde_lane,$(LANE_LIBS:.gz=),clk,scan_en: 0,rst_n: 0,16,1800)
+	cd "$$(realpath $(LANE_ECO_EQ_FOLDER))" && $(EQUIVALENCE)
+
+# The check must find the gate that the frozen lane's bad input changes.
+fde_lane-eco-equivalence-case: $(LANE_ECO_SYNTH_PATCHED)/fde_lane.odb
+	if $(MAKE) --no-print-directory -f $(ECO_ROOT)/Makefile fde_lane-eco-equivalence \
+	    LANE_ECO_EQ_FOLDER=$(FDE_LANE_ECO_BUILD)/equivalence_case LANE_ECO_EQ_EDITS=$(LANE_CASES)/fde_lane_netlist_fault.tcl; then \
+	    echo "CASE netlist_fault: the equivalence check passed a bad ECO netlist"; exit 1; fi
+	$(call equivalence_refuted,$(FDE_LANE_ECO_BUILD)/equivalence_case)
+	@echo "CASE netlist_fault: the ECO netlist's equivalence check failed as expected"
+
 # PATCH, PLACEMENT AND ROUTING
 # One session on the frozen routed lane: the changed registers' logic is brought in,
 # placed with every unchanged cell locked, routed incrementally, repaired where it
@@ -140,7 +184,7 @@ lane_eco_report = REPORT_DB=$(LANE_ECO_RESULTS)/6_final.odb REPORT_SDC="$(1)" RE
     REPORT_PARASITICS=$(LANE_ECO_RESULTS)/6_final.spef env -u FLOW_SCAN_EN_FREE \
     $(LANE_ECO_FLOW) run RUN_SCRIPT=$(LANE_SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report > /dev/null
 .PHONY: fde_lane-eco fde_lane-eco-report
-fde_lane-eco: $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ECO_VIEWS)/fde_lane.lef
+fde_lane-eco: $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ECO_VIEWS)/fde_lane.lef $(LANE_ECO_SYNTH_PATCHED)/fde_lane.v
 	cat $(LANE_ECO_REPORT)
 fde_lane-eco-report: $(LANE_ECO_RESULTS)/6_final.spef
 	$(call lane_eco_report,$(FDE_LANE_SDC),$(FDE_LANE_ECO_BUILD)/final_func.rpt)

@@ -618,6 +618,32 @@ proc eco::add_register {name} {
     return $inst
 }
 
+# A netlist without placement or scan gives a new register the master and the
+# connections that the new netlist gives it, found by their words like any other net.
+proc eco::add_plain_register {name} {
+    variable state
+    set master [dict get $state(new_masters) $name]
+    set model [model $master]
+    set pins [dict get $state(new_connections) $name]
+    set inst [odb::dbInst_create $state(block) [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
+    foreach pin [dict get $model inputs] {
+        if {$pin ne "D" && [dict exists $pins $pin]} {
+            [$inst findITerm $pin] connect [realize [dict get $pins $pin]]
+        }
+    }
+    dict for {pin polarity} [dict get $model outputs] {
+        if {[dict exists $pins $pin]} {
+            set output [odb::dbNet_create $state(block) [name net]]
+            [$inst findITerm $pin] connect $output
+            dict set state(found) [dict get $pins $pin] $output
+            dict set state(cone) [dict get $pins $pin] {}
+        }
+    }
+    lappend state(new_insts) $inst
+    puts "ECO register $name: added as $master"
+    return $inst
+}
+
 proc eco::group_of {inst} {
     set group [$inst getGroup]
     expr {$group eq "NULL" ? "NULL" : [$group getName]}
@@ -688,11 +714,14 @@ proc eco::sweep {nets} {
 # the database that carries the same words. The sign-off equivalence check proves the
 # result. The new instances, the names of the removed ones and the patched registers are
 # returned, and the new cells are left near their neighbours for the detailed placer.
-proc eco::patch {block netlist free_ports inverter} {
+# With layout 0 the block is a synthesized netlist: new registers keep their plain
+# master, and nothing is placed or stitched.
+proc eco::patch {block netlist free_ports inverter {layout 1}} {
     variable state
     variable mask
     array unset state
     set state(block) $block
+    set state(group) NULL
     set state(inverter) [[ord::get_db] findMaster $inverter]
     set state(found) [dict create]
     set state(cone) [dict create]
@@ -728,13 +757,14 @@ proc eco::patch {block netlist free_ports inverter} {
     lassign [compare $free_ports] changed added removed
     puts "ECO registers: [llength $changed] changed, [llength $added] added, [llength $removed] no longer in the netlist"
     foreach name $removed {
-        puts "ECO register $name stays in its scan chain, with nothing to drive"
+        puts "ECO register $name is kept, with nothing to drive"
     }
 
-    if {[llength $added] > 0} {
+    if {$layout && [llength $added] > 0} {
         scan_chains $block
     }
-    foreach inst [lmap name $added {add_register $name}] name $added {
+    set adder [expr {$layout ? "add_register" : "add_plain_register"}]
+    foreach inst [lmap name $added {$adder $name}] name $added {
         dict set state(db_names) $name $inst
     }
     set old_nets {}
@@ -759,7 +789,9 @@ proc eco::patch {block netlist free_ports inverter} {
             [$block findGroup [dict get $state(groups) $inst]] addInst $inst
         }
     }
-    place_near $block $state(new_insts)
+    if {$layout} {
+        place_near $block $state(new_insts)
+    }
     puts "ECO patch: [llength $state(new_insts)] cells added, [llength $dead] removed"
     list $state(new_insts) $dead [concat $changed $added]
 }
