@@ -6,8 +6,11 @@ design = "eco/fde_lane.json"
 frozen = "build/fde_lane/results/asap7/fde_lane/base"
 eco = "build/fde_lane_eco"
 
+# The layout keeps the frozen structure of every operator that the ECO leaves alone, so
+# equivalence compares it with the frozen synthesis patched as the layout was, and not
+# with the ECO'd synthesis, which may build such an operator another way.
 [files]
-synth = "$eco/synth/fde_lane.v"
+synth = "$eco/synth_patched/fde_lane.v"
 def = "$eco/results/asap7/fde_lane/base/6_final.def"
 gds = "$eco/results/asap7/fde_lane/base/6_final.gds"
 
