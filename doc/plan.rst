@@ -449,13 +449,14 @@ ECO flow
 The ECO is a stage of its own on the frozen lane's routed database, and it rebuilds nothing of the frozen levels. ``make fde_lane-eco`` runs it in ``build/fde_lane_eco``, and each step reruns only when the content of what it reads changes:
 
 - The frozen lane's synthesis runs once more and writes how it built each operator. Its netlist must equal the frozen lane's byte for byte, or the step fails.
-- The patched copy is synthesized with the frozen script and settings, and with its operators built as those choices say, so that unchanged operators keep the structure that the routed lane has and the equivalence check can pair their registers.
+- The patched copy is synthesized with the frozen script and settings, and with its operators built as those choices say, so that unchanged operators keep the structure that the routed lane has. This netlist is the source of the patch.
 - One layout session on the frozen ``6_final.odb`` finds the registers whose next state changed, by simulating both netlists on shared random words, and copies in only the logic that the routed lane lacks. New flops take the scan twin of their master and join the shortest scan chains.
 - The new and resized cells are placed with every other cell locked, the nets whose pins or cells changed are routed again incrementally, and repair runs only where the patch misses the frozen lane's margins. The lane is then filled again.
 - The final report, the GDS and the timing view of each corner follow as for the frozen lane.
+- The same patch, without placement, fences or scan, is applied to the frozen lane's synthesized netlist and written to ``build/fde_lane_eco/synth_patched``. That netlist is the sign-off's synthesis netlist of the ECO'd lane, because it holds the frozen gates of every operator that the ECO leaves alone, as the routed lane does, while synthesis may build one of them another way. ``make fde_lane-eco-equivalence`` proves it against the ECO'd RTL.
 
 The top keeps its routed database as frozen. ``make minke_fde-eco`` merges its GDS again with the ECO'd lane's, and ``make minke_fde-eco-check`` holds its DEF and netlist to the frozen top's byte for byte, which the sign-off's frozen check cannot do on an equal copy.
 
 Each ECO'd level has its own sign-off configuration with the locked limits and a frozen table against the frozen databases, and the lane's holds at least 97% of its instances unmoved. The project's own checks run on the ECO'd levels as on the frozen ones (``flat-timing-eco``, ``clock-skew-eco``, ``scan-shift-lane-eco``, ``scan-shift-top-eco``, ``xprop-eco`` and ``targets-eco``), and the timing and target checks read the whole sign-off runs of both ECO'd levels. ``make fde_lane-eco-picture`` draws the ECO'd lane with the added and resized cells marked.
 
-On the patch of commit 4e0addf the stage leaves 99.76% of the lane's cells unmoved, with 209 added, 49 removed and 5 resized, and the lane's sign-off reads +14.1 ps of setup and +12.4 ps of hold. The equiv check still fails there, on 45 registers of three multiply-adds that synthesis no longer builds as the frozen run did. The run record Physical ECO of fde_lane has the figures.
+On the patch of commit 4e0addf the stage leaves 99.76% of the lane's cells unmoved, with 209 added, 49 removed and 5 resized, and the lane's sign-off reads +14.1 ps of setup and +12.4 ps of hold. Compared with the ECO'd synthesis, the equiv check failed there on 45 registers of three multiply-adds that synthesis no longer built as the frozen run did. Compared with the patched frozen synthesis, it passes on that patch and on the patch of commit 608cacf. The run record Physical ECO of fde_lane has the figures.

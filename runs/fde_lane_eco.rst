@@ -29,9 +29,39 @@ On the reworked patch synthesis builds only 37 of 44 operators as the choices sa
    ERROR equiv        5 of 6 items passed, 726 s
          error registers: 45 of 2174 registers' next states are undecided: u_equalizer.coefficient_i_high_11[10], ...
 
-The 45 registers are bits 6 to 22 of ``coefficient_i_high_11``, ``coefficient_i_low_11`` and ``coefficient_r_high_11``. We traced it in trial syntheses outside the flow. The reciprocal's part of the patch alone keeps all 44 operators, and so does the new first line of the equalizer alone, while the equalizer's new cycle 20 alone gives 37. In that build the synthesis estimate puts the inputs of every operator 0.031 ps later than in the frozen run (135.391 ps becomes 135.422 ps, and so on), and that shift is the only difference we found in its estimate report. Giving the estimate a smaller clock tree latency did not bring them back. The rtl check, against the ECO'd RTL, passes as it does for the frozen lane, with 519 of 6,784 compare points resting on random cycles. The equiv miss remains open.
+The 45 registers are bits 6 to 22 of ``coefficient_i_high_11``, ``coefficient_i_low_11`` and ``coefficient_r_high_11``. We traced it in trial syntheses outside the flow. The reciprocal's part of the patch alone keeps all 44 operators, and so does the new first line of the equalizer alone, while the equalizer's new cycle 20 alone gives 37. In that build the synthesis estimate puts the inputs of every operator 0.031 ps later than in the frozen run (135.391 ps becomes 135.422 ps, and so on), and that shift is the only difference we found in its estimate report. Giving the estimate a smaller clock tree latency did not bring them back. The rtl check, against the ECO'd RTL, passed as it does for the frozen lane, with 519 of 6,784 compare points resting on random cycles.
 
 The reworked patch also adds four single-bit flops (``over_*_20``, ``under_*_20``). The netlist patch took every new register for a bus bit and stopped on them. Such a register now takes the clock leaf, scan enable and fence of the register on its gated clock whose name shares the longest start with its own (commit 7f20693).
+
+Operator choices keep only what synthesis agrees to follow, so the check no longer rests on them. The layout session's netlist patch also runs on the frozen lane's synthesized netlist, without placement, fences or scan, and ``make fde_lane-eco`` writes the result to ``build/fde_lane_eco/synth_patched/fde_lane.v``. ``[files] synth`` of the ECO configuration now names that netlist. A new register there keeps the plain master and the clock that the ECO'd synthesis gives it. The ECO'd synthesis is still the source of the patch. The routed lane and the patched netlist then hold the same frozen gates of every unchanged operator and cones copied from the same netlist, however synthesis builds the operators that the patch leaves alone.
+
+On the patch of commit 4e0addf the netlist patch brings 202 cells into the synthesized netlist for 52 registers (48 changed, 4 added) and removes 49. On the current patch (commit 608cacf, which clamps into ``scaled_*_20`` and adds no register) synthesis builds 40 of 44 operators as the choices say, and the netlist patch brings in 166 cells for 50 registers and removes 18. Sign-off's equiv check on each patch and synthesis netlist:
+
+=======  =========================  ==========================================  ======
+Patch    ``[files] synth``          equiv                                       Time
+=======  =========================  ==========================================  ======
+4e0addf  ECO'd synthesis            fails, 45 of 2,174 registers undecided      630 s
+4e0addf  patched frozen synthesis   passes, 6 of 6 items                        20 s
+608cacf  ECO'd synthesis            passes, 6 of 6 items                        20 s
+608cacf  patched frozen synthesis   passes, 6 of 6 items                        47 s
+=======  =========================  ==========================================  ======
+
+The rows of commit 4e0addf come from a build of that patch's ECO in a scratch folder, checked with copies of the ECO configuration that differ only in that folder and in ``[files] synth``. The last row comes from the run below, in which equiv shared the four cores with the other checks. On the current patch, with the patched frozen synthesis:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 12 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  frozen       4 of 4 items passed, 46 s
+   PASS  equiv        6 of 6 items passed, 47 s
+   PASS  rtl          7 of 7 items passed, 209 s
+         note: not a full proof: 520 of 6772 compare points rest on 20000 random cycles (...)
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: synth_cells=17512 die_area_um2=8066.8 core_area_um2=7887.2 cell_area_um2=2771.3 unmoved_share=0.99908
+
+Its frozen check counts 177 cells added, 18 removed, 3 resized, none moved and 360 nets rerouted. The layout session reports setup +8.8 ps after routing and +9.3 ps after a hold repair, with hold at +0.8 ps. The figures and runs below belong to commit 4e0addf, and no other sign-off check has run on the layout of commit 608cacf.
+
+``make fde_lane-eco-equivalence`` proves the patched synthesis netlist against the ECO'd RTL, as the lane's own equivalence check does for the frozen netlist, with ``scan_en`` at 0, the scan outputs taken off both designs and the ECO'd synthesis' stages as hints. It passed in under 20 s on the current patch, and in about a minute on that of commit 4e0addf, with its four new flops. ``make fde_lane-eco-equivalence-case`` turns an AND gate of the netlist into an OR gate, the frozen check's bad input, and the check finds it, as it must.
 
 Figures
 -------
