@@ -121,7 +121,7 @@ flat-timing:
 # project's own checks, first on the frozen design and then on the ECO'd one. Each step
 # runs whatever failed before it, and the target fails at the end if any did.
 SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-top xprop flat-timing clock-skew targets \
-    eco-rtl eco-deepfade-frozen signoff-fde_lane_eco signoff-minke_fde_eco scan-shift-lane-eco scan-shift-top-eco \
+    eco-rtl eco-deepfade-frozen fde_lane-eco-equivalence fde_lane-eco-equivalence-case signoff-fde_lane_eco signoff-minke_fde_eco scan-shift-lane-eco scan-shift-top-eco \
     xprop-eco flat-timing-eco clock-skew-eco targets-eco
 .PHONY: signoff signoff-fde_lane signoff-minke_fde
 signoff-fde_lane: fde_lane-final
