@@ -13,6 +13,21 @@ fde_lane,setup_slack_ns,0.014349
 fde_lane,synth_cells,17364
 fde_lane,timed_endpoints,9186
 fde_lane,wire_length_um,96056.2
+fde_lane_eco,bench_bins_per_cycle,4
+fde_lane_eco,bench_latency_cycles,22
+fde_lane_eco,cell_area_um2,2771.34
+fde_lane_eco,core_area_um2,7887.2
+fde_lane_eco,die_area_um2,8066.82
+fde_lane_eco,excepted_endpoints,0
+fde_lane_eco,exceptions,2
+fde_lane_eco,hold_slack_ns,0.012045
+fde_lane_eco,period_ns,0.888889
+fde_lane_eco,power_mw,37.5329
+fde_lane_eco,setup_slack_ns,0.013961
+fde_lane_eco,synth_cells,17512
+fde_lane_eco,timed_endpoints,9184
+fde_lane_eco,unmoved_share,0.99908
+fde_lane_eco,wire_length_um,96846.1
 minke_fde,bench_bins_per_cycle,4
 minke_fde,bench_latency_cycles,22
 minke_fde,cell_area_um2,1587.3
@@ -28,3 +43,18 @@ minke_fde,setup_slack_ns,0.062918
 minke_fde,synth_cells,5919
 minke_fde,timed_endpoints,7602
 minke_fde,wire_length_um,207641
+minke_fde_eco,bench_bins_per_cycle,4
+minke_fde_eco,bench_latency_cycles,22
+minke_fde_eco,cell_area_um2,1587.3
+minke_fde_eco,core_area_um2,52656
+minke_fde_eco,die_area_um2,52656
+minke_fde_eco,excepted_endpoints,0
+minke_fde_eco,exceptions,2
+minke_fde_eco,hold_slack_ns,0.014077
+minke_fde_eco,lane_load_mw,39.1247
+minke_fde_eco,period_ns,0.888889
+minke_fde_eco,power_mw,178.297
+minke_fde_eco,setup_slack_ns,0.062918
+minke_fde_eco,synth_cells,5919
+minke_fde_eco,timed_endpoints,7602
+minke_fde_eco,wire_length_um,207641
