@@ -1,13 +1,13 @@
 Physical ECO of fde_lane
 ========================
 
-The ECO floors the MMSE denominator and saturates the equalized output, as ``eco/rtl.patch`` gives it at commit 4e0addf. ``make fde_lane-eco`` applies it to the frozen lane's routed database without rebuilding the frozen lane. The patched copy is synthesized, the registers whose next state changed are found by simulating both netlists, and only their new logic is brought into the routed lane. It is placed with every other cell locked, routed incrementally and repaired where it misses, and the lane is filled again. The top keeps its frozen database and takes the ECO'd lane's views and GDS (``make minke_fde-eco``).
+The ECO floors the MMSE denominator and saturates the equalized output, as ``eco/rtl.patch`` gives it (commit 608cacf; an earlier version, commit 4e0addf, is described where it decided something). ``make fde_lane-eco`` applies it to the frozen lane's routed database without rebuilding the frozen lane. The patched copy is synthesized, the registers whose next state changed are found by simulating both netlists, and only their new logic is brought into the routed lane. It is placed with every other cell locked, routed incrementally and repaired where it misses, and the lane is filled again. The top keeps its frozen database and takes the ECO'd lane's views and GDS (``make minke_fde-eco``).
 
 .. image:: fde_lane_eco.png
    :width: 480
    :alt: the ECO'd lane, with the added cells in red and the resized ones in yellow
 
-The picture is written by ``make fde_lane-eco-picture`` from the ECO'd lane's final DEF. Wires, supply straps and fill are left out. Red marks the 209 cells that the frozen lane lacks and yellow the 5 that changed master. Nearly all lie in the two ECO fences, those of the reciprocal's first stage (upper grey box) and of cycle 20 (lower grey box), or beside the output port registers at the south edge.
+The picture is written by ``make fde_lane-eco-picture`` from the ECO'd lane's final DEF. Wires, supply straps and fill are left out. Red marks the 177 cells that the frozen lane lacks and yellow the 3 that changed master. Nearly all lie in the two ECO fences, those of the reciprocal's first stage (upper grey box) and of cycle 20 (lower grey box), or beside the output port registers at the south edge.
 
 Equivalence
 -----------
@@ -59,93 +59,61 @@ The rows of commit 4e0addf come from a build of that patch's ECO in a scratch fo
    PASS  goals        3 of 3 items passed, 0 s
    figures: synth_cells=17512 die_area_um2=8066.8 core_area_um2=7887.2 cell_area_um2=2771.3 unmoved_share=0.99908
 
-Its frozen check counts 177 cells added, 18 removed, 3 resized, none moved and 360 nets rerouted. The layout session reports setup +8.8 ps after routing and +9.3 ps after a hold repair, with hold at +0.8 ps. The figures and runs below belong to commit 4e0addf, and no other sign-off check has run on the layout of commit 608cacf.
+Its frozen check counts 177 cells added, 18 removed, 3 resized, none moved and 360 nets rerouted. The layout session reports setup +8.8 ps after routing and +9.3 ps after a hold repair, with hold at +0.8 ps.
 
 ``make fde_lane-eco-equivalence`` proves the patched synthesis netlist against the ECO'd RTL, as the lane's own equivalence check does for the frozen netlist, with ``scan_en`` at 0, the scan outputs taken off both designs and the ECO'd synthesis' stages as hints. It passed in under 20 s on the current patch, and in about a minute on that of commit 4e0addf, with its four new flops. ``make fde_lane-eco-equivalence-case`` turns an AND gate of the netlist into an OR gate, the frozen check's bad input, and the check finds it, as it must.
 
 Figures
 -------
 
-The ECO's own report, ``build/fde_lane_eco/eco.rpt``, of the stage on commit 4e0addf:
+The figures come from the first clean ``make signoff`` (clone of commit 673c311 with an empty build folder, 36 min 45 s), whose ECO'd levels failed only the record check, since the figures file had no rows for them yet, and from the whole runs of both ECO configurations with ``--record`` on that same build, which gave SIGNOFF PASS (the rows are in commit 73a4ecd). The ECO's own report, ``build/fde_lane_eco/eco.rpt``:
 
 .. code-block:: text
 
-   registers patched                        52
+   registers patched                        50
    frozen cells, fill aside              21004
-   cells added                             209
-   cells removed                            49
-   cells resized                             5
-   cells moved                               1
-   unmoved share                         99.76%
-   nets with wires taken up                416
+   cells added                             177
+   cells removed                            18
+   cells resized                             3
+   cells moved                               0
+   unmoved share                         99.91%
+   nets with wires taken up                329
    setup, frozen lane                     10.3 ps
-   setup, patched and routed             -63.3 ps
-   setup, repaired                         7.9 ps
+   setup, patched and routed               8.8 ps
    hold, frozen lane                       0.6 ps
-   hold, patched and routed               -1.2 ps
-   hold, repaired                          0.1 ps
+   hold, patched and routed                0.5 ps
+   hold, repaired                          0.8 ps
 
-Its slacks come from the layout tool's own extraction in one session, so they read lower than sign-off's. Sign-off's figures of the frozen lane come from its fourth whole run (commit 1cbb531), those of the ECO'd lane from the ``--only`` runs listed below, named by the check that gave each figure:
+Its slacks come from the layout tool's own extraction in one session, so they read lower than sign-off's. Sign-off's figures:
 
 ==========================================  ===============  ===============  ======================
 Figure                                      Frozen lane      ECO'd lane       Check
 ==========================================  ===============  ===============  ======================
-Placed cells                                19,567           19,727           ``placement``
-Cells added, removed, resized, moved        n/a              209, 49, 5, 1    ``frozen``
-Nets rerouted                               n/a              480              ``frozen``
-Unmoved share (at least 97%)                n/a              99.744%          ``goals``
-Cell area (um^2)                            2,756.1          2,771.8          ``placement``
-Setup, func, SS (ps)                        +14.3            +14.1            ``slack``
-Setup, shift, SS (ps)                       +4,114.3         +4,114.1         ``slack``
+Placed cells                                19,567           19,726           ``placement``
+Cells added, removed, resized, moved        n/a              177, 18, 3, 0    ``frozen``
+Nets rerouted                               n/a              360              ``frozen``
+Unmoved share (at least 97%)                n/a              99.908%          ``goals``
+Ports, pins, outline                        n/a              0 changes        ``frozen``
+Cell area (um^2)                            2,756.1          2,771.3          ``placement``
+Setup, func, SS (ps)                        +14.3            +14.0            ``slack``
+Setup, shift, SS (ps)                       +4,114.3         +4,114.0         ``slack``
 Hold, func, SS (ps)                         +16.1            +31.9            ``slack``
-Hold, func, FF (ps)                         +3.6             +12.4            ``slack``
-Clock skew, port skew (ps)                  20.6, 11.4       20.6, 11.4       ``clocks``
-Clock slew at TT (ps, at most 60)           24.8             25.0             ``clocks``
+Hold, func, FF (ps)                         +3.6             +12.0            ``slack``
+Port skew at SS (ps, at most 44.4)          10.3             10.3             ``clocks``
 Static drop, VDD (at most 0.5%)             0.201%           0.201%           ``ir``
 Static drop, VSS (at most 0.5%)             0.148%           0.148%           ``ir``
 Power, workload at TT (mW)                  37.53            37.53            ``power``
-Wire length (um)                            96,056           97,512           ``routing``
+Wire length (um)                            96,056           96,846           ``routing``
+Mutants caught, all and control             28/30, 15/20     29/30, 15/20     ``mutants``
 ==========================================  ===============  ===============  ======================
 
-The worst setup path of both lanes runs from ``rst_n`` to the enable of ``u_update.u_gate_5``, which the ECO does not touch. The ECO's worst path of its own ends at ``eq_data[27]``, at +7.0 ps in the flow's final report. The hold repair added seven buffers. Six lie on the scan enable's tree, which feeds the patched flops, and one on ``ref_data[26]``, the frozen lane's least hold path. Hold at FF therefore rose from +3.6 to +12.4 ps. Sign-off counts 480 nets rerouted against the 416 whose wires the ECO took up, because the router also moves the wires of neighbouring nets. The drop is unchanged to the microvolt, since the worst points lie at clock buffers far from the new cells.
+The worst setup path of both lanes runs from ``rst_n`` to the enable of ``u_update.u_gate_5``, which the ECO does not touch. The hold repair added buffers on the frozen lane's least hold path (``ref_data[26]``), so hold at FF rose from +3.6 to +12.0 ps. Sign-off counts 360 nets rerouted against the 329 whose wires the ECO took up, because the router also moves the wires of neighbouring nets. The drop is unchanged to the microvolt, since the worst points lie at clock buffers far from the new cells. The scan chains read 542, 543, 542 and 543 flops, as frozen, since the patch adds no register.
 
-The four new flops joined chains 1 to 3, which read 542, 544, 544 and 544 flops.
+The ECO'd top keeps the frozen top's netlist and DEF (its frozen check finds 0 changes of ports and netlist, and ``make minke_fde-eco-check`` holds the DEF byte for byte) and takes the ECO'd lane's views and GDS. Its whole run gives the frozen top's figures: setup +62.9 ps at SS, hold +14.1 ps at FF, drop 0.695% on VDD and 1.174% on VSS, lane load 39.1 mW.
 
 What was run
 ------------
 
-Every run below was pinned to four cores.
+In the clean ``make signoff`` and the ``--record`` runs on its build: both ECO'd levels' whole sign-off runs (SIGNOFF PASS, with the record check not applicable in the ``--record`` runs); ``make fde_lane-eco-equivalence`` and its case; ``make scan-shift-lane-eco`` and ``scan-shift-top-eco`` (all 19 chains); ``make xprop-eco``; and, after the ``--record`` runs, ``make flat-timing-eco`` (func setup +14.9 ps at SS, hold +13.3 ps at FF), ``make clock-skew-eco`` and ``make targets-eco`` (SLVT 0% at both levels; drop of both levels 0.896% on VDD and 1.322% on VSS), all passing. A second clean ``make signoff`` at commit 73a4ecd is recorded in ``runs/signoff_clean.rst``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result
-   * - ``make fde_lane-eco``, ``make fde_lane-eco-report``
-     - built, figures above; func setup +7.0 ps and hold +12.6 ps in the flow's report
-   * - sign-off ``--only equiv,rtl,frozen,placement,goals``
-     - equiv fails (45 registers undecided); rtl, frozen, placement and goals pass
-   * - sign-off ``--only slack,electrical,clocks``
-     - pass
-   * - sign-off ``--only routing``, ``--only drc``, ``--only lvs``
-     - pass; drc ran on 36 of the lane's 88 windows, the default draw
-   * - sign-off ``--only power,ir``
-     - pass
-   * - ``make minke_fde-eco minke_fde-eco-check minke_fde-eco-check-case``
-     - the top's DEF and netlist equal the frozen top's; the case fails as it must
-   * - ``make scan-shift-lane-eco scan-shift-top-eco``
-     - pass, all 19 chains of the top on ECO'd lanes
-   * - ``make xprop-eco``
-     - pass
-   * - ``make flat-timing-eco`` on the lane of the ``slack,electrical,clocks`` run and the top's sixth whole run
-     - pass: func setup +14.9 ps at SS, hold +13.1 ps at FF, as frozen but for 0.2 ps of hold
-   * - ``make clock-skew-eco`` on the same runs
-     - pass: the top's registers lie 0.2 to 17.6 ps (SS) and -10.2 to +16.2 ps (FF) from each lane's boundary mean
-   * - ``make targets-eco`` on the lane of the ``power,ir`` run and the top's sixth whole run
-     - pass: SLVT 0% at both levels, drop of both levels 0.896% on VDD and 1.322% on VSS
-   * - ``make flat-timing-eco-case``
-     - both checks fail on a lane run without a netlist, as they must
-
-The top is unchanged byte for byte, so its sixth whole run stood in for the ECO'd top's in those three checks.
-
-Not run: the whole sign-off runs of both ECO'd levels, and with them ``flat-timing-eco``, ``clock-skew-eco`` and ``targets-eco`` on the runs that they read in ``make signoff``. No ``--only`` check ran on the ECO'd top. The lane's drc saw 36 of its 88 windows. The lane's lock, design, bench, coverage, mutant, gatesim, crossing and grid checks were not run here.
+Not run: the lane's DRC saw 36 of its 88 windows in each run, the command's default draw.
