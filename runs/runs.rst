@@ -27,4 +27,7 @@ minke_fde, denser grid, slew margin        route      +33.0     0         +12.7 
 fde_lane, SRAM bar vias inside the bars    signoff    +14.3     0         +3.6      0         0      8,067 (die)   fde_lane_drc.rst
 minke_fde, bump pads, M7 5.4 um (flow)     route      +23.1     0         +14.3     1         n/a    n/a           minke_fde_drop.rst
 minke_fde, scan enable free in repair      signoff    +62.9     0         +14.1     0         0      1,587.3       minke_fde_drop.rst
+fde_lane_eco, floor and clamp (608cacf)    signoff    +14.0     0         +12.0     0         0      2,771.3       fde_lane_eco.rst
+clean make signoff 1, commit 673c311       signoff    +14.3     0         +3.6      0         0      2,756.1       signoff_clean.rst
+clean make signoff 2, commit 73a4ecd       signoff    +14.3     0         +3.6      0         0      2,756.1       signoff_clean.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
