@@ -3,7 +3,7 @@ Minke-FDE integration notes
 
 Minke-FDE is delivered as one hard block, ``minke_fde``, that equalizes one spatial stream. The modem carries two of them, one for each stream, and each is a copy of the same views. Inside, the block holds four copies of the hardened lane ``fde_lane``, which the chip team sees only through the top's views and, for flat timing, through the lane's netlist and parasitics. Sizes, budgets and the floorplan are derived in the Minke-FDE plan, and the behaviour at every port and register is given in the Minke-FDE interface specification.
 
-The design is not signed off. What is still open stands at the end of these notes.
+The design is signed off at release 1.0 (commit 73a4ecd): one ``make signoff`` from a clean checkout gave SIGNOFF PASS for both levels before and after the ECO, and every own check passed. The weaknesses that remain stand at the end of these notes.
 
 Views
 -----
@@ -203,13 +203,14 @@ Chains               Clock        Where           Flops               Inverted
 18                   ``axi_clk``  top             167                 yes
 ===================  ===========  ==============  ==================  ==================
 
-Here i runs from 0 to 3. An inverted chain delivers the complement of what was shifted in, because the kit's scan flop has only an inverted output. The longest chain takes 6.6 us a load at 100 MHz. The lengths and polarities come from the scan shift simulation (``make scan-shift``) on the lane of the third sign-off run and the top of the fourth, which shifted a walking one and a 0011 pattern through all 19 chains.
+Here i runs from 0 to 3. An inverted chain delivers the complement of what was shifted in, because the kit's scan flop has only an inverted output. The longest chain takes 6.6 us a load at 100 MHz. The lengths and polarities come from the scan shift simulations (``make scan-shift-lane``, ``scan-shift-top``) of the clean ``make signoff`` at commit 73a4ecd, before and after the ECO, which shifted a walking one and a 0011 pattern through all 19 chains.
 
 Open items
 ----------
 
-The design is not signed off. Both levels' last whole runs pass every check of the sign-off's list, and nothing stands on its list of open items, but these remain:
+Nothing stands on the sign-off's list of open items. These weaknesses remain, each with its record in ``runs/``:
 
-- The top's sixth run failed only its record check, because the recorded figures were still those of its fourth run. They have been updated since (commit c33df28), and no run has judged them yet.
-- The ECO'd lane and top are built (``make fde_lane-eco``, ``make minke_fde-eco``) and have no sign-off run yet. Their views, as ``make handoff-eco`` builds them, are therefore not signed off either.
-- No whole ``make signoff`` run, from a clean checkout with the ECO, has yet passed at every level.
+- Two mutants of the top and seven of the lane survive, each shown not to reach a port (design review rows 18 and 19).
+- The lane's own DRC drew 65 of its 88 windows in eight draws; the windows over its SRAM columns were never drawn, and the top's draws covered 50 windows over lane SRAMs without a marker of a judged rule.
+- Hold at FF across the lane boundary rests in part on flat timing, which reads +13.3 ps.
+- The ECO's floor reads "1/64 of full scale" with the unit channel as full scale (design review row 21).

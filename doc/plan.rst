@@ -441,7 +441,7 @@ The runs on the ECO'd copy at commit 6ff963b:
    * - sign-off ``lock``, ``design``, ``bench`` on ``signoff/fde_lane_eco.toml``
      - pass
 
-The sign-off's bench runs in another simulator, whose random draws differ, so its deep-fade figures are not the ones above. The two surviving mutants (a reset term stuck at 0 in the enables of ``u_update.u_gate_8`` and ``u_gate_cfg``) lie outside the ECO's logic and survive in the frozen design's own run as well. Of the ECO's own logic one mutant was drawn, the low clamp of the Q component held at 0, and it was caught. The ECO flow below was run on the previous patch (commit 4e0addf), and on this one only as the trial above, so the ECO'd lane's sign-off on this patch is open.
+The sign-off's bench runs in another simulator, whose random draws differ, so its deep-fade figures are not the ones above. The two surviving mutants (a reset term stuck at 0 in the enables of ``u_update.u_gate_8`` and ``u_gate_cfg``) lie outside the ECO's logic and survive in the frozen design's own run as well. Of the ECO's own logic one mutant was drawn, the low clamp of the Q component held at 0, and it was caught. The ECO flow below was first run on the previous patch (commit 4e0addf); on this one the clean ``make signoff`` at commit 73a4ecd gave SIGNOFF PASS for the ECO'd lane and top.
 
 ECO flow
 ~~~~~~~~
