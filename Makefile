@@ -150,3 +150,4 @@ include $(ROOT)/tests/eco/eco.mk
 include $(ROOT)/tests/clock/clock.mk
 include $(ROOT)/flow/eco.mk
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/flow/gated.mk

@@ -15,6 +15,8 @@ FDE_LANE_BUILD ?= $(FDE_LANE_ROOT)/build/fde_lane
 LANE_RESULTS = $(FDE_LANE_BUILD)/results/asap7/fde_lane/base
 LANE_KEYS = $(FDE_LANE_BUILD)/keys
 LANE_CONFIG = $(FDE_LANE_ROOT)/flow/fde_lane/config.mk
+LANE_SETTINGS ?= $(LANE_CONFIG)
+LANE_CTS_HOOKS ?=
 LANE_SCRIPTS = $(FDE_LANE_ROOT)/flow/fde_lane
 
 # LIBRARIES
@@ -57,7 +59,7 @@ define lane_key
 $(LANE_KEYS)/$(1).key: $(2) FORCE
 	@mkdir -p $(LANE_KEYS)
 	@{ cat $(2) | sha256sum; \
-	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(LANE_CONFIG);) \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(LANE_SETTINGS);) \
 	   $(if $(4),echo '$(4)';) \
 	   echo '$(FDE_LANE_LAYOUT_DONT_USE) $(FDE_LANE_PARAMETERS)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1) is out of date"; fi
@@ -112,7 +114,7 @@ $(eval $(call lane_stage,3_4_place_resized,3_3_place_gp.odb,2_floorplan.sdc,,PLA
 $(eval $(call lane_stage,3_5_place_dp,3_4_place_resized.odb,2_floorplan.sdc,,PLACEMENT,do-3_place do-3_place.sdc))
 
 # CLOCK TREE
-$(eval $(call lane_stage,4_1_cts,3_place.odb,3_place.sdc,$(LANE_SCRIPTS)/clock_tree.tcl $(LANE_SCRIPTS)/clock_repair.tcl $(FDE_LANE_SDC),CLOCK_TREE REPAIR,do-4_cts,$(LANE_CTS_ARGS)))
+$(eval $(call lane_stage,4_1_cts,3_place.odb,3_place.sdc,$(LANE_SCRIPTS)/clock_tree.tcl $(LANE_SCRIPTS)/clock_repair.tcl $(FDE_LANE_SDC) $(LANE_CTS_HOOKS),CLOCK_TREE REPAIR,do-4_cts,$(LANE_CTS_ARGS)))
 
 # ROUTING
 $(eval $(call lane_stage,5_1_grt,4_cts.odb,4_cts.sdc,,GLOBAL_ROUTE REPAIR))

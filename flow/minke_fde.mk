@@ -19,6 +19,8 @@ MINKE_FDE_BUILD ?= $(MINKE_FDE_ROOT)/build/minke_fde
 TOP_RESULTS = $(MINKE_FDE_BUILD)/results/asap7/minke_fde/base
 TOP_KEYS = $(MINKE_FDE_BUILD)/keys
 TOP_CONFIG = $(MINKE_FDE_ROOT)/flow/minke_fde/config.mk
+TOP_SETTINGS ?= $(TOP_CONFIG)
+TOP_CTS_HOOKS ?=
 TOP_SCRIPTS = $(MINKE_FDE_ROOT)/flow/minke_fde
 
 # LANE VIEWS
@@ -68,7 +70,7 @@ define top_key
 $(TOP_KEYS)/$(1).key: $(2) FORCE
 	@mkdir -p $(TOP_KEYS)
 	@{ cat $(2) | sha256sum; \
-	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(TOP_CONFIG);) \
+	   $(foreach section,DESIGN LIBRARIES ROUTING $(3),awk '/^# $(subst _, ,$(section))$$$$/,/^$$$$/' $(TOP_SETTINGS);) \
 	   $(if $(4),echo '$(4)';) \
 	   echo '$(MINKE_FDE_LAYOUT_DONT_USE)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1) is out of date"; fi
@@ -122,7 +124,7 @@ $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_3_fillce
 $(TOP_RESULTS)/6_1_fill.sdc: $(TOP_RESULTS)/6_1_fill.odb ;
 
 # CLOCK TREE
-$(eval $(call top_stage,4_1_cts,3_place.odb,$(TOP_RESULTS)/3_place.sdc $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/clock_repair.tcl $(MINKE_FDE_SDC),CLOCK_TREE REPAIR,do-4_cts,$(TOP_CTS_ARGS)))
+$(eval $(call top_stage,4_1_cts,3_place.odb,$(TOP_RESULTS)/3_place.sdc $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/clock_repair.tcl $(MINKE_FDE_SDC) $(TOP_CTS_HOOKS),CLOCK_TREE REPAIR,do-4_cts,$(TOP_CTS_ARGS)))
 
 # ROUTING
 $(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_RESULTS)/4_cts.sdc,GLOBAL_ROUTE REPAIR))

@@ -1,0 +1,7 @@
+include $(FDE_LANE_ROOT)/flow/fde_lane/config.mk
+
+# CLOCK TREE
+# Every SRAM is clocked through its own clock gate, and the gate drives the macro's clock
+# pin through a leaf buffer that the hook places beside the pin before the tree is built.
+export PRE_CTS_TCL = $(FDE_LANE_ROOT)/flow/fde_lane_gated/clock_tree.tcl
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
