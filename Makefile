@@ -63,7 +63,7 @@ ci-folders:
 	mkdir -p $(MINKE_FDE_BUILD)
 
 test: ci
-ci: model-test xprop xprop-case function eco-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early fde_lane-check fde_lane-check-case ci-folders minke_fde-check-case
+ci: model-test xprop xprop-case function eco-function gated-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early fde_lane-check fde_lane-check-case ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.
@@ -118,11 +118,14 @@ flat-timing:
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each, then the
-# project's own checks, first on the frozen design and then on the ECO'd one. Each step
-# runs whatever failed before it, and the target fails at the end if any did.
+# project's own checks, first on the frozen design, then on the ECO'd one and then on the
+# gated one of release 1.1. Each step runs whatever failed before it, and the target fails
+# at the end if any did.
 SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-top xprop flat-timing clock-skew targets \
     eco-rtl eco-deepfade-frozen fde_lane-eco-equivalence fde_lane-eco-equivalence-case signoff-fde_lane_eco signoff-minke_fde_eco scan-shift-lane-eco scan-shift-top-eco \
-    xprop-eco flat-timing-eco clock-skew-eco targets-eco
+    xprop-eco flat-timing-eco clock-skew-eco targets-eco \
+    gated-rtl signoff-fde_lane_gated signoff-minke_fde_gated sram-clocks-gated sram-clocks-gated-case fde_lane_gated-check \
+    minke_fde_gated-check scan-shift-lane-gated scan-shift-top-gated xprop-gated flat-timing-gated clock-skew-gated targets-gated
 .PHONY: signoff signoff-fde_lane signoff-minke_fde
 signoff-fde_lane: fde_lane-final
 	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --out $(BUILD)/signoff/fde_lane

@@ -1,9 +1,9 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0.
 
-A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, the scan shift simulation through every chain is still to be written, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks. Rows whose cover is a sign-off check or the scan shift simulation are not yet covered, because neither level has reached a whole sign-off run.
+A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain through the netlists, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks, which ``make signoff`` runs on every level.
 
 .. list-table::
    :header-rows: 1
@@ -134,5 +134,22 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - minor
      - The table puts the exponent shift in cycle 20 and the rounding in cycle 21.
      - none, a correction of the plan
+   * - 25
+     - At the top, release 1.0's clock-tree hooks take each reference SRAM clock pin off the tree before clock tree synthesis and reconnect it beside a register leaf afterwards, and they expect the pin on the net of the ``clk`` port. With the gate in the wrapper the pin lies on the gate's output. The reconnection then looks for a port on an internal net and stops the stage, and a reconnection patched to run would hang the macro on a register leaf past its gate. Equivalence would still pass, because ``ce_in`` still makes the macro hold. Without the hooks the macros sit on the branch balanced to the lanes, about 260 ps ahead of the registers that drive them, and the CEF memory's ``addr_in`` goes from +136 ps to about -125 ps of setup slack at SS. An ICGx1 that drives the 25 fF clock pin alone gives 330 ps of transition.
+     - serious
+     - The hooks move the gate's clock input instead of the macro pin, and trace the clock through clock gates as well as buffers. Each gate drives its macro through a leaf buffer that the layout adds. A report step fails when an SRAM clock pin is not driven through a gate of its own.
+     - ``make sram-clocks-gated``, seen to fail on a bypassed gate by ``make sram-clocks-gated-case``, and the clocks, slack and electrical (slew) checks of the sign-off of ``minke_fde_gated``
+   * - 26
+     - Folding the ECO into ``rtl/`` and ``tb/`` breaks ``make eco-deepfade-frozen``, which shows the deep-fade run failing on the frozen RTL, and leaves ``eco/rtl.patch`` unable to apply. It also loses the frozen design and its ECO, while the requirements ask make to rebuild the databases from before and after the ECO. Putting the power window and goals into the limits files of release 1.0 also fails the release 1.0 levels, which include them (the ungated lane draws 47.8 mW against a goal of 44.0 mW).
+     - serious
+     - Release 1.1 is a derivative built beside release 1.0. ``rtl/``, ``tb/`` and ``eco/`` stay as they are, and the gated RTL is a patched copy of the ECO'd RTL with levels and configurations of its own. The window and the goals stand in the locked limits files of the gated levels.
+     - ``make signoff``, which builds release 1.0, frozen and after the ECO, and then the gated levels, and the lock check on all six configurations
+   * - 27
+     - Goals of 44.0 mW for the lane and 203.0 mW for the top pass a lane that has lost the gates of both estimate banks (43.6 mW), and a top whose reference gates are all bypassed (about 199.6 mW with lanes at 42.4 mW). The top's goal then never tests the top's half of the change.
+     - moderate
+     - The goals are 43.5 mW and 200.0 mW, which catch the lane case. The top's figure cannot single out its own gates, because a top with both of them bypassed still reads about 199 mW. The report step of row 25 shows that every SRAM clock is gated, and the power record lists each SRAM macro's power beside its enabled share.
+     - the power goals of the sign-off of ``fde_lane_gated`` and ``minke_fde_gated``, ``make sram-clocks-gated``, and the power record ``runs/power.rst``
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
+
+In the review of release 1.1 the same pass found sound the enable of every SRAM access (lane reads and writes, reference reads, AXI reads and read-modify-writes), the registering of every SRAM output in the cycle after its read, the enable terms of release 1.0 in bank rotation, CEF blocks and the first block after reset, the drop of ``ce_in`` and the gate enable together in a reset, the SRAM clocks in scan shift, the lane's enable setup and read stage, the port budgets and the balancing to the lanes' register arrival, the power arithmetic and window, and the drop at window power.

@@ -205,6 +205,28 @@ Chains               Clock        Where           Flops               Inverted
 
 Here i runs from 0 to 3. An inverted chain delivers the complement of what was shifted in, because the kit's scan flop has only an inverted output. The longest chain takes 6.6 us a load at 100 MHz. The lengths and polarities come from the scan shift simulations (``make scan-shift-lane``, ``scan-shift-top``) of the clean ``make signoff`` at commit 73a4ecd, before and after the ECO, which shifted a walking one and a 0011 pattern through all 19 chains.
 
+Release 1.1
+-----------
+
+Release 1.1 is the ECO'd block with the clock of each SRAM gated by the memory's chip enable. It has the outline (256.608 x 205.2 um), pins, pin order, port budgets and place in the chip of release 1.0's ECO'd block, and the sign-off of each gated level holds these to the ECO'd database of release 1.0. At its ports and registers it behaves as the ECO'd block, as the Minke-FDE interface specification describes it, so the chip can take it in place of that block without other change.
+
+Inside, each of the 22 SRAMs is clocked only in cycles in which it is accessed, through a clock gate whose enable is the memory's chip enable and whose test enable is ``scan_en``. In ``shift`` the gates are open and the SRAMs are clocked in every cycle, as in release 1.0. The scan chains keep their ports and clocks, and their lengths and flop order are in the gated netlist. Both levels are built again from synthesis, so their clock insertion delays can differ from release 1.0's, and the chip's tree must balance against the Liberty views of release 1.1.
+
+``make handoff`` also builds the views of the gated levels, in ``build/handoff/gated/LEVEL``, with the files and contents listed under Views.
+
+The Minke-FDE plan (section Release 1.1: memory clock gating) expects these figures over the frame of the workload, from 22,828 to 25,401 ns. They rest on the typical-only SRAM views and are estimates.
+
+=========  ============  ===========================
+Figure     Release 1.0   Release 1.1, plan estimate
+=========  ============  ===========================
+One lane   47.8 mW       about 42.3 mW
+Block      about 221 mW  about 196 mW
+=========  ============  ===========================
+
+The frame holds the workload's CEF block and eight data blocks and none of its set-up, so these figures lie above the block's average over the whole workload (178.3 mW at release 1.0, under Power). The SRAM figures of the drop analysis (4 mW and 9 mW a macro) do not change with gating. The figures measured by the sign-off of the gated levels are kept in the power record, ``runs/power.rst``.
+
+Release 1.1 has not yet had a whole sign-off run. Until it has, release 1.0 is the signed-off block.
+
 Open items
 ----------
 

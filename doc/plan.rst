@@ -460,3 +460,183 @@ The top keeps its routed database as frozen. ``make minke_fde-eco`` merges its G
 Each ECO'd level has its own sign-off configuration with the locked limits and a frozen table against the frozen databases, and the lane's holds at least 97% of its instances unmoved. The project's own checks run on the ECO'd levels as on the frozen ones (``flat-timing-eco``, ``clock-skew-eco``, ``scan-shift-lane-eco``, ``scan-shift-top-eco``, ``xprop-eco`` and ``targets-eco``), and the timing and target checks read the whole sign-off runs of both ECO'd levels. ``make fde_lane-eco-picture`` draws the ECO'd lane with the added and resized cells marked.
 
 On the patch of commit 4e0addf the stage leaves 99.76% of the lane's cells unmoved, with 209 added, 49 removed and 5 resized, and the lane's sign-off reads +14.1 ps of setup and +12.4 ps of hold. Compared with the ECO'd synthesis, the equiv check failed there on 45 registers of three multiply-adds that synthesis no longer built as the frozen run did. Compared with the patched frozen synthesis, it passes on that patch and on the patch of commit 608cacf. The run record Physical ECO of fde_lane has the figures.
+
+Release 1.1: memory clock gating
+--------------------------------
+
+Release 1.1 clocks each SRAM through a clock gate that its chip enable opens, so that a macro sees a clock edge only in a cycle in which it is accessed. The change lies in the two SRAM wrappers and in the clock trees of both levels. Ports, registers, arithmetic and latency stay as the ECO left them, and the gated block takes the place of release 1.0's ECO'd block (commit 73a4ecd) in the chip.
+
+Power of release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+Over the frame of the workload (see Power window and goals below), release 1.0 draws about 221 mW, 47.8 mW in each lane and about 30 mW in the top's logic and reference memories. A lane's power divides as follows:
+
+====================  ========
+Part                  Power
+====================  ========
+Five SRAMs            35.8 mW
+Clock tree            1.6 mW
+Registers             4.1 mW
+Combinational logic   6.3 mW
+Total                 47.8 mW
+====================  ========
+
+Of the SRAMs' 35.8 mW, 20 mW is the fixed 4 mW a macro that the Minke-FDE requirements give for the drop analysis (section Physical requirements), and no change of the design can reduce it. Another 15.1 mW is clock-pin energy. The SRAM views charge 2 x 1.345 pJ in every cycle, whether or not the macro is enabled, which is 3.03 mW a macro at 1.125 GHz, and release 1.0 clocks every SRAM in every cycle. In the top, 18 mW is the fixed figure of the two reference SRAMs and 6.1 mW is their clock pins. The fixed figures make up 98 mW of the block's 221 mW.
+
+Over the 2893 cycles of the frame, each estimate bank is enabled in 2304 cycles (each beat of the nine blocks) and each received bank in 1536 (two beats of three). The CEF reference is read only in the CEF block, and the guard-interval reference only in beats that use a decision. Most SRAM clock edges therefore fall in cycles in which the macro does nothing.
+
+Clock gate in the wrapper
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fde_sram_256x32`` and ``fde_sram_256x128`` each gain a ``scan_en`` input and a clock gate (``fde_clock_gate``, instance ``u_gate``) between ``clk`` and the macro's clock pin. The gate is enabled by ``ce_in``, and its test enable is ``scan_en``, which opens every SRAM gate in ``shift``. ``fde_lane`` and ``minke_fde`` connect ``scan_en`` to their wrappers, and nothing else in the RTL changes.
+
+The macro model already holds its contents and output in a cycle without ``ce_in``, and every SRAM output is registered in the cycle after its read, so a missing edge changes no result. The register gates have their enables ORed with the reset, but the SRAM gates do not need this, because a macro has no reset state to load. A reset drops ``ce_in`` and the gate enable together.
+
+Because the gate is in the RTL, equivalence finds it in both the RTL and the netlist and compares it as an enable. For the same reason, equivalence cannot see a macro that is clocked past its gate, since ``ce_in`` alone still makes that macro hold. The report step below covers that case.
+
+Leaf buffer
+~~~~~~~~~~~
+
+An ICGx1 that drives the 25 fF clock pin of a macro gives about 330 ps of transition at SS, above both the clock slew limit of sign-off and the 227 ps of the SRAM view. Each gate therefore drives its macro through a leaf buffer. The buffer is not in the RTL, and the clock-tree hooks of the layout add it:
+
+- In the lane, the hook that runs before clock tree synthesis places a ``BUFx6f_ASAP7_75t_L`` at each macro's clock pin, 1 um outside the macro edge nearest the pin. The buffer and its net are marked don't-touch, because the tree builder otherwise rebuilds cells that were put in by hand. The tree then balances the macro behind its buffer.
+- At the top, the hook that runs after clock tree synthesis inserts a copy of a nearby register's leaf buffer between the gate and the macro pin (see Top clock trees).
+
+Enable timing and balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock tree synthesis balances each gated SRAM clock pin with the registers that launch the memory's address and data and capture its output. The read stages then keep the budget derived under Memories, and SRAM input hold at FF is met without hold buffers in the pin channels.
+
+The gate samples its enable at its own clock arrival, which leads the macro's by the delay of the gate and the leaf buffer. In the lane the gates lead the registers by up to 174 ps. The worst ``ce_in`` path of the release 1.0 lane has +225 ps of setup slack at SS, which leaves an estimated +30 ps at the gate. Where an enable falls short, it must be taken from the stage before.
+
+Top clock trees
+~~~~~~~~~~~~~~~
+
+The top's tree builder puts macros and hardened blocks on one tree, balanced to the lanes' internal insertion delay, which would clock the reference SRAMs far ahead of the registers that they read into. Release 1.0 therefore takes the reference SRAM clock pins off the clock net before the tree is built and gives each one a leaf beside a register afterwards. In release 1.1 the macro pin hangs on its gate's output, and the hooks move the gate instead:
+
+#. Before clock tree synthesis, the clock input of each reference SRAM's gate is taken off the clock net. The macro pin stays on the gate, so the macro cannot be clocked past it.
+#. After the tree is built, the hook finds the nearest register that ``clk`` reaches through buffers alone and joins the gate's clock input to the tree one level above that register's leaf. The gate then stands where a tree buffer would.
+#. A copy of that register's leaf buffer is inserted between the gate and the macro pin and marked don't-touch, and the SRAM is clocked with the registers beside it. It gets a separate leaf because its clock pin loads about forty times as much as a flop's and would slow a shared leaf past the clock slew limit.
+#. The hook then runs release 1.0's clock repair (the ``axi_clk`` delay, the port budgets, the balance and the hold margin at the input ports). Its SRAM step finds nothing left to move.
+
+The tracing that finds the clock port behind a net passes through clock gates as well as buffers and inverters.
+
+Report step
+~~~~~~~~~~~
+
+``scripts/check_sram_clocks.py`` reads the final netlist of a gated level and traces every SRAM clock pin back to ``clk`` through buffers, inverters and clock gates. It fails in any of these cases:
+
+- The netlist does not hold the expected number of SRAMs (five ``fakeram7_256x32`` in the lane, two ``fakeram_256x128`` in the top).
+- A clock pin does not reach ``clk``, or reaches it without passing a clock gate.
+- The gate drives another sink besides the macro pin.
+- Two SRAMs share a gate.
+
+``make sram-clocks-gated`` runs the step on the final netlists of both gated levels. ``make sram-clocks-gated-case`` connects the clock pin of ``g_received[1].u_sram.u_macro`` in the gated lane to its gate's clock input, and passes only when the step fails on that SRAM and passes the other four.
+
+Building beside release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is a derivative, built beside release 1.0. ``rtl/``, ``tb/`` and ``eco/`` stay as they are, and make still rebuilds the frozen design and its ECO. ``make gated-rtl`` writes the gated RTL to ``build/gated`` by applying ``gated/rtl.patch`` to the ECO'd copy under ``build/eco``, as the ECO applies its patches, and writes it again when the digest of the ECO'd copy or of the patch changes. The testbench is the ECO'd testbench (``tb/`` with the ECO's testbench patch) with its ten runs. The modules keep their names, and each level has a name and files of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - Level
+     - ``fde_lane_gated``
+     - ``minke_fde_gated``
+   * - Design description
+     - ``gated/fde_lane.json``
+     - ``gated/design.json``
+   * - Sign-off configuration
+     - ``signoff/fde_lane_gated.toml``
+     - ``signoff/minke_fde_gated.toml``
+   * - Limits
+     - ``signoff/fde_lane_gated.limits.toml``
+     - ``signoff/minke_fde_gated.limits.toml``
+   * - Layout settings, besides release 1.0's
+     - ``flow/fde_lane_gated/config.mk``
+     - ``flow/minke_fde_gated/config.mk``
+   * - Build folder
+     - ``build/fde_lane_gated``
+     - ``build/minke_fde_gated``
+   * - [frozen] start
+     - ECO'd lane, ``build/fde_lane_eco``
+     - ECO'd top, ``build/minke_fde_eco``
+
+The design descriptions name the copies under ``build/gated``, so ``make gated-rtl`` must run before the sign-off command reads them.
+
+Both levels are built again from synthesis with release 1.0's scripts and settings for synthesis, floorplan, grid, placement and routing. The gated settings add the clock-tree hooks, and in the lane the outline. The gated top reads the gated lane's views and GDS. The [frozen] table of each configuration starts from the level's ECO'd database of release 1.0 and keeps ports, pins, pin order and outline, so that the gated block drops into the same place in the chip. For that reason the lane takes release 1.0's outline (106.704 x 75.6 um) from ``LANE_OUTLINE`` in its settings, instead of deriving it from the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``make gated-function``
+     - lock, design, bench, coverage and mutants of ``minke_fde_gated``, in CI
+   * - ``make fde_lane_gated-place``, ``-cts``, ``-grt``, ``-final``
+     - the lane's flow to each stage, with ``-report``, ``-check`` and ``-picture-routed`` as for release 1.0
+   * - ``make minke_fde_gated-place``, ``-cts``, ``-grt``, ``-final``
+     - the top's flow, likewise
+   * - ``make signoff-fde_lane_gated``, ``signoff-minke_fde_gated``
+     - the whole sign-off run of each level, in ``build/signoff``
+   * - ``make sram-clocks-gated``, ``sram-clocks-gated-case``
+     - the report step on both levels, and its failing case
+   * - ``make scan-shift-lane-gated``, ``scan-shift-top-gated``
+     - scan shift through every chain
+   * - ``make xprop-gated``
+     - the four-state reset check on the gated RTL
+   * - ``make flat-timing-gated``, ``clock-skew-gated``
+     - flat timing and clock skew across both gated levels
+   * - ``make targets-gated``
+     - the targets that the sign-off command does not measure
+
+``make signoff`` rebuilds release 1.0, frozen and after the ECO, and then the gated levels, and runs the sign-off and the checks above on each. The sign-off's lock check holds all six configurations to the locked limits.
+
+Power window and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged over the frame of the workload, not over the whole run. The workload spends about 20 us on resets, register set-up and loading the reference memories over AXI, and only its last 2.6 us on the frame, which is a CEF block and eight data blocks. The window runs from the first received beat of the CEF block (22,828.9 ns) to the last equalized beat (25,400.5 ns), 2893 cycles. The gated limits files are release 1.0's with this window (``power.from_ns = 22828.0``, ``power.to_ns = 25401.0``) and a goal on ``power_mw``. Release 1.0's limits files do not change, because the ungated lane would fail the lane goal.
+
+The saving of a macro is its clock-pin power times the share of cycles in which it is not enabled:
+
+========================  ==========  ===================  ============
+SRAM                      Count       Enabled share        Saving each
+========================  ==========  ===================  ============
+Estimate bank             2 a lane    0.796 (2304 cycles)  0.62 mW
+Received bank             3 a lane    0.531 (1536 cycles)  1.42 mW
+CEF reference             1 in top    about 0.09           about 2.7 mW
+Guard-interval reference  1 in top    about 0.7            about 0.9 mW
+========================  ==========  ===================  ============
+
+A lane saves 5.5 mW and the top without its lanes 3.6 mW:
+
+==================  ============  =============  ======================================
+Figure              Release 1.0   Expected       Goal
+==================  ============  =============  ======================================
+Lane                47.8 mW       about 42.3 mW  at most 43.5 mW (``fde_lane_gated``)
+Top without lanes   about 30 mW   about 26.4 mW
+Block               about 221 mW  about 196 mW   at most 200.0 mW (``minke_fde_gated``)
+==================  ============  =============  ======================================
+
+The top's figure counts each lane copy with the power of the gated lane's run. The lane goal fails a lane that has lost the gates of both estimate banks (about 43.6 mW). The top's goal cannot show the top's half of the change, since a top whose two reference gates are both bypassed still reads about 199 mW. At the top it is the report step that shows every SRAM clock gated, and the power record of the gated levels lists each SRAM macro's power beside its enabled share.
+
+The window also raises the current of the drop analysis above the average of the whole run. We expect about 0.23% in the lane and 1.29% on the top's ``VSS``, 1.52% in all against 3%, within the split of section Power.
+
+Every power and drop figure of this section rests on the typical-only SRAM views and is an estimate. The figures measured on the gated levels go into the power record.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The interface specification, the model and the testbench are those of the ECO.
+- Outline, pins, pin order, port budgets and channels are release 1.0's.
+- Latency stays at 22 cycles and throughput at four bins a cycle.
+- The timing targets, the SLVT share and the split of the drop limit do not change.
+
+Open item
+~~~~~~~~~
+
+The gated lane's synthesized cells, which hold the ECO's logic and the five gates, give a starting utilization of 54.65% on the frozen core. That is 0.15 points above the half-point window around 54% set under Lane floorplan. The outline cannot grow without leaving release 1.0's place in the chip, so the gated lane misses this window, and the miss stays open in release 1.1.

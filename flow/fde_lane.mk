@@ -253,7 +253,7 @@ $(addprefix $(LANE_PLACED_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_FF.lib) 
 # end of placement (54.5% reads 55.5%).
 .PHONY: fde_lane-check fde_lane-check-case
 fde_lane-check: $(LANE_RESULTS)/3_1_place_gp_skip_io.def
-	python3 $(FDE_LANE_ROOT)/scripts/check_floorplan.py --def $< --config $(LANE_CONFIG) --lef $(LANE_LEFS)
+	python3 $(FDE_LANE_ROOT)/scripts/check_floorplan.py --def $< $(addprefix --config ,$(LANE_SETTINGS)) --lef $(LANE_LEFS)
 
 # The check must fail on a lane off the outline grid and ratio, with a pin on the north edge.
 fde_lane-check-case:

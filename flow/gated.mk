@@ -136,3 +136,38 @@ targets-gated:
 	python3 $(GATED_ROOT)/scripts/check_targets.py \
 	    --level fde_lane=$(LANE_GATED_RESULTS)/6_final.def,$(GATED_LANE_SIGNOFF)/report.json \
 	    --level minke_fde=$(TOP_GATED_RESULTS)/6_final.def,$(GATED_TOP_SIGNOFF)/report.json
+
+# SRAM STAGES
+# Clock arrival, read stage at SS, input hold at FF and gate enable of every SRAM, on
+# each gated level's final database with the flow's extracted parasitics.
+# $(call sram_timing,FLOW SETTINGS,RESULTS,SDC,REPORT)
+sram_timing = REPORT_DB=$(2)/6_final.odb REPORT_SDC=$(3) REPORT_FILE=$(4) REPORT_CLOCKED=1 \
+    REPORT_PARASITICS=$(2)/6_final.spef env -u FLOW_SCAN_EN_FREE $(LAYOUT_FLOW) $(1) \
+    run RUN_SCRIPT=$(GATED_ROOT)/scripts/sram_timing.tcl RUN_LOG_NAME_STEM=sram_timing > /dev/null
+.PHONY: sram-timing-gated
+sram-timing-gated:
+	$(call sram_timing,DESIGN_CONFIG=$(LANE_GATED_CONFIG) WORK_HOME=$(FDE_LANE_GATED_BUILD) FDE_LANE_ROOT=$(GATED_ROOT),$(LANE_GATED_RESULTS),$(FDE_LANE_SDC),$(FDE_LANE_GATED_BUILD)/sram_timing.rpt)
+	$(call sram_timing,DESIGN_CONFIG=$(TOP_GATED_CONFIG) WORK_HOME=$(MINKE_FDE_GATED_BUILD) MINKE_FDE_ROOT=$(GATED_ROOT) \
+	    LANE_LEF=$(LANE_GATED_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(LANE_GATED_VIEWS)/fde_lane_SS.lib \
+	    LANE_LIB_FAST=$(LANE_GATED_VIEWS)/fde_lane_FF.lib,$(TOP_GATED_RESULTS),$(MINKE_FDE_SDC),$(MINKE_FDE_GATED_BUILD)/sram_timing.rpt)
+	cat $(FDE_LANE_GATED_BUILD)/sram_timing.rpt $(MINKE_FDE_GATED_BUILD)/sram_timing.rpt
+
+# POWER OVER BOTH SPANS
+# Sign-off's power check of the ECO'd levels over the frame's window, and of the gated
+# levels over the whole run, so that the power record compares both releases over both
+# spans. Each configuration is the level's own with only the window changed, written to
+# build/power, and its run is a measurement: it signs nothing off.
+POWER_BUILD = $(GATED_ROOT)/build/power
+POWER_WINDOW = from_ns = 22828.0\nto_ns = 25401.0
+.PHONY: power-compare
+power-compare:
+	mkdir -p $(POWER_BUILD)
+	{ cat $(GATED_ROOT)/signoff/fde_lane_eco.toml; printf '\n[power]\n$(POWER_WINDOW)\n'; } > $(POWER_BUILD)/fde_lane_eco_window.toml
+	{ cat $(GATED_ROOT)/signoff/minke_fde_eco.toml; printf '\n[power]\n$(POWER_WINDOW)\n'; } > $(POWER_BUILD)/minke_fde_eco_window.toml
+	sed 's|signoff/fde_lane_gated.limits.toml|signoff/fde_lane.limits.toml|' $(GATED_ROOT)/signoff/fde_lane_gated.toml \
+	    > $(POWER_BUILD)/fde_lane_gated_whole.toml
+	sed 's|signoff/minke_fde_gated.limits.toml|signoff/minke_fde.limits.toml|' $(GATED_ROOT)/signoff/minke_fde_gated.toml \
+	    > $(POWER_BUILD)/minke_fde_gated_whole.toml
+	cd $(GATED_ROOT) && for name in fde_lane_eco_window fde_lane_gated_whole minke_fde_eco_window minke_fde_gated_whole; do \
+	    $(SIGNOFF) run $(POWER_BUILD)/$$name.toml --only power --out $(POWER_BUILD)/$$name || exit 1; \
+	done

@@ -167,7 +167,7 @@ minke_fde-final: $(TOP_RESULTS)/6_final.gds
 
 # The placed design held to the floorplan and scan targets.
 minke_fde-check: $(TOP_RESULTS)/3_5_place_dp.def
-	python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $< --config $(TOP_CONFIG) \
+	python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $< $(addprefix --config ,$(TOP_SETTINGS)) \
 	    --lef $(TOP_LEFS) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
 
 # The check must fail on a top with a mirrored lane turned, a keep-out left open on M7, a

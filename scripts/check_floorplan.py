@@ -207,9 +207,10 @@ def read_def(path):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    lines = [line for path in paths for line in Path(path).read_text().splitlines()]
+    for line in lines:
         if found := re.match(r"\s*(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*?)\s*$", line):
             settings[found[1]] = found[2]
     for name, value in settings.items():
@@ -664,7 +665,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of fde_lane or minke_fde")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
-    parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
+    parser.add_argument("--config", required=True, action="append",
+                        help="the level's flow settings (config.mk); a later file overrides an earlier one")
     parser.add_argument("--signoff", help="the level's sign-off configuration, for the bump points")
     parser.add_argument("--unstitched", action="store_true", help="the DEF is from before scan stitching")
     args = parser.parse_args()
