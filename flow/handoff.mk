@@ -2,13 +2,14 @@
 # Views for chip integration, in build/handoff/STATE/LEVEL.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = $(ROOT)/flow/handoff
-HANDOFF_STATES = frozen eco
+HANDOFF_STATES = frozen eco gated
 HANDOFF_LEVELS = fde_lane minke_fde
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 
 # SOURCES
-# Each level's final results, and the lane's views. The ECO writes its own build folders.
+# Each level's final results, and the lane's views. The ECO and the gated levels write
+# their own build folders.
 HANDOFF_frozen_fde_lane = $(LANE_RESULTS)
 HANDOFF_frozen_fde_lane_views = $(LANE_VIEWS)
 HANDOFF_frozen_minke_fde = $(TOP_RESULTS)
@@ -16,6 +17,10 @@ HANDOFF_eco_fde_lane = $(BUILD)/fde_lane_eco/results/asap7/fde_lane/base
 HANDOFF_eco_fde_lane_views = $(BUILD)/fde_lane_eco/views
 HANDOFF_eco_minke_fde = $(BUILD)/minke_fde_eco/results/asap7/minke_fde/base
 HANDOFF_ECO_TARGETS = fde_lane-eco minke_fde-eco
+HANDOFF_gated_fde_lane = $(BUILD)/fde_lane_gated/results/asap7/fde_lane/base
+HANDOFF_gated_fde_lane_views = $(BUILD)/fde_lane_gated/views
+HANDOFF_gated_minke_fde = $(BUILD)/minke_fde_gated/results/asap7/minke_fde/base
+HANDOFF_GATED_TARGETS = fde_lane_gated-final minke_fde_gated-final
 
 # LIBRARIES
 # The macros' views beside the kit's cells at each corner. The SRAM views are typical
@@ -121,8 +126,8 @@ handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(1)/$(
 handoff_sums = cd $(HANDOFF)/$(1) && sha256sum $(patsubst $(HANDOFF)/$(1)/%,%,$(call handoff_files,$(1))) > SHA256SUMS \
     && echo "Hand-off of the $(1) design in $(HANDOFF)/$(1):" && ls $(HANDOFF_LEVELS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-eco-views
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-eco-views handoff-gated handoff-gated-views
+handoff: handoff-frozen handoff-eco handoff-gated
 
 handoff-frozen: $(call handoff_files,frozen)
 	$(call handoff_sums,frozen)
@@ -135,3 +140,11 @@ handoff-eco:
 
 handoff-eco-views: $(call handoff_files,eco)
 	$(call handoff_sums,eco)
+
+# The gated levels of release 1.1 likewise.
+handoff-gated:
+	$(if $(HANDOFF_GATED_TARGETS),$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(HANDOFF_GATED_TARGETS))
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff-gated-views
+
+handoff-gated-views: $(call handoff_files,gated)
+	$(call handoff_sums,gated)

@@ -28,6 +28,20 @@ fde_lane_eco,synth_cells,17512
 fde_lane_eco,timed_endpoints,9184
 fde_lane_eco,unmoved_share,0.99908
 fde_lane_eco,wire_length_um,96846.1
+fde_lane_gated,bench_bins_per_cycle,4
+fde_lane_gated,bench_latency_cycles,22
+fde_lane_gated,cell_area_um2,2784.01
+fde_lane_gated,core_area_um2,7887.2
+fde_lane_gated,die_area_um2,8066.82
+fde_lane_gated,excepted_endpoints,0
+fde_lane_gated,exceptions,2
+fde_lane_gated,hold_slack_ns,0.007066
+fde_lane_gated,period_ns,0.888889
+fde_lane_gated,power_mw,42.4041
+fde_lane_gated,setup_slack_ns,0.011901
+fde_lane_gated,synth_cells,17735
+fde_lane_gated,timed_endpoints,9194
+fde_lane_gated,wire_length_um,100552
 minke_fde,bench_bins_per_cycle,4
 minke_fde,bench_latency_cycles,22
 minke_fde,cell_area_um2,1587.3

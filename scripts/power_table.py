@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Power of sign-off runs by group, and each SRAM macro's power beside its enabled share."""
+
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+GROUPS = [("clock_power_mw", "clock tree"), ("sequential_power_mw", "registers"),
+          ("combinational_power_mw", "logic"), ("macro_power_mw", "macros"), ("power_mw", "total")]
+
+
+def read_activity(path):
+    activity = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}', line)
+        if found:
+            activity[found[1].replace("\\", "")] = (float(found[2]), float(found[3]))
+    return activity
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", action="append", required=True, help="LABEL=SIGN-OFF RUN FOLDER")
+    parser.add_argument("--fixed-mw", type=float, required=True, help="fixed analysis power of each SRAM")
+    parser.add_argument("--clock", default="clk")
+    args = parser.parse_args()
+
+    runs = []
+    for entry in args.run:
+        label, folder = entry.split("=", 1)
+        folder = Path(folder)
+        report = json.loads((folder / "report.json").read_text())
+        figures = report["figures"]
+        missing = [key for key, _ in GROUPS if key not in figures]
+        if missing:
+            print(f"FAIL {label}: no {', '.join(missing)} in {folder}/report.json")
+            return 1
+        activity = read_activity(folder / "activity" / "activity.tcl")
+        if args.clock not in activity:
+            print(f"FAIL {label}: no activity of {args.clock} in {folder}/activity/activity.tcl")
+            return 1
+        macros = {}
+        with open(folder / "power" / "instances.tsv") as table:
+            for row in csv.DictReader(table, delimiter="\t"):
+                if row["cell"].startswith("fakeram"):
+                    macros[row["instance"]] = float(row["total_w"]) * 1000.0
+        if not macros:
+            print(f"FAIL {label}: no SRAM macro in {folder}/power/instances.tsv")
+            return 1
+        runs.append((label, figures, activity, macros))
+
+    print(".. list-table::")
+    print("   :header-rows: 1\n")
+    print("   * - Group (mW)")
+    for label, *_ in runs:
+        print(f"     - {label}")
+    for key, name in GROUPS:
+        print(f"   * - {name}")
+        for _, figures, _, _ in runs:
+            print(f"     - {figures[key]:.2f}")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1\n")
+    print("   * - SRAM")
+    for label, *_ in runs:
+        print(f"     - {label}: enabled, clock edges, mW")
+    clock_rate = {label: activity[args.clock][0] for label, _, activity, _ in runs}
+    for macro in sorted(runs[0][3]):
+        print(f"   * - ``{macro}``")
+        for label, _, activity, macros in runs:
+            enabled = activity.get(f"{macro}.ce_in", (0.0, float("nan")))[1]
+            edges = activity.get(f"{macro}.clk", (float("nan"), 0.0))[0] / clock_rate[label]
+            power = macros.get(macro, float("nan")) + args.fixed_mw
+            print(f"     - {enabled:.3f}, {edges:.3f}, {power:.2f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
