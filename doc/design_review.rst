@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain through the netlists, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks, which ``make signoff`` runs on every level.
 
@@ -149,6 +149,11 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - moderate
      - The goals are 43.5 mW and 200.0 mW, which catch the lane case. The top's figure cannot single out its own gates, because a top with both of them bypassed still reads about 199 mW. The report step of row 25 shows that every SRAM clock is gated, and the power record lists each SRAM macro's power beside its enabled share.
      - the power goals of the sign-off of ``fde_lane_gated`` and ``minke_fde_gated``, ``make sram-clocks-gated``, and the power record ``runs/power.rst``
+   * - 28
+     - Two mutants of the gated lane's mutant analysis survive on the estimate banks' enables: mutant 25 reads both estimate banks in every valid beat (``fde_lane_bank_control.sv`` line 96), and mutant 92 holds bank 1's chip enable high (line 98). Each adds SRAM reads, and with them clock edges, in cycles whose read data no register takes. The write still wins the address and write enable where both fall in one cycle, and the cycle-4 register takes the selected bank's output at the edge after its read, before a later read changes it. At release 1.0 the sign-off command set such mutants aside as reads that no output uses, and it does not do so once the enable also drives the bank's clock gate.
+     - none
+     - None. The extra reads change only power, which the locked testbench does not judge, and the reading above is by inspection of the RTL, not a proof.
+     - mutants, which count both as survivors within the bars
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
 

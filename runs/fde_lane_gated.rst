@@ -32,15 +32,15 @@ Run 3: hold margin at input ports
 
 The gated lane's repair after the tree now gives the registers that capture an input port within four gates 10 ps more hold uncertainty (``LANE_PORT_HOLD_MARGIN``), in the flow's constraints only, as the top has done since release 1.0. The hook found 90 such registers. Sign-off reads the committed constraints.
 
-==========================  ==========  ==========  ==========
-Figure                      1.0 ECO'd   Run 2       Run 3
-==========================  ==========  ==========  ==========
-Setup, func, SS (ps)        +14.0       +11.9       +17.0
-Hold, func, FF (ps)         +12.0       +7.1        +13.7
-Worst hold path             internal    ``ref_data``  internal scan
-Cell area (um^2)            2,771.3     2,784.0     2,798.7
-Power over the frame (mW)   n/a         42.40       42.46
-==========================  ==========  ==========  ==========
+==========================  ==========  ==============  ===============
+Figure                      1.0 ECO'd   Run 2           Run 3
+==========================  ==========  ==============  ===============
+Setup, func, SS (ps)        +14.0       +11.9           +17.0
+Hold, func, FF (ps)         +12.0       +7.1            +13.7
+Worst hold path             internal    ``ref_data``    internal scan
+Cell area (um^2)            2,771.3     2,784.0         2,798.7
+Power over the frame (mW)   47.85       42.40           42.46
+==========================  ==========  ==============  ===============
 
 In run 3 no ``ref_data`` path is among the five worst hold paths at FF, which end at +15.0 ps. The worst is a scan path inside the reciprocal at +13.7 ps. Run 3 gave SIGNOFF PASS.
 

@@ -30,4 +30,8 @@ minke_fde, scan enable free in repair      signoff    +62.9     0         +14.1 
 fde_lane_eco, floor and clamp (608cacf)    signoff    +14.0     0         +12.0     0         0      2,771.3       fde_lane_eco.rst
 clean make signoff 1, commit 673c311       signoff    +14.3     0         +3.6      0         0      2,756.1       signoff_clean.rst
 clean make signoff 2, commit 73a4ecd       signoff    +14.3     0         +3.6      0         0      2,756.1       signoff_clean.rst
+fde_lane_gated, outline searched           signoff    n/a       n/a       n/a       n/a       n/a    8,398 (die)   fde_lane_gated.rst
+fde_lane_gated, frozen outline             signoff    +11.9     0         +7.1      0         0      2,784.0       fde_lane_gated.rst
+fde_lane_gated, port hold margin           signoff    +17.0     0         +13.7     0         0      2,798.7       fde_lane_gated.rst
+minke_fde_gated, on the margin's lane      signoff    +15.6     0         +13.5     0         0      1,633.4       power.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

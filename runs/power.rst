@@ -1,0 +1,80 @@
+Power, release 1.0 against release 1.1
+=======================================
+
+Release 1.1 clocks every SRAM through its own gate, enabled by the memory's chip enable. We compare it with release 1.0's ECO'd design over two spans of the workload run (``+test=workload``): the whole run of 25,582 ns, which is mostly resets, register set-up and reference loading over AXI, and the frame from 22,828 to 25,401 ns (a CEF block and eight data blocks), which the gated levels' limits name as the power window. Every figure is sign-off's power check at TT on the typical-only SRAM views, so all of them are estimates.
+
+The whole run of release 1.0 and the frame of release 1.1 are the levels' own sign-off runs. The other two columns come from ``make power-compare``, which runs sign-off's power check alone on copies of the same configurations with only the window changed. Each SRAM carries the fixed analysis figure of the requirements (4 mW for a 256x32, 9 mW for a 256x128) on top of what its view charges. ``scripts/power_table.py`` writes the tables below from the four runs' reports, instance tables and activity.
+
+Lane
+----
+
+=================  ==========  ==========  ==========  ==========
+Group (mW)         1.0 whole   1.0 frame   1.1 whole   1.1 frame
+=================  ==========  ==========  ==========  ==========
+clock tree         0.52        1.58        0.51        1.64
+registers          0.57        4.11        0.57        4.07
+logic              0.66        6.33        0.66        6.42
+macros             35.78       35.82       21.62       30.33
+total              37.53       47.85       23.36       42.46
+=================  ==========  ==========  ==========  ==========
+
+Each SRAM's share of cycles with ``ce_in`` high, the share of clock cycles in which its clock pin has an edge, and its power with the fixed 4 mW:
+
+=========================  ====================  ====================  ====================  ====================
+SRAM                       1.0 whole             1.0 frame             1.1 whole             1.1 frame
+=========================  ====================  ====================  ====================  ====================
+``g_estimate[0]``          0.080, 1.000, 7.16    0.796, 1.000, 7.16    0.080, 0.080, 4.37    0.796, 0.796, 6.54
+``g_estimate[1]``          0.080, 1.000, 7.16    0.796, 1.000, 7.17    0.080, 0.080, 4.37    0.796, 0.796, 6.55
+``g_received[0]``          0.053, 1.000, 7.16    0.531, 1.000, 7.16    0.053, 0.053, 4.29    0.531, 0.531, 5.74
+``g_received[1]``          0.053, 1.000, 7.16    0.531, 1.000, 7.16    0.053, 0.053, 4.29    0.531, 0.531, 5.74
+``g_received[2]``          0.053, 1.000, 7.16    0.531, 1.000, 7.18    0.053, 0.053, 4.29    0.531, 0.531, 5.76
+=========================  ====================  ====================  ====================  ====================
+
+In release 1.1 every SRAM's clock pin has an edge in exactly the cycles in which it is enabled, and its clock-pin energy falls in the same ratio: over the frame an estimate bank saves 0.62 mW and a received bank 1.42 mW, which are the plan's figures. The frame's 42.46 mW meets the goal of 43.5 mW. The clock tree rose by 0.06 mW over the frame, for the five gates and their leaf buffers, and the registers and logic moved by less than 0.1 mW, since the lane was placed and repaired again from synthesis.
+
+Top
+---
+
+Each lane copy counts at the top with its own level's run, which is the whole run for release 1.0 and the frame for release 1.1 in both columns of each release. The top's own part is the total less four lanes (37.53 mW each at release 1.0, 42.46 mW at release 1.1).
+
+=================  ==========  ==========  ==========  ==========
+Group (mW)         1.0 whole   1.0 frame   1.1 whole   1.1 frame
+=================  ==========  ==========  ==========  ==========
+clock tree         1.04        1.16        0.93        1.06
+registers          1.61        2.04        1.59        2.04
+logic              1.14        2.38        1.27        2.60
+macros             174.50      174.63      188.77      190.42
+total              178.30      180.20      192.56      196.12
+top's own part     28.18       30.08       22.72       26.28
+=================  ==========  ==========  ==========  ==========
+
+=========================  ====================  ====================  ====================  ====================
+SRAM                       1.0 whole             1.0 frame             1.1 whole             1.1 frame
+=========================  ====================  ====================  ====================  ====================
+``u_cef_ram``              0.080, 1.000, 12.17   0.088, 1.000, 12.17   0.080, 0.080, 9.38    0.088, 0.088, 9.42
+``u_gi_ram``               0.133, 1.000, 12.19   0.619, 1.000, 12.32   0.133, 0.133, 9.56    0.619, 0.619, 11.17
+=========================  ====================  ====================  ====================  ====================
+
+Over the frame the CEF memory saves 2.75 mW and the guard-interval memory 1.15 mW. The plan expected about 0.7 for the guard-interval memory's share, and the run reads 0.619. The block over the frame is the top's own part and four lanes at their frame figure: 30.08 + 4 x 47.85 = 221.5 mW at release 1.0 and 196.12 mW at release 1.1, which meets the goal of 200.0 mW. The fixed analysis figures of the 22 SRAMs (98 mW of the block) cannot be recovered by gating.
+
+As the plan notes, the top's figure alone cannot show its own gates: with both reference gates bypassed the top would read about 4 mW more, still under the goal. ``make sram-clocks-gated`` shows that every SRAM clock pin at both levels is driven through a gate of its own, and the table above shows each reference SRAM's clock edges equal to its enabled share.
+
+Drop at frame power
+-------------------
+
+The gated levels' static drop, from their sign-off runs at the frame's power, against release 1.0's at the whole run's power:
+
+=============  =================  =================
+Level          1.0 VDD / VSS      1.1 VDD / VSS
+=============  =================  =================
+lane           0.201 / 0.148%     0.200 / 0.144%
+top            0.695 / 1.174%     0.787 / 1.324%
+both levels    0.896 / 1.322%     0.986 / 1.467%
+=============  =================  =================
+
+Both levels added stay within 3% on each rail (``make targets-gated``), the lane within its 0.5% and the top within its 2.5%. The plan estimated 1.52% on VSS for the two levels at window power.
+
+Not measured
+------------
+
+Power and drop at SS or FF were not run. Sign-off's power corner is TT. The activity comes from a run without cell delays, so glitch power is left out.
