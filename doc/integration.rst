@@ -214,18 +214,18 @@ Inside, each of the 22 SRAMs is clocked only in cycles in which it is accessed, 
 
 ``make handoff`` also builds the views of the gated levels, in ``build/handoff/gated/LEVEL``, with the files and contents listed under Views.
 
-The Minke-FDE plan (section Release 1.1: memory clock gating) expects these figures over the frame of the workload, from 22,828 to 25,401 ns. They rest on the typical-only SRAM views and are estimates.
+Over the frame of the workload, from 22,828 to 25,401 ns, the sign-off runs at TT read these figures (``runs/power.rst``). They rest on the typical-only SRAM views and are estimates.
 
-=========  ============  ===========================
-Figure     Release 1.0   Release 1.1, plan estimate
-=========  ============  ===========================
-One lane   47.8 mW       about 42.3 mW
-Block      about 221 mW  about 196 mW
-=========  ============  ===========================
+=========  ============  ============  ===========================
+Figure     Release 1.0   Release 1.1   Plan estimate, release 1.1
+=========  ============  ============  ===========================
+One lane   47.85 mW      42.46 mW      about 42.3 mW
+Block      221.5 mW      196.1 mW      about 196 mW
+=========  ============  ============  ===========================
 
-The frame holds the workload's CEF block and eight data blocks and none of its set-up, so these figures lie above the block's average over the whole workload (178.3 mW at release 1.0, under Power). The SRAM figures of the drop analysis (4 mW and 9 mW a macro) do not change with gating. The figures measured by the sign-off of the gated levels are kept in the power record, ``runs/power.rst``.
+The frame holds the workload's CEF block and eight data blocks and none of its set-up, so these figures lie above the block's average over the whole workload (178.3 mW at release 1.0, under Power). The SRAM figures of the drop analysis (4 mW and 9 mW a macro) do not change with gating. The drop of both levels added at frame power is 0.986% on VDD and 1.467% on VSS.
 
-Release 1.1 has not yet had a whole sign-off run. Until it has, release 1.0 is the signed-off block.
+Both gated levels give SIGNOFF PASS. The gated lane's starting utilization on the frozen core is over the plan's window, which is an open item of the block and changes nothing at its boundary.
 
 Open items
 ----------

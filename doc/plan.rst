@@ -568,7 +568,7 @@ Release 1.1 is a derivative, built beside release 1.0. ``rtl/``, ``tb/`` and ``e
 
 The design descriptions name the copies under ``build/gated``, so ``make gated-rtl`` must run before the sign-off command reads them.
 
-Both levels are built again from synthesis with release 1.0's scripts and settings for synthesis, floorplan, grid, placement and routing. The gated settings add the clock-tree hooks, and in the lane the outline. The gated top reads the gated lane's views and GDS. The [frozen] table of each configuration starts from the level's ECO'd database of release 1.0 and keeps ports, pins, pin order and outline, so that the gated block drops into the same place in the chip. For that reason the lane takes release 1.0's outline (106.704 x 75.6 um) from ``LANE_OUTLINE`` in its settings, instead of deriving it from the cell area.
+Both levels are built again from synthesis with release 1.0's scripts and settings for synthesis, floorplan, grid, placement and routing. The gated settings add the clock-tree hooks, and in the lane the outline and a hold margin of 10 ps at the registers that capture input ports (``LANE_PORT_HOLD_MARGIN``), in the flow's repair only. The gated top reads the gated lane's views and GDS. The [frozen] table of each configuration starts from the level's ECO'd database of release 1.0 and keeps ports, pins, pin order and outline, so that the gated block drops into the same place in the chip. For that reason the lane takes release 1.0's outline (106.704 x 75.6 um) from ``LANE_OUTLINE`` in its settings, instead of deriving it from the cell area.
 
 .. list-table::
    :header-rows: 1
@@ -639,4 +639,4 @@ What stays the same
 Open item
 ~~~~~~~~~
 
-The gated lane's synthesized cells, which hold the ECO's logic and the five gates, give a starting utilization of 54.65% on the frozen core. That is 0.15 points above the half-point window around 54% set under Lane floorplan. The outline cannot grow without leaving release 1.0's place in the chip, so the gated lane misses this window, and the miss stays open in release 1.1.
+The gated lane's synthesized cells, which hold the ECO's logic and the five gates, give a starting utilization of 54.65% on the frozen core at the floorplan, and 54.98% at the first placement, where the floorplan check reads it. That is 0.48 points above the half-point window around 54% set under Lane floorplan. The outline cannot grow without leaving release 1.0's place in the chip, so the gated lane misses this window, and the miss stays open in release 1.1.

@@ -65,3 +65,10 @@ top ``u_gi_ram``                380.2      381.3      +69.1      +75.0      +53.
 The tree builder balanced every lane SRAM to within 8 ps of the registers' mean, behind its gate and leaf buffer, and the top's hooks put the reference SRAMs within 6 ps of theirs. The lane's read stages lost 7 to 23 ps. The lane was placed again from synthesis, and its SRAMs are now clocked through a gate and a BUFx6f, whose edge at the pin is slower than the tree's own leaf, so the macros' clock-to-output is longer. Every read stage keeps more than 360 ps, against the 316 ps of SRAM clock-to-output already counted in the plan's budget. The lane's input hold moved by -5.2 to +6.7 ps and stays above the repair's 15 ps aim. The top's stages all gained.
 
 The gate enables meet setup at the gates' own clock with +229 to +335 ps in the lane and +126 and +167 ps at the top, and hold with at least +131 ps, so no enable had to come from the stage before.
+
+Top
+---
+
+The gated top signed off at its first whole run on the lane of run 3 (SIGNOFF PASS, setup +15.6 ps at SS, hold +13.5 ps at FF, 196.12 mW over the frame). Its setup margin is 47 ps below release 1.0's +62.9 ps. The worst path is ``dec_data[35]`` into ``u_bin_dist.dec_data_q[35]``, which is clocked behind the decision port's gate 49 ps before the reference register at SS and carries eight hold buffers (about 250 ps at SS). At global route the top's repair found 360 endpoints that missed hold, most of them input port registers (worst ``rx_valid_q``, -25.4 ps), against 149 at release 1.0, and inserted 931 hold buffers against 242. The top has 1,729 hold buffers in all, against 1,091.
+
+What changed under the top is measured, but the cause of the extra hold misses is not isolated. The gated lane's own insertion delay is 20.6 ps longer at SS and 11.3 ps at FF (251.7 and 137.6 ps), because its tree now balances the gated SRAM clocks. The top's tree balances its registers to the lanes' register arrival, and its mean register arrival rose from 356.6 to 371.5 ps at SS and from 189.3 to 208.4 ps at FF. The margin that is left is positive at every corner and mode, and flat timing across both levels reads +10.7 ps of setup at SS and +12.3 ps of hold at FF.
