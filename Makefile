@@ -63,7 +63,7 @@ ci-folders:
 	mkdir -p $(MINKE_FDE_BUILD)
 
 test: ci
-ci: model-test xprop xprop-case function eco-function gated-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early fde_lane-check fde_lane-check-case ci-folders minke_fde-check-case
+ci: model-test xprop xprop-case function eco-function gated-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated fde_lane-check fde_lane-check-case ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.

@@ -172,3 +172,20 @@ power-compare:
 	cd $(GATED_ROOT) && for name in fde_lane_eco_window fde_lane_gated_whole minke_fde_eco_window minke_fde_gated_whole; do \
 	    $(SIGNOFF) run $(POWER_BUILD)/$$name.toml --only power --out $(POWER_BUILD)/$$name || exit 1; \
 	done
+
+# SIGN-OFF, EARLY
+# Each gated level's constraints at every mode and corner, on its synthesized netlist.
+# The gated top is synthesized for this on the placed frozen lane's views, which have the
+# gated lane's ports, in a build folder of its own, so that CI needs no back end of the
+# gated lane.
+EARLY_GATED_TOP_BUILD = $(BUILD)/ci/minke_fde_gated
+.PHONY: early-gated
+early-gated: gated-rtl $(LANE_PLACED_VIEWS)/fde_lane.lef
+	$(call lane_gated,$(FDE_LANE_GATED_BUILD)/synth/fde_lane.v)
+	$(call top_gated,$(EARLY_GATED_TOP_BUILD)/synth/minke_fde.v MINKE_FDE_BUILD=$(EARLY_GATED_TOP_BUILD) \
+	    LANE_LEF=$(LANE_PLACED_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(LANE_PLACED_VIEWS)/fde_lane_SS.lib \
+	    LANE_LIB_FAST=$(LANE_PLACED_VIEWS)/fde_lane_FF.lib)
+	cd $(GATED_ROOT) && $(SIGNOFF) run signoff/fde_lane_gated.toml --early $(FDE_LANE_GATED_BUILD)/synth/fde_lane.v \
+	    --out $(BUILD)/ci/early_fde_lane_gated
+	cd $(GATED_ROOT) && $(SIGNOFF) run signoff/minke_fde_gated.toml --early $(EARLY_GATED_TOP_BUILD)/synth/minke_fde.v \
+	    --out $(BUILD)/ci/early_minke_fde_gated
