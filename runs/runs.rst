@@ -34,4 +34,5 @@ fde_lane_gated, outline searched           signoff    n/a       n/a       n/a   
 fde_lane_gated, frozen outline             signoff    +11.9     0         +7.1      0         0      2,784.0       fde_lane_gated.rst
 fde_lane_gated, port hold margin           signoff    +17.0     0         +13.7     0         0      2,798.7       fde_lane_gated.rst
 minke_fde_gated, on the margin's lane      signoff    +15.6     0         +13.5     0         0      1,633.4       power.rst
+clean make signoff 3, commit 7a9b3ef       signoff    +17.0     0         +13.7     0         0      2,798.7       signoff_clean.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

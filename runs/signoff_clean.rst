@@ -39,3 +39,44 @@ Unmoved share                n/a             n/a             99.908%         n/a
 The own checks of the same run: scan shift through all 19 chains on both designs, the four-state reset check on the frozen and the ECO'd RTL, flat timing on both (func setup +14.9 ps at SS, hold +13.3 ps at FF), clock skew on both, the SLVT share (0% at both levels) and the summed drop, the deep-fade run failing on the frozen RTL (3,172 floored and 2,016 saturated bins on the ECO'd copy), and the ECO'd lane's own equivalence with its failing case.
 
 ``make handoff`` then built the 60 views of both levels, frozen and ECO'd, with their checksum lists, in 60 s on run 2's build, and in 61 s on run 1's before. CI (``make ci``) passed from a fresh clone with an empty HOME in 12 min 58 s at commit 673c311, on six cores beside run 1.
+
+Release 1.1
+-----------
+
+``make signoff`` now builds release 1.0, frozen and after the ECO, and then the gated levels of release 1.1 from synthesis, and runs the sign-off command and the own checks on each. We ran it once from a fresh clone of commit 7a9b3ef with ``build/`` linked to an empty folder under /var/cache. CI ran beside it on seven other cores, from a fresh clone of a later commit that adds only the gated levels' early sign-off to CI, and passed in 12 minutes.
+
+=======  ==========  ========  ===============================================================
+Run      Commit      Time      Result
+=======  ==========  ========  ===============================================================
+3        7a9b3ef     51:24     SIGNOFF PASS at all six configurations; every own check passed but the gated lane's floorplan check
+=======  ==========  ========  ===============================================================
+
+The clone has no lock folder beside it, so the lock check reads N/A there. In the working checkout it passes on all six configurations. The gated lane's floorplan check fails on its starting utilization alone (54.98% at the first placement against 54% within half a point), which ``signoff/pending`` lists, so ``make signoff`` ends with ``failed: fde_lane_gated-check``. The record check passed at all six configurations, so every main figure lies within 2% of ``runs/signoff.csv``, and the flat timing and drop figures of release 1.0 equal those of the release 1.0 run. The lines below are from its log (``runs/signoff_clean_1_1.txt`` holds them in order):
+
+.. code-block:: text
+
+   SIGNOFF PASS fde_lane_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS minke_fde_gated: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SRAM CLOCKS PASS: 5 SRAMs, each through its own gate
+   SRAM CLOCKS PASS: 2 SRAMs, each through its own gate
+   CASE sram_clock_bypass: the SRAM clock check fails, as it must
+   FLOORPLAN FAIL: 16 of 17 checks passed
+   FLOORPLAN PASS: 94 of 94 checks passed
+   FLAT func SS setup 10.7 ps hold 26.6 ps PASS
+   FLAT func FF setup 209.0 ps hold 12.3 ps PASS
+   PASS drop:VDD 0.986% over 2 levels (at most 3%)
+   PASS drop:VSS 1.467% over 2 levels (at most 3%)
+   make signoff: failed: fde_lane_gated-check
+
+===========================  ==============  ==============
+Figure                       fde_lane_gated  minke_fde_gated
+===========================  ==============  ==============
+Setup, func, SS (ps)         +17.0           +15.6
+Hold, worst corner (ps)      +13.7 (FF)      +13.5 (FF)
+Static drop VDD / VSS        0.200 / 0.144%  0.787 / 1.324%
+Power over the frame (mW)    42.46           196.12
+Synthesized cells            17,735          5,837
+Placed cells                 19,857          12,785
+===========================  ==============  ==============
+
+The own checks of the gated levels in the same run: the SRAM clock check at both levels and its failing case, the top's floorplan check, scan shift through all 19 chains, the four-state reset check on the gated RTL, flat timing, clock skew, the SLVT share (0% at both levels) and the summed drop.
