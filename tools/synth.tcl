@@ -40,7 +40,12 @@ if {$top eq "fde_lane"} {
 }
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# SYNTH_EFFORT, when given, raises the search effort over the default of medium.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 write_netlist $out/$top.v
 
 # REPORTS
