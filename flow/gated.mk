@@ -31,13 +31,15 @@ gated-function: gated-rtl
 # LANE
 # The lane's own flow and settings, in build/fde_lane_gated, with the gated copy as its
 # RTL. The clock-tree hooks of flow/fde_lane_gated add the SRAM leaf buffers and the hold
-# margin at input ports.
+# margin at input ports. The gated lane carries the ECO's logic inside the frozen outline,
+# and at the default synthesis effort its cells fill 54.98% of the core at the start,
+# against 54% within half a point, so it is synthesized at high effort.
 FDE_LANE_GATED_BUILD = $(GATED_ROOT)/build/fde_lane_gated
 LANE_GATED_RESULTS = $(FDE_LANE_GATED_BUILD)/results/asap7/fde_lane/base
 LANE_GATED_VIEWS = $(FDE_LANE_GATED_BUILD)/views
 LANE_GATED_CONFIG = $(GATED_ROOT)/flow/fde_lane_gated/config.mk
 lane_gated = $(MAKE) --no-print-directory -f $(GATED_ROOT)/flow/fde_lane.mk \
-    FDE_LANE_DESIGN=$(GATED_ROOT)/gated/fde_lane.json FDE_LANE_BUILD=$(FDE_LANE_GATED_BUILD) \
+    FDE_LANE_DESIGN=$(GATED_ROOT)/gated/fde_lane.json FDE_LANE_BUILD=$(FDE_LANE_GATED_BUILD) FDE_LANE_SYNTH_EFFORT=high \
     LANE_CONFIG=$(LANE_GATED_CONFIG) LANE_SETTINGS="$(GATED_ROOT)/flow/fde_lane/config.mk $(LANE_GATED_CONFIG)" \
     LANE_CTS_HOOKS="$(GATED_ROOT)/flow/fde_lane_gated/clock_tree.tcl $(GATED_ROOT)/flow/fde_lane_gated/clock_repair.tcl" $(1)
 
