@@ -636,7 +636,7 @@ What stays the same
 - Latency stays at 22 cycles and throughput at four bins a cycle.
 - The timing targets, the SLVT share and the split of the drop limit do not change.
 
-Open item
-~~~~~~~~~
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
 
-The gated lane's synthesized cells, which hold the ECO's logic and the five gates, give a starting utilization of 54.65% on the frozen core at the floorplan, and 54.98% at the first placement, where the floorplan check reads it. That is 0.48 points above the half-point window around 54% set under Lane floorplan. The outline cannot grow without leaving release 1.0's place in the chip, so the gated lane misses this window, and the miss stays open in release 1.1.
+The gated lane's synthesized cells hold the ECO's logic and the five gates, which release 1.0's lane took in by a layout ECO after its start. At the default synthesis effort they fill 54.98% of the frozen core at the first placement, where the floorplan check reads the starting utilization, 0.48 points above the half-point window around 54% set under Lane floorplan. The outline cannot grow without leaving release 1.0's place in the chip. The gated lane is therefore synthesized at high effort, which gives 53.92%. Release 1.0's lane keeps the default effort and its netlist.

@@ -1,7 +1,7 @@
 Gated lane and top, release 1.1
 ===============================
 
-The gated lane is the ECO'd RTL with a clock gate in each SRAM wrapper, built from synthesis with release 1.0's floorplan, placement and routing scripts in ``build/fde_lane_gated``. The top is built the same way in ``build/minke_fde_gated`` on the gated lane's views. Three lane runs decided something.
+The gated lane is the ECO'd RTL with a clock gate in each SRAM wrapper, built from synthesis with release 1.0's floorplan, placement and routing scripts in ``build/fde_lane_gated``. The top is built the same way in ``build/minke_fde_gated`` on the gated lane's views. Five lane runs decided something.
 
 Run 1: the outline moved
 ------------------------
@@ -11,7 +11,7 @@ The first lane run searched its outline from the cell area, as release 1.0's fir
    fail outline: 2 changes: core (was 0.432 0.54 106.272 75.06, is 0.432 1.35 107.568 76.41), die (was 0.0 0.0 106.704 75.6, is 0.0 0.0 108.0 77.76)
    fail pins: 140 changes: cfg_eq_en (was M5 65.664 0.0 65.688 0.192, is M5 67.008 0.0 67.032 0.192) ...
 
-The block must drop into release 1.0's place, so the gated lane's settings now give the frozen outline (``LANE_OUTLINE``) and the search is skipped. On that core the starting utilization is 54.65% at the floorplan and 54.98% at the first placement, which the floorplan check reads, against 54% within half a point. This is listed as open.
+The block must drop into release 1.0's place, so the gated lane's settings now give the frozen outline (``LANE_OUTLINE``) and the search is skipped. On that core the starting utilization is 54.65% at the floorplan and 54.98% at the first placement, which the floorplan check reads, against 54% within half a point. Runs 4 and 5 settle it.
 
 Run 2: hold at an input port
 ----------------------------
@@ -42,7 +42,53 @@ Cell area (um^2)            2,771.3     2,784.0         2,798.7
 Power over the frame (mW)   47.85       42.40           42.46
 ==========================  ==========  ==============  ===============
 
-In run 3 no ``ref_data`` path is among the five worst hold paths at FF, which end at +15.0 ps. The worst is a scan path inside the reciprocal at +13.7 ps. Run 3 gave SIGNOFF PASS.
+In run 3 no ``ref_data`` path is among the five worst hold paths at FF, which end at +15.0 ps. The worst is a scan path inside the reciprocal at +13.7 ps. Run 3 gave SIGNOFF PASS, but its floorplan check still failed on the starting utilization.
+
+Run 4: synthesis at high effort
+-------------------------------
+
+Release 1.0's lane met 54% within half a point at 54.50%, with no room left, and the gated netlist adds the ECO's logic and five gates to it. The starting utilization counts the synthesized cells, so the gated lane is now synthesized at high effort (``FDE_LANE_SYNTH_EFFORT``), which also builds at medium and keeps the better result. Release 1.0's lane stays at medium, and its netlist is unchanged byte for byte. The ECO's 250 ps of synthesis margin on its own stages was also tried at 0 ps, in a scratch run outside the build, and gave a larger netlist (4,153.9 um^2 at medium, 4,108.8 at high, by the synthesis estimate with the macros), so it stays as it is.
+
+==========================  ==============  ==============
+Synthesis                   Run 3 (medium)  Run 4 (high)
+==========================  ==============  ==============
+Cells                       17,740          16,765
+Area with macros (um^2)     4,140.7         4,057.5
+Clock estimate              met by 4 ps     met by 3 ps
+Starting utilization        54.98%          53.92%
+==========================  ==============  ==============
+
+The floorplan check passes all 17 of its checks. Sign-off gave +5.2 ps of setup at SS, on the conj(H') Y stage (``u_update.rx_10[15]`` to ``u_equalizer.coefficient_r_low_11[18]``), and +7.8 ps of hold at FF, on a scan path between two gated branches (``u_update.rx_10[12]`` to ``u_update.rx_9[12]/SI``, whose clocks arrive 127 and 154 ps after the edge). Both are under release 1.0's margins. The repair stops once it has its margins of 5 ps of setup and 15 ps of hold on the estimate, and routing took the rest.
+
+Run 5: repair margins
+---------------------
+
+The gated lane's repair now aims at 15 ps of setup and 20 ps of hold, and holds no setup back on the ECO's stages, whose logic is already in the gated RTL (``LANE_ECO_SETUP_MARGIN`` at 0, against 180 ps in release 1.0). Placement is that of run 4.
+
+==========================  ==========  ==============  ===============  ===============
+Figure                      1.0 ECO'd   Run 3           Run 4            Run 5
+==========================  ==========  ==============  ===============  ===============
+Starting utilization        54.50%      54.98%          53.92%           53.92%
+Setup, func, SS (ps)        +14.0       +17.0           +5.2             +9.9
+Hold, func, FF (ps)         +12.0       +13.7           +7.8             +9.4
+Worst ``ref_data`` hold     +12.0       over +15.0      not read         +29.5
+Cell area (um^2)            2,771.3     2,798.7         2,713.6          2,750.0
+Power over the frame (mW)   47.85       42.46           42.21            42.42
+==========================  ==========  ==============  ===============  ===============
+
+Run 5's worst setup path is release 1.0's own worst, from ``rst_n`` to the enable of ``u_update.u_gate_5``::
+
+   0.4889    0.7698 v input external delay        (from the mean register arrival, 0.2809)
+   0.0237    0.7984 v input96/Y (BUFx12f_ASAP7_75t_L)
+   0.0202    0.8186 ^ rebuffer1291/Y (INVx8_ASAP7_75t_L)
+   0.0166    0.8352 v rebuffer1290/Y (INVx8_ASAP7_75t_L)
+   0.0210    0.8562 ^ _19807_/Y (NAND2x2_ASAP7_75t_L)
+   0.0225    0.8788 ^ rebuffer1345/Y (BUFx12f_ASAP7_75t_L)
+             0.9873 ^ u_update.u_gate_5.u_icg/CLK
+  -0.0647    0.8956   library setup time
+             0.0099   slack (MET)
+
+Every clock gate of the RTL enables its registers with the reset ORed in, so the lane's ``rst_n`` port reaches each gate's enable through a gate or two. The port's delay counts from the mean register arrival, and the gate's clock leads it by 182.5 ps here against 180.0 ps in release 1.0, so the gated tree costs this path 2.5 ps. The rest is the port net's buffering, which repair drew with one more pair of inverters than at release 1.0 (116 ps from the port to the enable, against 111 ps), and which its higher margin could not shorten further. The worst hold path is the scan path of run 4, left at +9.4 ps after repair had it at 20 ps on the estimate, so the estimate reads the skew between those two gated branches about 10 ps short of the extracted figure. Both margins stay positive, and the ``ref_data`` inputs, the path that the work on release 1.1 was asked to raise, hold +29.5 ps at FF. Run 5 gave every sign-off check but the record, whose figures it then wrote.
 
 SRAM stages
 -----------
@@ -69,6 +115,19 @@ The gate enables meet setup at the gates' own clock with +229 to +335 ps in the 
 Top
 ---
 
-The gated top signed off at its first whole run on the lane of run 3 (SIGNOFF PASS, setup +15.6 ps at SS, hold +13.5 ps at FF, 196.12 mW over the frame). Its setup margin is 47 ps below release 1.0's +62.9 ps. The worst path is ``dec_data[35]`` into ``u_bin_dist.dec_data_q[35]``, which is clocked behind the decision port's gate 49 ps before the reference register at SS and carries eight hold buffers (about 250 ps at SS). At global route the top's repair found 360 endpoints that missed hold, most of them input port registers (worst ``rx_valid_q``, -25.4 ps), against 149 at release 1.0, and inserted 931 hold buffers against 242. The top has 1,729 hold buffers in all, against 1,091.
+The gated top first signed off on the lane of run 3 (SIGNOFF PASS, setup +15.6 ps at SS, hold +13.5 ps at FF, 196.12 mW over the frame), 47 ps of setup below release 1.0's +62.9 ps. The worst path was ``dec_data[35]`` into ``u_bin_dist.dec_data_q[35]``, with eight hold buffers (about 250 ps at SS) and +76.6 ps of hold at FF, against +31.6 ps at release 1.0. The margin went to hold repair at global route. There the setup repair first resized 1,870 cells, 682 of them to a faster Vt, and the port paths that the tree's repair had brought to the hold margin sped up with them, so 360 endpoints missed hold again, most of them input port registers (worst ``rx_valid_q``, -25.4 ps), against 149 at release 1.0. Hold repair then inserted 931 buffers, against 242, and on the ``dec_data`` paths it overshot its aim by about 50 ps at FF. The gated lane's deeper tree also moved the top's registers later, by 15 ps at SS and 19 ps at FF, which input port hold has to cover.
 
-What changed under the top is measured, but the cause of the extra hold misses is not isolated. The gated lane's own insertion delay is 20.6 ps longer at SS and 11.3 ps at FF (251.7 and 137.6 ps), because its tree now balances the gated SRAM clocks. The top's tree balances its registers to the lanes' register arrival, and its mean register arrival rose from 356.6 to 371.5 ps at SS and from 189.3 to 208.4 ps at FF. The margin that is left is positive at every corner and mode, and flat timing across both levels reads +10.7 ps of setup at SS and +12.3 ps of hold at FF.
+The top was built again on the lane of run 5. Its synthesis ran again too, since the synthesis script changed, and gave 5,911 cells against 5,837. Global route now found 172 hold misses and inserted 344 buffers, 1,320 hold buffers in all against 1,729, and the top signed off at release 1.0's margins:
+
+==============================  ============  ==============  ==============
+Figure                          1.0 ECO'd     1.1, lane 3     1.1, lane 5
+==============================  ============  ==============  ==============
+Setup, func, SS (ps)            +62.9         +15.6           +63.1
+Hold, func, FF (ps)             +14.1         +13.5           +13.2
+``dec_data[35]`` setup (ps)     +129.3        +15.6           +102.5
+``dec_data[35]`` hold (ps)      +31.6         +76.6           +44.7
+Hold buffers                    1,091         1,729           1,320
+Power over the frame (mW)       221.5         196.12          196.03
+==============================  ============  ==============  ==============
+
+The worst setup path is now inside the noise estimator (``u_nvar_est.est_inv_pow[3]`` to ``product_low[15]``). The worst hold path, from ``u_nvar_est.mean[1]`` to ``u_nvar_est.inst[0]``, was repaired to the 15 ps aim on the estimate, and extraction left it at +13.2 ps, where release 1.0's worst was left at +14.1 ps by the same repair. The hold buffers that overshoot on the port paths are not removed by any step of the flow, so the top's setup margin rests on how global route's repair falls, and it moved by 47 ps between two builds of the same design.

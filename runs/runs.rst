@@ -33,6 +33,9 @@ clean make signoff 2, commit 73a4ecd       signoff    +14.3     0         +3.6  
 fde_lane_gated, outline searched           signoff    n/a       n/a       n/a       n/a       n/a    8,398 (die)   fde_lane_gated.rst
 fde_lane_gated, frozen outline             signoff    +11.9     0         +7.1      0         0      2,784.0       fde_lane_gated.rst
 fde_lane_gated, port hold margin           signoff    +17.0     0         +13.7     0         0      2,798.7       fde_lane_gated.rst
-minke_fde_gated, on the margin's lane      signoff    +15.6     0         +13.5     0         0      1,633.4       power.rst
+minke_fde_gated, on the margin's lane      signoff    +15.6     0         +13.5     0         0      1,633.4       fde_lane_gated.rst
 clean make signoff 3, commit 7a9b3ef       signoff    +17.0     0         +13.7     0         0      2,798.7       signoff_clean.rst
+fde_lane_gated, synthesis at high effort   signoff    +5.2      0         +7.8      0         0      2,713.6       fde_lane_gated.rst
+fde_lane_gated, repair margins             signoff    +9.9      0         +9.4      0         0      2,750.0       fde_lane_gated.rst
+minke_fde_gated, on the lane of run 5      signoff    +63.1     0         +13.2     0         0      1,611.4       fde_lane_gated.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

@@ -30,18 +30,18 @@ fde_lane_eco,unmoved_share,0.99908
 fde_lane_eco,wire_length_um,96846.1
 fde_lane_gated,bench_bins_per_cycle,4
 fde_lane_gated,bench_latency_cycles,22
-fde_lane_gated,cell_area_um2,2798.69
+fde_lane_gated,cell_area_um2,2750.01
 fde_lane_gated,core_area_um2,7887.2
 fde_lane_gated,die_area_um2,8066.82
 fde_lane_gated,excepted_endpoints,0
 fde_lane_gated,exceptions,2
-fde_lane_gated,hold_slack_ns,0.013672
+fde_lane_gated,hold_slack_ns,0.009399
 fde_lane_gated,period_ns,0.888889
-fde_lane_gated,power_mw,42.459
-fde_lane_gated,setup_slack_ns,0.017047
-fde_lane_gated,synth_cells,17735
+fde_lane_gated,power_mw,42.4199
+fde_lane_gated,setup_slack_ns,0.009922
+fde_lane_gated,synth_cells,16760
 fde_lane_gated,timed_endpoints,9194
-fde_lane_gated,wire_length_um,100381
+fde_lane_gated,wire_length_um,97958
 minke_fde,bench_bins_per_cycle,4
 minke_fde,bench_latency_cycles,22
 minke_fde,cell_area_um2,1587.3
@@ -74,16 +74,16 @@ minke_fde_eco,timed_endpoints,7602
 minke_fde_eco,wire_length_um,207641
 minke_fde_gated,bench_bins_per_cycle,4
 minke_fde_gated,bench_latency_cycles,22
-minke_fde_gated,cell_area_um2,1633.44
+minke_fde_gated,cell_area_um2,1611.43
 minke_fde_gated,core_area_um2,52656
 minke_fde_gated,die_area_um2,52656
 minke_fde_gated,excepted_endpoints,0
 minke_fde_gated,exceptions,2
-minke_fde_gated,hold_slack_ns,0.013513
-minke_fde_gated,lane_load_mw,43.1056
+minke_fde_gated,hold_slack_ns,0.013177
+minke_fde_gated,lane_load_mw,43.0583
 minke_fde_gated,period_ns,0.888889
-minke_fde_gated,power_mw,196.12
-minke_fde_gated,setup_slack_ns,0.015634
-minke_fde_gated,synth_cells,5837
+minke_fde_gated,power_mw,196.027
+minke_fde_gated,setup_slack_ns,0.063061
+minke_fde_gated,synth_cells,5911
 minke_fde_gated,timed_endpoints,7606
-minke_fde_gated,wire_length_um,209884
+minke_fde_gated,wire_length_um,208623
