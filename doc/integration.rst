@@ -219,13 +219,13 @@ Over the frame of the workload, from 22,828 to 25,401 ns, the sign-off runs at T
 =========  ============  ============  ===========================
 Figure     Release 1.0   Release 1.1   Plan estimate, release 1.1
 =========  ============  ============  ===========================
-One lane   47.85 mW      42.46 mW      about 42.3 mW
-Block      221.5 mW      196.1 mW      about 196 mW
+One lane   47.85 mW      42.42 mW      about 42.3 mW
+Block      221.5 mW      196.0 mW      about 196 mW
 =========  ============  ============  ===========================
 
-The frame holds the workload's CEF block and eight data blocks and none of its set-up, so these figures lie above the block's average over the whole workload (178.3 mW at release 1.0, under Power). The SRAM figures of the drop analysis (4 mW and 9 mW a macro) do not change with gating. The drop of both levels added at frame power is 0.986% on VDD and 1.467% on VSS.
+The frame holds the workload's CEF block and eight data blocks and none of its set-up, so these figures lie above the block's average over the whole workload (178.3 mW at release 1.0, under Power). The SRAM figures of the drop analysis (4 mW and 9 mW a macro) do not change with gating. The drop of both levels added at frame power is 1.016% on VDD and 1.481% on VSS.
 
-Both gated levels give SIGNOFF PASS. The gated lane's starting utilization on the frozen core is over the plan's window, which is an open item of the block and changes nothing at its boundary.
+Both gated levels give SIGNOFF PASS. The gated lane is synthesized at a higher effort than release 1.0's, so that its cells fit the frozen core at the plan's starting utilization. This changes nothing at its boundary.
 
 Open items
 ----------

@@ -99,18 +99,18 @@ SRAM stages
 SRAM                            Clock      Mean       Read SS    Read SS    Hold FF    Hold FF
                                 1.1        1.1        1.0        1.1        1.0        1.1
 ==============================  =========  =========  =========  =========  =========  ==========
-lane ``g_estimate[0]``          281.7      284.5      +378.5     +369.3     +21.1      +18.1
-lane ``g_estimate[1]``          277.8      284.5      +374.8     +367.1     +22.4      +23.0
-lane ``g_received[0]``          277.1      284.5      +423.8     +415.5     +30.4      +37.1
-lane ``g_received[1]``          276.8      284.5      +424.6     +414.7     +38.2      +33.0
-lane ``g_received[2]``          284.6      284.5      +404.2     +381.3     +28.4      +32.9
-top ``u_cef_ram``               387.2      381.3      +176.6     +179.4     +49.5      +53.3
-top ``u_gi_ram``                380.2      381.3      +69.1      +75.0      +53.1      +58.0
+lane ``g_estimate[0]``          280.1      280.3      +378.5     +372.6     +21.1      +21.9
+lane ``g_estimate[1]``          278.7      280.3      +374.8     +373.5     +22.4      +24.8
+lane ``g_received[0]``          280.1      280.3      +423.8     +393.5     +30.4      +30.4
+lane ``g_received[1]``          276.7      280.3      +424.6     +396.0     +38.2      +29.3
+lane ``g_received[2]``          289.1      280.3      +404.2     +371.2     +28.4      +24.2
+top ``u_cef_ram``               435.6      408.4      +176.6     +171.7     +49.5      +51.3
+top ``u_gi_ram``                429.1      408.4      +69.1      +67.1      +53.1      +52.5
 ==============================  =========  =========  =========  =========  =========  ==========
 
-The tree builder balanced every lane SRAM to within 8 ps of the registers' mean, behind its gate and leaf buffer, and the top's hooks put the reference SRAMs within 6 ps of theirs. The lane's read stages lost 7 to 23 ps. The lane was placed again from synthesis, and its SRAMs are now clocked through a gate and a BUFx6f, whose edge at the pin is slower than the tree's own leaf, so the macros' clock-to-output is longer. Every read stage keeps more than 360 ps, against the 316 ps of SRAM clock-to-output already counted in the plan's budget. The lane's input hold moved by -5.2 to +6.7 ps and stays above the repair's 15 ps aim. The top's stages all gained.
+These are the figures of run 5 and of the top built on it. The tree builder balanced every lane SRAM to within 9 ps of the registers' mean, behind its gate and leaf buffer. The top's hooks put the reference SRAMs 21 and 27 ps after the mean of the top's registers, beside the register leaves that they join. The lane's read stages lost 1 to 33 ps. The lane was placed again from synthesis, and its SRAMs are now clocked through a gate and a BUFx6f, whose edge at the pin is slower than the tree's own leaf, so the macros' clock-to-output is longer. Every read stage keeps more than 370 ps, against the 316 ps of SRAM clock-to-output already counted in the plan's budget. The lane's input hold moved by -8.9 to +2.4 ps and stays above 20 ps. The top's read stages lost 2 and 5 ps, since their clock now comes later, and their input hold moved by less than 2 ps.
 
-The gate enables meet setup at the gates' own clock with +229 to +335 ps in the lane and +126 and +167 ps at the top, and hold with at least +131 ps, so no enable had to come from the stage before.
+The gate enables meet setup at the gates' own clock with +124 to +346 ps in the lane and +120 and +152 ps at the top, and hold with at least +134 ps, so no enable had to come from the stage before.
 
 Top
 ---
