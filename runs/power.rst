@@ -11,11 +11,11 @@ Lane
 =================  ==========  ==========  ==========  ==========
 Group (mW)         1.0 whole   1.0 frame   1.1 whole   1.1 frame
 =================  ==========  ==========  ==========  ==========
-clock tree         0.52        1.58        0.51        1.64
-registers          0.57        4.11        0.57        4.07
-logic              0.66        6.33        0.66        6.42
-macros             35.78       35.82       21.62       30.33
-total              37.53       47.85       23.36       42.46
+clock tree         0.52        1.58        0.47        1.59
+registers          0.57        4.11        0.58        4.12
+logic              0.66        6.33        0.66        6.38
+macros             35.78       35.82       21.62       30.32
+total              37.53       47.85       23.33       42.42
 =================  ==========  ==========  ==========  ==========
 
 Each SRAM's share of cycles with ``ce_in`` high, the share of clock cycles in which its clock pin has an edge, and its power with the fixed 4 mW:
@@ -30,32 +30,32 @@ SRAM                       1.0 whole             1.0 frame             1.1 whole
 ``g_received[2]``          0.053, 1.000, 7.16    0.531, 1.000, 7.18    0.053, 0.053, 4.29    0.531, 0.531, 5.76
 =========================  ====================  ====================  ====================  ====================
 
-In release 1.1 every SRAM's clock pin has an edge in exactly the cycles in which it is enabled, and its clock-pin energy falls in the same ratio: over the frame an estimate bank saves 0.62 mW and a received bank 1.42 mW, which are the plan's figures. The frame's 42.46 mW meets the goal of 43.5 mW. The clock tree rose by 0.06 mW over the frame, for the five gates and their leaf buffers, and the registers and logic moved by less than 0.1 mW, since the lane was placed and repaired again from synthesis.
+In release 1.1 every SRAM's clock pin has an edge in exactly the cycles in which it is enabled, and its clock-pin energy falls in the same ratio: over the frame an estimate bank saves 0.62 mW and a received bank 1.42 mW, which are the plan's figures. The frame's 42.42 mW meets the goal of 43.5 mW. The clock tree, with the five gates and their leaf buffers, is within 0.05 mW of release 1.0's, and the registers and logic moved by less than 0.1 mW, since the lane was synthesized, placed and repaired again.
 
 Top
 ---
 
-Each lane copy counts at the top with its own level's run, which is the whole run for release 1.0 and the frame for release 1.1 in both columns of each release. The top's own part is the total less four lanes (37.53 mW each at release 1.0, 42.46 mW at release 1.1).
+Each lane copy counts at the top with its own level's run, which is the whole run for release 1.0 and the frame for release 1.1 in both columns of each release. The top's own part is the total less four lanes (37.53 mW each at release 1.0, 42.42 mW at release 1.1).
 
 =================  ==========  ==========  ==========  ==========
 Group (mW)         1.0 whole   1.0 frame   1.1 whole   1.1 frame
 =================  ==========  ==========  ==========  ==========
-clock tree         1.04        1.16        0.93        1.06
-registers          1.61        2.04        1.59        2.04
-logic              1.14        2.38        1.27        2.60
-macros             174.50      174.63      188.77      190.42
-total              178.30      180.20      192.56      196.12
-top's own part     28.18       30.08       22.72       26.28
+clock tree         1.04        1.16        1.07        1.21
+registers          1.61        2.04        1.57        2.01
+logic              1.14        2.38        1.11        2.57
+macros             174.50      174.63      188.61      190.23
+total              178.30      180.20      192.36      196.03
+top's own part     28.18       30.08       22.68       26.35
 =================  ==========  ==========  ==========  ==========
 
 =========================  ====================  ====================  ====================  ====================
 SRAM                       1.0 whole             1.0 frame             1.1 whole             1.1 frame
 =========================  ====================  ====================  ====================  ====================
-``u_cef_ram``              0.080, 1.000, 12.17   0.088, 1.000, 12.17   0.080, 0.080, 9.38    0.088, 0.088, 9.42
-``u_gi_ram``               0.133, 1.000, 12.19   0.619, 1.000, 12.32   0.133, 0.133, 9.56    0.619, 0.619, 11.17
+``u_cef_ram``              0.080, 1.000, 12.17   0.088, 1.000, 12.17   0.080, 0.080, 9.38    0.088, 0.088, 9.41
+``u_gi_ram``               0.133, 1.000, 12.19   0.619, 1.000, 12.32   0.133, 0.133, 9.55    0.619, 0.619, 11.14
 =========================  ====================  ====================  ====================  ====================
 
-Over the frame the CEF memory saves 2.75 mW and the guard-interval memory 1.15 mW. The plan expected about 0.7 for the guard-interval memory's share, and the run reads 0.619. The block over the frame is the top's own part and four lanes at their frame figure: 30.08 + 4 x 47.85 = 221.5 mW at release 1.0 and 196.12 mW at release 1.1, which meets the goal of 200.0 mW. The fixed analysis figures of the 22 SRAMs (98 mW of the block) cannot be recovered by gating.
+Over the frame the CEF memory saves 2.76 mW and the guard-interval memory 1.18 mW. The plan expected about 0.7 for the guard-interval memory's share, and the run reads 0.619. The block over the frame is the top's own part and four lanes at their frame figure: 30.08 + 4 x 47.85 = 221.5 mW at release 1.0 and 196.03 mW at release 1.1, which meets the goal of 200.0 mW. The fixed analysis figures of the 22 SRAMs (98 mW of the block) cannot be recovered by gating.
 
 As the plan notes, the top's figure alone cannot show its own gates: with both reference gates bypassed the top would read about 4 mW more, still under the goal. ``make sram-clocks-gated`` shows that every SRAM clock pin at both levels is driven through a gate of its own, and the table above shows each reference SRAM's clock edges equal to its enabled share.
 
@@ -67,9 +67,9 @@ The gated levels' static drop, from their sign-off runs at the frame's power, ag
 =============  =================  =================
 Level          1.0 VDD / VSS      1.1 VDD / VSS
 =============  =================  =================
-lane           0.201 / 0.148%     0.200 / 0.144%
-top            0.695 / 1.174%     0.787 / 1.324%
-both levels    0.896 / 1.322%     0.986 / 1.467%
+lane           0.201 / 0.148%     0.230 / 0.158%
+top            0.695 / 1.174%     0.786 / 1.323%
+both levels    0.896 / 1.322%     1.016 / 1.481%
 =============  =================  =================
 
 Both levels added stay within 3% on each rail (``make targets-gated``), the lane within its 0.5% and the top within its 2.5%. The plan estimated 1.52% on VSS for the two levels at window power.
