@@ -88,7 +88,7 @@ Run 5's worst setup path is release 1.0's own worst, from ``rst_n`` to the enabl
   -0.0647    0.8956   library setup time
              0.0099   slack (MET)
 
-Every clock gate of the RTL enables its registers with the reset ORed in, so the lane's ``rst_n`` port reaches each gate's enable through a gate or two. The port's delay counts from the mean register arrival, and the gate's clock leads it by 182.5 ps here against 180.0 ps in release 1.0, so the gated tree costs this path 2.5 ps. The rest is the port net's buffering, which repair drew with one more pair of inverters than at release 1.0 (116 ps from the port to the enable, against 111 ps), and which its higher margin could not shorten further. The worst hold path is the scan path of run 4, left at +9.4 ps after repair had it at 20 ps on the estimate, so the estimate reads the skew between those two gated branches about 10 ps short of the extracted figure. Both margins stay positive, and the ``ref_data`` inputs, the path that the work on release 1.1 was asked to raise, hold +29.5 ps at FF. Run 5 gave every sign-off check but the record, whose figures it then wrote.
+Every clock gate of the RTL enables its registers with the reset ORed in, so the lane's ``rst_n`` port reaches each gate's enable through a gate or two. The port's delay counts from the mean register arrival, and the gate's clock leads it by 182.5 ps here against 180.0 ps in release 1.0, so the gated tree costs this path 2.5 ps. The rest is the port net's buffering, which repair drew with one more pair of inverters than at release 1.0 (116 ps from the port to the enable, against 111 ps), and which its higher margin could not shorten further. The worst hold path is the scan path of run 4, left at +9.4 ps after repair had it at 20 ps on the estimate, so the estimate reads the skew between those two gated branches about 10 ps short of the extracted figure. Both margins stay positive, and the ``ref_data`` inputs, which release 1.0 left at +3.6 ps before its ECO and +12.0 ps after it, hold +29.5 ps at FF. Run 5 gave every sign-off check but the record, whose figures it then wrote.
 
 SRAM stages
 -----------
