@@ -40,10 +40,11 @@ if {$top eq "fde_lane"} {
 }
 
 # SYNTHESIS
-# SYNTH_EFFORT, when given, raises the search effort over the default of medium.
+# A level that asks for more effort (SYNTH_MORE_EFFORT set to 1) is built at high effort,
+# which also builds at the default of medium and keeps the better result.
 set effort medium
-if {[info exists ::env(SYNTH_EFFORT)]} {
-    set effort $::env(SYNTH_EFFORT)
+if {[info exists ::env(SYNTH_MORE_EFFORT)] && $::env(SYNTH_MORE_EFFORT)} {
+    set effort high
 }
 synthesize -effort $effort -stages $out/stages
 write_netlist $out/$top.v
