@@ -7,7 +7,7 @@ endif
 FDE_LANE_DESIGN ?= $(FDE_LANE_ROOT)/designs/fde_lane.json
 FDE_LANE_FILES ?= $(addprefix $(FDE_LANE_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FDE_LANE_DESIGN)'))['files']))"))
 FDE_LANE_PARAMETERS ?=
-FDE_LANE_SYNTH_EFFORT ?= medium
+FDE_LANE_SYNTH_MORE_EFFORT ?= 0
 FDE_LANE_SDC = $(FDE_LANE_ROOT)/constraints/fde_lane_func.sdc
 FDE_LANE_SHIFT_SDC = $(FDE_LANE_ROOT)/constraints/fde_lane_shift.sdc
 
@@ -69,13 +69,13 @@ endef
 FORCE:
 
 # SYNTHESIS
-$(eval $(call lane_key,synth,$(FDE_LANE_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),,effort $(FDE_LANE_SYNTH_EFFORT)))
+$(eval $(call lane_key,synth,$(FDE_LANE_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),,more effort $(FDE_LANE_SYNTH_MORE_EFFORT)))
 $(FDE_LANE_BUILD)/synth/fde_lane.v: $(LANE_KEYS)/synth.key
 	rm -rf $(FDE_LANE_BUILD)/synth
 	SYNTH_TOP=fde_lane SYNTH_FILES="$(FDE_LANE_FILES)" SYNTH_PARAMETERS="$(FDE_LANE_PARAMETERS)" \
 	SYNTH_LIBS="$(LANE_LIBS)" SYNTH_LEFS="$(LANE_LEFS)" SYNTH_SDC=$(FDE_LANE_SDC) \
 	SYNTH_DONT_USE="$(FDE_LANE_SYNTH_DONT_USE)" SYNTH_OUT=$(FDE_LANE_BUILD)/synth \
-	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(FDE_LANE_SYNTH_EFFORT) FLOW_SCAN_EN_FREE=1 \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MORE_EFFORT=$(FDE_LANE_SYNTH_MORE_EFFORT) FLOW_SCAN_EN_FREE=1 \
 	$(SYNTHESIS) > $(FDE_LANE_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_BUILD)/synth.log; exit 1; }
 	$(call synthesis_summary,$(FDE_LANE_BUILD)/synth.log)
 

@@ -39,7 +39,7 @@ LANE_GATED_RESULTS = $(FDE_LANE_GATED_BUILD)/results/asap7/fde_lane/base
 LANE_GATED_VIEWS = $(FDE_LANE_GATED_BUILD)/views
 LANE_GATED_CONFIG = $(GATED_ROOT)/flow/fde_lane_gated/config.mk
 lane_gated = $(MAKE) --no-print-directory -f $(GATED_ROOT)/flow/fde_lane.mk \
-    FDE_LANE_DESIGN=$(GATED_ROOT)/gated/fde_lane.json FDE_LANE_BUILD=$(FDE_LANE_GATED_BUILD) FDE_LANE_SYNTH_EFFORT=high \
+    FDE_LANE_DESIGN=$(GATED_ROOT)/gated/fde_lane.json FDE_LANE_BUILD=$(FDE_LANE_GATED_BUILD) FDE_LANE_SYNTH_MORE_EFFORT=1 \
     LANE_CONFIG=$(LANE_GATED_CONFIG) LANE_SETTINGS="$(GATED_ROOT)/flow/fde_lane/config.mk $(LANE_GATED_CONFIG)" \
     LANE_CTS_HOOKS="$(GATED_ROOT)/flow/fde_lane_gated/clock_tree.tcl $(GATED_ROOT)/flow/fde_lane_gated/clock_repair.tcl" $(1)
 

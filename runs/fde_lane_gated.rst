@@ -47,7 +47,7 @@ In run 3 no ``ref_data`` path is among the five worst hold paths at FF, which en
 Run 4: synthesis at high effort
 -------------------------------
 
-Release 1.0's lane met 54% within half a point at 54.50%, with no room left, and the gated netlist adds the ECO's logic and five gates to it. The starting utilization counts the synthesized cells, so the gated lane is now synthesized at high effort (``FDE_LANE_SYNTH_EFFORT``), which also builds at medium and keeps the better result. Release 1.0's lane stays at medium, and its netlist is unchanged byte for byte. The ECO's 250 ps of synthesis margin on its own stages was also tried at 0 ps, in a scratch run outside the build, and gave a larger netlist (4,153.9 um^2 at medium, 4,108.8 at high, by the synthesis estimate with the macros), so it stays as it is.
+Release 1.0's lane met 54% within half a point at 54.50%, with no room left, and the gated netlist adds the ECO's logic and five gates to it. The starting utilization counts the synthesized cells, so the gated lane is now synthesized at high effort (``FDE_LANE_SYNTH_MORE_EFFORT``), which also builds at medium and keeps the better result. Release 1.0's lane stays at medium, and its netlist is unchanged byte for byte. The ECO's 250 ps of synthesis margin on its own stages was also tried at 0 ps, in a scratch run outside the build, and gave a larger netlist (4,153.9 um^2 at medium, 4,108.8 at high, by the synthesis estimate with the macros), so it stays as it is.
 
 ==========================  ==============  ==============
 Synthesis                   Run 3 (medium)  Run 4 (high)
