@@ -3,7 +3,7 @@ Power, release 1.0 against release 1.1
 
 Release 1.1 clocks every SRAM through its own gate, enabled by the memory's chip enable. We compare it with release 1.0's ECO'd design over two spans of the workload run (``+test=workload``): the whole run of 25,582 ns, which is mostly resets, register set-up and reference loading over AXI, and the frame from 22,828 to 25,401 ns (a CEF block and eight data blocks), which the gated levels' limits name as the power window. Every figure is sign-off's power check at TT on the typical-only SRAM views, so all of them are estimates.
 
-The whole run of release 1.0 and the frame of release 1.1 are the levels' own sign-off runs. The other two columns come from ``make power-compare``, which runs sign-off's power check alone on copies of the same configurations with only the window changed. Each SRAM carries the fixed analysis figure of the requirements (4 mW for a 256x32, 9 mW for a 256x128) on top of what its view charges. ``scripts/power_table.py`` writes the tables below from the four runs' reports, instance tables and activity.
+The whole run of release 1.0 and the frame of release 1.1 are the levels' own sign-off runs. The other two columns come from ``make power-compare``, which runs sign-off's power check alone on copies of the same configurations with only the window changed. Each SRAM carries the fixed analysis figure of the requirements (4 mW for a 256x32, 9 mW for a 256x128) on top of what its view charges. ``scripts/power_table.py`` writes the tables below from the four runs' reports, instance tables and activity. Release 1.1's own sign-off runs are those of the gated lane's run 5 and of the top built on it (``runs/fde_lane_gated.rst``), whose figures the clean ``make signoff`` at commit eeb5b4a repeated exactly (``runs/signoff_clean.rst``, run 4).
 
 Lane
 ----

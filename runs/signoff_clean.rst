@@ -43,15 +43,21 @@ The own checks of the same run: scan shift through all 19 chains on both designs
 Release 1.1
 -----------
 
-``make signoff`` now builds release 1.0, frozen and after the ECO, and then the gated levels of release 1.1 from synthesis, and runs the sign-off command and the own checks on each. We ran it once from a fresh clone of commit 7a9b3ef with ``build/`` linked to an empty folder under /var/cache. CI ran beside it on seven other cores, from a fresh clone of a later commit that adds only the gated levels' early sign-off to CI, and passed in 12 minutes.
+``make signoff`` now builds release 1.0, frozen and after the ECO, and then the gated levels of release 1.1 from synthesis, and runs the sign-off command and the own checks on each. We ran it from fresh clones with ``build/`` linked to an empty folder under /var/cache. CI ran beside each run on seven other cores, from a fresh clone: beside run 3 at a later commit that adds only the gated levels' early sign-off to CI, where it passed in 12 minutes, and beside run 4 at the same commit, where it passed in 13 min 55 s.
 
 =======  ==========  ========  ===============================================================
 Run      Commit      Time      Result
 =======  ==========  ========  ===============================================================
 3        7a9b3ef     51:24     SIGNOFF PASS at all six configurations; every own check passed but the gated lane's floorplan check
+4        eeb5b4a     52:29     SIGNOFF PASS at all six configurations, every own check passed
 =======  ==========  ========  ===============================================================
 
-The clone has no lock folder beside it, so the lock check reads N/A there. In the working checkout it passes on all six configurations. The gated lane's floorplan check fails on its starting utilization alone (54.98% at the first placement against 54% within half a point), which ``signoff/pending`` lists, so ``make signoff`` ends with ``failed: fde_lane_gated-check``. The record check passed at all six configurations, so every main figure lies within 2% of ``runs/signoff.csv``, and the flat timing and drop figures of release 1.0 equal those of the release 1.0 run. The lines below are from its log (``runs/signoff_clean_1_1.txt`` holds them in order):
+Run 4 is the release run of release 1.1. A run of the same build steps at commit 38f9f47, which differs from eeb5b4a only in how the flow names the lane's synthesis effort, was stopped after 20 minutes. By then release 1.0's lane had given SIGNOFF PASS with its figures of before, and the synthesized and final netlists of both release 1.0 levels and the ECO's synthesized netlists equalled the working build's. The gated lane's netlist is the same byte for byte under both names.
+
+Run 3
+~~~~~
+
+The clone has no lock folder beside it, so the lock check reads N/A there. In the working checkout it passes on all six configurations. The gated lane's floorplan check fails on its starting utilization alone (54.98% at the first placement against 54% within half a point), which ``signoff/pending`` lists, so ``make signoff`` ends with ``failed: fde_lane_gated-check``. The record check passed at all six configurations, so every main figure lies within 2% of ``runs/signoff.csv``, and the flat timing and drop figures of release 1.0 equal those of the release 1.0 run. The lines below are from its log (``runs/signoff_clean_3.txt`` holds them in order):
 
 .. code-block:: text
 
@@ -80,3 +86,36 @@ Placed cells                 19,857          12,785
 ===========================  ==============  ==============
 
 The own checks of the gated levels in the same run: the SRAM clock check at both levels and its failing case, the top's floorplan check, scan shift through all 19 chains, the four-state reset check on the gated RTL, flat timing, clock skew, the SLVT share (0% at both levels) and the summed drop.
+
+Run 4
+~~~~~
+
+The gated lane is now synthesized at high effort and repaired to higher margins (``runs/fde_lane_gated.rst``, runs 4 and 5), and its starting utilization is 53.92%, so its floorplan check passes and ``signoff/pending`` is empty. The lock check reads N/A in the clone, as in run 3, and passes on all six configurations in the working checkout. Every sign-off figure of the six configurations equals that of the working build from which ``runs/signoff.csv`` was recorded, and release 1.0's figures, flat timing and drop equal those of runs 2 and 3. The lines below are from its log (``runs/signoff_clean_4.txt`` holds them in order):
+
+.. code-block:: text
+
+   SIGNOFF PASS fde_lane_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS minke_fde_gated: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SRAM CLOCKS PASS: 5 SRAMs, each through its own gate
+   SRAM CLOCKS PASS: 2 SRAMs, each through its own gate
+   CASE sram_clock_bypass: the SRAM clock check fails, as it must
+   FLOORPLAN PASS: 17 of 17 checks passed
+   FLOORPLAN PASS: 94 of 94 checks passed
+   FLAT func SS setup 26.3 ps hold 31.0 ps PASS
+   FLAT func FF setup 233.3 ps hold 9.4 ps PASS
+   PASS drop:VDD 1.016% over 2 levels (at most 3%)
+   PASS drop:VSS 1.481% over 2 levels (at most 3%)
+   make signoff: every level and every own check passed
+
+===========================  ==============  ===============
+Figure                       fde_lane_gated  minke_fde_gated
+===========================  ==============  ===============
+Setup, func, SS (ps)         +9.9            +63.1
+Hold, worst corner (ps)      +9.4 (FF)       +13.2 (FF)
+Static drop VDD / VSS        0.230 / 0.158%  0.786 / 1.323%
+Power over the frame (mW)    42.42           196.03
+Synthesized cells            16,760          5,911
+Placed cells                 19,253          12,749
+===========================  ==============  ===============
+
+The own checks of the gated levels in the same run: the SRAM clock check at both levels and its failing case, both floorplan checks, scan shift through all 19 chains, the four-state reset check on the gated RTL, flat timing, clock skew (at SS from -1.7 to +23.2 ps, at FF from -4.6 to +9.9 ps against 44.4 ps), the SLVT share (0% at both levels) and the summed drop. ``make handoff-gated`` built the gated levels' views on the working build of the same design.
