@@ -8,7 +8,8 @@ FDE_LANE_DESIGN ?= $(FDE_LANE_ROOT)/designs/fde_lane.json
 FDE_LANE_FILES ?= $(addprefix $(FDE_LANE_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FDE_LANE_DESIGN)'))['files']))"))
 FDE_LANE_PARAMETERS ?=
 FDE_LANE_SYNTH_MORE_EFFORT ?= 0
-FDE_LANE_SDC = $(FDE_LANE_ROOT)/constraints/fde_lane_func.sdc
+FDE_LANE_SDC ?= $(FDE_LANE_ROOT)/constraints/fde_lane_func.sdc
+FDE_LANE_SYNTH_SDC ?= $(FDE_LANE_SDC)
 FDE_LANE_SHIFT_SDC = $(FDE_LANE_ROOT)/constraints/fde_lane_shift.sdc
 
 # BUILD FOLDERS
@@ -17,7 +18,9 @@ LANE_RESULTS = $(FDE_LANE_BUILD)/results/asap7/fde_lane/base
 LANE_KEYS = $(FDE_LANE_BUILD)/keys
 LANE_CONFIG = $(FDE_LANE_ROOT)/flow/fde_lane/config.mk
 LANE_SETTINGS ?= $(LANE_CONFIG)
+LANE_FLOORPLAN_HOOKS ?=
 LANE_CTS_HOOKS ?=
+LANE_GRT_HOOKS ?=
 LANE_SCRIPTS = $(FDE_LANE_ROOT)/flow/fde_lane
 
 # LIBRARIES
@@ -33,6 +36,11 @@ LANE_LIBS = $(foreach vt,$(LANE_VT),\
     $(LANE_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 LANE_LEFS = $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(LANE_VT),$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
+# The flavours that layout may place, which the checks of a placed lane read.
+LANE_LAYOUT_VT ?= $(LANE_VT)
+LANE_CHECK_LEFS = $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(LANE_LAYOUT_VT),$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
 
 # Flops are plain DFFHQN for the scan swap, so the Q flop, negative-edge, set-reset and
@@ -69,11 +77,11 @@ endef
 FORCE:
 
 # SYNTHESIS
-$(eval $(call lane_key,synth,$(FDE_LANE_FILES) $(FDE_LANE_SDC) $(SYNTH_SCRIPT_FILES),,more effort $(FDE_LANE_SYNTH_MORE_EFFORT)))
+$(eval $(call lane_key,synth,$(FDE_LANE_FILES) $(FDE_LANE_SYNTH_SDC) $(SYNTH_SCRIPT_FILES),,more effort $(FDE_LANE_SYNTH_MORE_EFFORT)))
 $(FDE_LANE_BUILD)/synth/fde_lane.v: $(LANE_KEYS)/synth.key
 	rm -rf $(FDE_LANE_BUILD)/synth
 	SYNTH_TOP=fde_lane SYNTH_FILES="$(FDE_LANE_FILES)" SYNTH_PARAMETERS="$(FDE_LANE_PARAMETERS)" \
-	SYNTH_LIBS="$(LANE_LIBS)" SYNTH_LEFS="$(LANE_LEFS)" SYNTH_SDC=$(FDE_LANE_SDC) \
+	SYNTH_LIBS="$(LANE_LIBS)" SYNTH_LEFS="$(LANE_LEFS)" SYNTH_SDC=$(FDE_LANE_SYNTH_SDC) \
 	SYNTH_DONT_USE="$(FDE_LANE_SYNTH_DONT_USE)" SYNTH_OUT=$(FDE_LANE_BUILD)/synth \
 	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MORE_EFFORT=$(FDE_LANE_SYNTH_MORE_EFFORT) FLOW_SCAN_EN_FREE=1 \
 	$(SYNTHESIS) > $(FDE_LANE_BUILD)/synth.log 2>&1 || { tail -20 $(FDE_LANE_BUILD)/synth.log; exit 1; }
@@ -90,7 +98,7 @@ $(eval $(call lane_key,$(1),$(LANE_RESULTS)/$(2) $(LANE_RESULTS)/$(3) $(4),$(5),
 $(LANE_RESULTS)/$(1).odb: $(LANE_KEYS)/$(1).key
 	$(LANE_FLOW) do-$(1) $(6)
 endef
-$(eval $(call lane_stage,2_1_floorplan,1_synth.odb,1_synth.sdc,$(LANE_SCRIPTS)/outline.tcl $(LANE_SCRIPTS)/scan_swap.tcl,FLOORPLAN))
+$(eval $(call lane_stage,2_1_floorplan,1_synth.odb,1_synth.sdc,$(LANE_SCRIPTS)/outline.tcl $(LANE_SCRIPTS)/scan_swap.tcl $(LANE_FLOORPLAN_HOOKS),FLOORPLAN))
 $(eval $(call lane_stage,2_2_floorplan_macro,2_1_floorplan.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/macros.tcl,MACROS))
 $(eval $(call lane_stage,2_3_floorplan_tapcell,2_2_floorplan_macro.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/tapcell.tcl,MACROS TAPS))
 $(eval $(call lane_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,2_1_floorplan.sdc,$(LANE_SCRIPTS)/pdn.tcl $(LANE_SCRIPTS)/post_pdn.tcl $(LANE_SCRIPTS)/sram_vias.tcl $(LANE_SCRIPTS)/pins.tcl,MACROS GRID PINS,do-2_floorplan do-2_floorplan.sdc))
@@ -118,7 +126,7 @@ $(eval $(call lane_stage,3_5_place_dp,3_4_place_resized.odb,2_floorplan.sdc,,PLA
 $(eval $(call lane_stage,4_1_cts,3_place.odb,3_place.sdc,$(LANE_SCRIPTS)/clock_tree.tcl $(LANE_SCRIPTS)/clock_repair.tcl $(FDE_LANE_SDC) $(LANE_CTS_HOOKS),CLOCK_TREE REPAIR,do-4_cts,$(LANE_CTS_ARGS)))
 
 # ROUTING
-$(eval $(call lane_stage,5_1_grt,4_cts.odb,4_cts.sdc,,GLOBAL_ROUTE REPAIR))
+$(eval $(call lane_stage,5_1_grt,4_cts.odb,4_cts.sdc,$(LANE_GRT_HOOKS),GLOBAL_ROUTE REPAIR))
 $(eval $(call lane_stage,5_2_route,5_1_grt.odb,5_1_grt.sdc,,DETAILED_ROUTE))
 $(eval $(call lane_stage,5_3_fillcell,5_2_route.odb,5_1_grt.sdc,,FINISH,do-5_route do-5_route.sdc))
 
@@ -254,7 +262,7 @@ $(addprefix $(LANE_PLACED_VIEWS)/,fde_lane.lef fde_lane_SS.lib fde_lane_FF.lib) 
 # end of placement (54.5% reads 55.5%).
 .PHONY: fde_lane-check fde_lane-check-case
 fde_lane-check: $(LANE_RESULTS)/3_1_place_gp_skip_io.def
-	python3 $(FDE_LANE_ROOT)/scripts/check_floorplan.py --def $< $(addprefix --config ,$(LANE_SETTINGS)) --lef $(LANE_LEFS)
+	python3 $(FDE_LANE_ROOT)/scripts/check_floorplan.py --def $< $(addprefix --config ,$(LANE_SETTINGS)) --lef $(LANE_CHECK_LEFS)
 
 # The check must fail on a lane off the outline grid and ratio, with a pin on the north edge.
 fde_lane-check-case:

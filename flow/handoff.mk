@@ -2,7 +2,7 @@
 # Views for chip integration, in build/handoff/STATE/LEVEL.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = $(ROOT)/flow/handoff
-HANDOFF_STATES = frozen eco gated
+HANDOFF_STATES = frozen eco gated fast
 HANDOFF_LEVELS = fde_lane minke_fde
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -21,6 +21,10 @@ HANDOFF_gated_fde_lane = $(BUILD)/fde_lane_gated/results/asap7/fde_lane/base
 HANDOFF_gated_fde_lane_views = $(BUILD)/fde_lane_gated/views
 HANDOFF_gated_minke_fde = $(BUILD)/minke_fde_gated/results/asap7/minke_fde/base
 HANDOFF_GATED_TARGETS = fde_lane_gated-final minke_fde_gated-final
+HANDOFF_fast_fde_lane = $(BUILD)/fde_lane_fast/results/asap7/fde_lane/base
+HANDOFF_fast_fde_lane_views = $(BUILD)/fde_lane_fast/views
+HANDOFF_fast_minke_fde = $(BUILD)/minke_fde_fast/results/asap7/minke_fde/base
+HANDOFF_FAST_TARGETS = fde_lane_fast-final minke_fde_fast-final
 
 # LIBRARIES
 # The macros' views beside the kit's cells at each corner. The SRAM views are typical
@@ -37,11 +41,15 @@ HANDOFF_RC_RULES_FF = $(HANDOFF_RC_RULES_SS)
 
 # SESSIONS
 # Each level's own flow settings, with WORK_HOME moved to build/handoff/work, so that the
-# sessions write nothing into the level's build folder.
+# sessions write nothing into the level's build folder. The fast levels' settings also
+# load the SLVT cells.
 HANDOFF_FLOW_fde_lane = $(LANE_FLOW)
 HANDOFF_FLOW_minke_fde = $(TOP_FLOW)
+HANDOFF_FLOW_fast_fde_lane = $(LANE_FLOW) DESIGN_CONFIG=$(ROOT)/flow/fde_lane_fast/config.mk
+HANDOFF_FLOW_fast_minke_fde = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_fast/config.mk
+handoff_flow = $(or $(HANDOFF_FLOW_$(1)_$(2)),$(HANDOFF_FLOW_$(2)))
 # $(call handoff_session,STATE,LEVEL,SCRIPT,LOG,SETTINGS)
-handoff_session = $(5) env -u FLOW_SCAN_EN_FREE $(HANDOFF_FLOW_$(2)) WORK_HOME=$(HANDOFF)/work/$(1)/$(2) \
+handoff_session = $(5) env -u FLOW_SCAN_EN_FREE $(call handoff_flow,$(1),$(2)) WORK_HOME=$(HANDOFF)/work/$(1)/$(2) \
     run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/$(3) RUN_LOG_NAME_STEM=$(4) > /dev/null \
     || { tail -20 $(HANDOFF)/work/$(1)/$(2)/logs/asap7/$(2)/base/$(4).log; exit 1; }
 
@@ -68,15 +76,20 @@ endef
 
 # CONSTRAINTS
 # Each mode's constraints as signed off, with the budgets written against the clock ports
-# at the corner's mean register clock arrival.
+# at the corner's mean register clock arrival. A speed grade's own constraints stand in
+# for a mode where it has them.
+HANDOFF_GRADE_fast = fast
+# $(call handoff_mode_sdc,STATE,LEVEL,MODE)
+handoff_mode_sdc = $(firstword $(if $(HANDOFF_GRADE_$(1)),$(wildcard $(ROOT)/constraints/$(2)_$(HANDOFF_GRADE_$(1))_$(3).sdc)) \
+    $(ROOT)/constraints/$(2)_$(3).sdc)
 # $(call handoff_constraints,STATE,LEVEL,MODE,CORNER)
 define handoff_constraints
 $(HANDOFF)/$(1)/$(2)/$(2)_$(3)_$(4).sdc: $(HANDOFF_$(1)_$(2))/6_final.odb $(HANDOFF)/$(1)/$(2)/$(2)_$(4).spef \
-    $(ROOT)/constraints/$(2)_$(3).sdc $(call HANDOFF_MACROS_$(2),$(1),$(4)) \
+    $(call handoff_mode_sdc,$(1),$(2),$(3)) $(call HANDOFF_MACROS_$(2),$(1),$(4)) \
     $(HANDOFF_SCRIPTS)/sdc.tcl $(HANDOFF_SCRIPTS)/libraries.tcl
 	$$(call handoff_session,$(1),$(2),sdc.tcl,sdc_$(3)_$(4),HANDOFF_DB=$$< HANDOFF_SPEF=$$(word 2,$$^) \
 	    HANDOFF_CORNER=$(4) HANDOFF_MACRO_LIBS="$(call HANDOFF_MACROS_$(2),$(1),$(4))" \
-	    HANDOFF_MODE_SDC=$(ROOT)/constraints/$(2)_$(3).sdc HANDOFF_SDC=$$@)
+	    HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(1),$(2),$(3)) HANDOFF_SDC=$$@)
 endef
 
 # LANE VIEWS
@@ -103,10 +116,10 @@ $(HANDOFF)/$(1)/minke_fde/minke_fde.lef: $(HANDOFF_$(1)_minke_fde)/6_final.odb $
 	$$(call handoff_session,$(1),minke_fde,abstract.tcl,abstract,HANDOFF_DB=$$< HANDOFF_LEF=$$@)
 
 $(HANDOFF)/$(1)/minke_fde/minke_fde_%.lib: $(HANDOFF_$(1)_minke_fde)/6_final.odb $(HANDOFF)/$(1)/minke_fde/minke_fde_%.spef \
-    $(HANDOFF)/$(1)/fde_lane/fde_lane_%.lib $(MINKE_FDE_SDC) $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/libraries.tcl
+    $(HANDOFF)/$(1)/fde_lane/fde_lane_%.lib $(call handoff_mode_sdc,$(1),minke_fde,func) $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/libraries.tcl
 	$$(call handoff_session,$(1),minke_fde,timing_model.tcl,timing_model_$$*,HANDOFF_DB=$$< \
 	    HANDOFF_SPEF=$$(word 2,$$^) HANDOFF_CORNER=$$* HANDOFF_MACRO_LIBS="$(call HANDOFF_MACROS_minke_fde,$(1),$$*)" \
-	    HANDOFF_MODE_SDC=$(MINKE_FDE_SDC) HANDOFF_LIBRARY_NAME=minke_fde_$$* HANDOFF_LIB=$$@)
+	    HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(1),minke_fde,func) HANDOFF_LIBRARY_NAME=minke_fde_$$* HANDOFF_LIB=$$@)
 endef
 
 $(foreach state,$(HANDOFF_STATES),\
@@ -126,8 +139,8 @@ handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(1)/$(
 handoff_sums = cd $(HANDOFF)/$(1) && sha256sum $(patsubst $(HANDOFF)/$(1)/%,%,$(call handoff_files,$(1))) > SHA256SUMS \
     && echo "Hand-off of the $(1) design in $(HANDOFF)/$(1):" && ls $(HANDOFF_LEVELS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-eco-views handoff-gated handoff-gated-views
-handoff: handoff-frozen handoff-eco handoff-gated
+.PHONY: handoff handoff-frozen handoff-eco handoff-eco-views handoff-gated handoff-gated-views handoff-fast handoff-fast-views
+handoff: handoff-frozen handoff-eco handoff-gated handoff-fast
 
 handoff-frozen: $(call handoff_files,frozen)
 	$(call handoff_sums,frozen)
@@ -148,3 +161,11 @@ handoff-gated:
 
 handoff-gated-views: $(call handoff_files,gated)
 	$(call handoff_sums,gated)
+
+# The fast levels of release 1.2 likewise, their Liberty views at 1.25 GHz among them.
+handoff-fast:
+	$(if $(HANDOFF_FAST_TARGETS),$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(HANDOFF_FAST_TARGETS))
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff-fast-views
+
+handoff-fast-views: $(call handoff_files,fast)
+	$(call handoff_sums,fast)

@@ -10,8 +10,8 @@ MINKE_FDE_DESIGN ?= $(MINKE_FDE_ROOT)/design.json
 MINKE_FDE_LANE_DESIGN ?= $(MINKE_FDE_ROOT)/designs/fde_lane.json
 MINKE_FDE_FILES ?= $(addprefix $(MINKE_FDE_ROOT)/,$(shell python3 -c "import json; \
     top = json.load(open('$(MINKE_FDE_DESIGN)'))['files']; lane = json.load(open('$(MINKE_FDE_LANE_DESIGN)'))['files']; \
-    print(' '.join(f for f in top if f not in lane or f.endswith('fde_clock_gate.sv')))" 2>/dev/null))
-MINKE_FDE_SDC = $(MINKE_FDE_ROOT)/constraints/minke_fde_func.sdc
+    print(' '.join(f for f in top if f not in lane or f.endswith(('fde_clock_gate.sv', 'fde_reset_stage.sv'))))" 2>/dev/null))
+MINKE_FDE_SDC ?= $(MINKE_FDE_ROOT)/constraints/minke_fde_func.sdc
 MINKE_FDE_SHIFT_SDC = $(MINKE_FDE_ROOT)/constraints/minke_fde_shift.sdc
 
 # BUILD FOLDERS
@@ -21,6 +21,7 @@ TOP_KEYS = $(MINKE_FDE_BUILD)/keys
 TOP_CONFIG = $(MINKE_FDE_ROOT)/flow/minke_fde/config.mk
 TOP_SETTINGS ?= $(TOP_CONFIG)
 TOP_CTS_HOOKS ?=
+TOP_GRT_HOOKS ?=
 TOP_SCRIPTS = $(MINKE_FDE_ROOT)/flow/minke_fde
 
 # LANE VIEWS
@@ -44,6 +45,11 @@ TOP_LIBS = $(foreach vt,$(TOP_VT),\
     $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(LANE_LIB_SLOW)
 TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(LANE_LEF)
+# The flavours that layout may place, which the checks of a placed top read.
+TOP_LAYOUT_VT ?= $(TOP_VT)
+TOP_CHECK_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(TOP_LAYOUT_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(LANE_LEF)
 
 # Flops are plain DFFHQN for the scan swap, as in the lane.
@@ -127,7 +133,7 @@ $(TOP_RESULTS)/6_1_fill.sdc: $(TOP_RESULTS)/6_1_fill.odb ;
 $(eval $(call top_stage,4_1_cts,3_place.odb,$(TOP_RESULTS)/3_place.sdc $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/clock_repair.tcl $(MINKE_FDE_SDC) $(TOP_CTS_HOOKS),CLOCK_TREE REPAIR,do-4_cts,$(TOP_CTS_ARGS)))
 
 # ROUTING
-$(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_RESULTS)/4_cts.sdc,GLOBAL_ROUTE REPAIR))
+$(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_RESULTS)/4_cts.sdc $(TOP_GRT_HOOKS),GLOBAL_ROUTE REPAIR))
 $(eval $(call top_stage,5_2_route,5_1_grt.odb,$(TOP_RESULTS)/5_1_grt.sdc,DETAILED_ROUTE))
 $(eval $(call top_stage,5_3_fillcell,5_2_route.odb,$(TOP_RESULTS)/5_1_grt.sdc,FINISH,do-5_route do-5_route.sdc))
 
@@ -168,7 +174,7 @@ minke_fde-final: $(TOP_RESULTS)/6_final.gds
 # The placed design held to the floorplan and scan targets.
 minke_fde-check: $(TOP_RESULTS)/3_5_place_dp.def
 	python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $< $(addprefix --config ,$(TOP_SETTINGS)) \
-	    --lef $(TOP_LEFS) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
+	    --lef $(TOP_CHECK_LEFS) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
 
 # The check must fail on a top with a mirrored lane turned, a keep-out left open on M7, a
 # pin off the die edge, and no grid over the lanes or under the bumps.

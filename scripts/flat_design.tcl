@@ -53,9 +53,21 @@ foreach lane $lanes {
 # CONSTRAINTS
 # The top's SDC of the mode, with the clocks propagated through the lanes' own trees. The
 # lane's SRAM derates come from the lane's SDC of the same mode, since only the top's is read.
+# FLAT_GRADE names a speed grade whose own constraints stand in for a mode where it has them.
+proc mode_sdc {level mode} {
+    set name $::root/constraints/${level}_$mode.sdc
+    if {[info exists ::env(FLAT_GRADE)]} {
+        set grade $::root/constraints/${level}_$::env(FLAT_GRADE)_$mode.sdc
+        if {[file exists $grade]} {
+            set name $grade
+        }
+    }
+    puts "Constraints of $level in $mode: $name"
+    return $name
+}
 set ::clock_tree_built 1
-read_sdc $root/constraints/minke_fde_$mode.sdc
-set lane_sdc [open $root/constraints/fde_lane_$mode.sdc]
+read_sdc [mode_sdc minke_fde $mode]
+set lane_sdc [open [mode_sdc fde_lane $mode]]
 foreach line [split [read $lane_sdc] \n] {
     if {[string match "set_timing_derate *fakeram7_256x32*" $line]} {
         eval $line
