@@ -107,7 +107,9 @@ clock-skew-fast:
 
 # SCAN SHIFT
 SCAN_FAST_BUILD = $(FAST_ROOT)/build/scan_fast
+# The fast settings name the SLVT fill cells, which the netlists leave out.
 scan_fast = $(MAKE) --no-print-directory -f $(FAST_ROOT)/Makefile $(1) SCAN_BUILD=$(SCAN_FAST_BUILD) \
+    LANE_CONFIG=$(LANE_FAST_CONFIG) TOP_CONFIG=$(TOP_FAST_CONFIG) \
     SCAN_LANE_DB=$(LANE_FAST_RESULTS)/6_final.odb SCAN_TOP_DB=$(TOP_FAST_RESULTS)/6_final.odb \
     LANE_LEF=$(LANE_FAST_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(LANE_FAST_VIEWS)/fde_lane_SS.lib \
     LANE_LIB_FAST=$(LANE_FAST_VIEWS)/fde_lane_FF.lib

@@ -214,7 +214,7 @@ minke_fde-report-final: $(TOP_RESULTS)/6_final.spef
 # PICTURE
 MINKE_FDE_PICTURE ?= $(MINKE_FDE_ROOT)/runs/minke_fde_placed.png
 minke_fde-picture: $(TOP_RESULTS)/3_5_place_dp.def
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_CHECK_LEFS)" \
 	TOP_PICTURE_PNG=$(MINKE_FDE_PICTURE) $(OPENROAD) -no_init -exit \
 	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	    > $(MINKE_FDE_BUILD)/picture.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/picture.log; exit 1; }
@@ -222,7 +222,7 @@ minke_fde-picture: $(TOP_RESULTS)/3_5_place_dp.def
 MINKE_FDE_ROUTED_PICTURE ?= $(MINKE_FDE_ROOT)/runs/minke_fde_routed.png
 .PHONY: minke_fde-picture-routed
 minke_fde-picture-routed: $(TOP_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$< TOP_PICTURE_LEFS="$(TOP_CHECK_LEFS)" \
 	TOP_PICTURE_PNG=$(MINKE_FDE_ROUTED_PICTURE) $(OPENROAD) -no_init -exit \
 	    -threads $(TOOL_THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	    > $(MINKE_FDE_BUILD)/picture_routed.log 2>&1 || { tail -20 $(MINKE_FDE_BUILD)/picture_routed.log; exit 1; }

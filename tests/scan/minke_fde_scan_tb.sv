@@ -8,7 +8,7 @@ module minke_fde_scan_tb;
   localparam int LANE_LENGTH_MIN = 516;
   localparam int LANE_LENGTH_MAX = 545;
   localparam int CLK_LENGTH_MIN = 627;
-  localparam int CLK_LENGTH_MAX = 693;
+  localparam int CLK_LENGTH_MAX = 700;  // the stitch's limit, which the fast top's 1,400 clk flops fill
   localparam int AXI_LENGTH_MIN = 159;
   localparam int AXI_LENGTH_MAX = 175;
 
