@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain through the netlists, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks, which ``make signoff`` runs on every level.
 
@@ -154,7 +154,29 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - none
      - None. The extra reads change only power, which the locked testbench does not judge, and the reading above is by inspection of the RTL, not a proof.
      - mutants, which count both as survivors within the bars
+   * - 29
+     - The plan moved the guard-interval read a cycle earlier, on a predicted bin counter, to recover its stage at 800 ps. Its address (``rx_first_q ? 0 : beat_count``), its enable (``dec_used``, from ``dec_valid_q``, ``dec_first_q`` and ``rx_first_q``) and the reference engine's window (``!block_open && !accept``) all come from the port registers, so a prediction fails in two of the locked runs. In ``+test=gaps`` a block of 100 beats is followed 30 cycles later by a full block with a decision in every beat, and the early read for bins 0 to 3 takes row 100 (bins 400 to 403), so their H' is wrong. In ``+test=axi`` a reference write lands 1 to 12 edges before a block opens, the engine still holds the SRAM while ``rx_first`` is only at the port, and bins 0 to 3 read the engine's row. Deciding from the raw ports does not fit either, because ``dec_valid`` to its gate enable has -1.7 ps at 800 ps with no logic on the path.
+     - serious
+     - The read stays in cycle 2. Its stage, -17.6 ps at 800 ps from ``rd_out[37]`` to ``lane_ref_data[45]`` by release 1.1's slack, is to be recovered with SLVT cells on the saturating adder and, where that falls short, by clocking the guard-interval SRAM's gate up to about 20 ps earlier, which its inputs allow (``addr_in`` keeps +33 ps of setup at 800 ps and +50 ps of hold at FF). The SLVT cells of the repair were enough, so the gate was not moved (``make sram-timing-fast``).
+     - ``+test=gaps`` and ``+test=axi`` of the locked testbench on the fast RTL, and the setup and hold of ``minke_fde_fast`` at SS and FF in its sign-off
+   * - 30
+     - Release 1.1's lane starts at 53.92% of the frozen core against the ceiling of 54.5%, which leaves 45.7 um^2, about 125 scan flops. Synthesis sizes the netlist for the clock that it reads, so a synthesis at 800 ps with the ECO stages' 250 ps of extra margin, or four 32-bit registers duplicated in the RTL for fanout, takes all of that room. In release 1.1 the synthesis settings alone moved the figure by 1.06 points.
+     - moderate
+     - The fast lane is synthesized exactly as release 1.1's lane is, to its 888.9 ps constraints at high effort with the ECO stages' margin, and only the layout times it at 800 ps. A synthesis without that margin came out larger. The floorplan's repair, which sizes the netlist before the first placement, reads the synthesis constraints too, because at 800 ps it added 0.45 points. Fanout is duplicated by the repair after placement, whose cells the starting utilization does not count. Every flop that the RTL adds to the lane counts against the room, the reset register at the pin included.
+     - the floorplan check of ``fde_lane_fast`` (starting utilization), in CI and in ``make signoff``
+   * - 31
+     - Two groups of top paths fail at 800 ps that the plan did not list. The AXI write word into the CEF read-modify-write (``u_axi_regs.aw_addr[13]`` to ``wd_in[103]`` of ``u_cef_ram``) has -3.7 ps, with 17 endpoints within 120 ps, and no change to the guard-interval read reaches it. The ``dec_valid`` port has -3.8 ps to ``dec_valid_q`` and -1.7 ps to its gate enable.
+     - minor
+     - The write's word, data and strobes are captured in ``clk`` registers (``merge_word``, ``merge_data``, ``merge_strb``) at ``start_write``, and the merge a cycle later reads them. The level request holds the AXI side's values until the write is acknowledged, so no port cycle moves. The stage of the fast top that takes back surplus hold buffers covers ``dec_valid`` as well as ``dec_data``.
+     - the setup of ``minke_fde_fast`` at SS in its sign-off, and ``+test=axi`` and the other runs of the locked testbench that write the reference memories, on the fast RTL
+   * - 32
+     - Mutant 13 of the fast levels' mutant analysis survives. It holds ``u_lane0.u_reset_pin.reset_n_out`` at 0 in the term ``!rst_n`` of the enable of ``u_lane0.u_update.u_gate_8`` (``fde_lane_update.sv`` line 68 of the fast copy), so that gate's enable is always high and the data registers of update stage 8 are clocked in every cycle. It acts as the first mutant of row 18 does, now through the lane's own reset register.
+     - none
+     - None. The gate opens in every cycle of a reset in the fast design as well, so the mutant changes only cycles outside a reset without a beat in stage 7, in which stage 8 loads again from what stage 7 still holds. Outside a reset, stage 9 loads stage 8 only with ``beat_valid[8]``, and ``err_sq`` only with ``eligible[8]``, which implies it. Either one means that stage 8 took a beat at the edge before, which the fast design clocks too, so no register that stage 8 feeds loads a different value and no output can differ. In ``shift`` the gate is open in both designs. Only the power changes, which the locked testbench does not judge. This reading is by inspection of the RTL, not a proof, and the locked testbench cannot gain a test for it.
+     - mutants, which count it as a survivor within the bars
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
 
 In the review of release 1.1 the same pass found sound the enable of every SRAM access (lane reads and writes, reference reads, AXI reads and read-modify-writes), the registering of every SRAM output in the cycle after its read, the enable terms of release 1.0 in bank rotation, CEF blocks and the first block after reset, the drop of ``ce_in`` and the gate enable together in a reset, the SRAM clocks in scan shift, the lane's enable setup and read stage, the port budgets and the balancing to the lanes' register arrival, the power arithmetic and window, and the drop at window power.
+
+In the review of release 1.2 the same pass found sound the lane reset registered at its pin with the top's lane branch one stage shorter, which keeps the edge at which the lanes leave reset, the 55/45 split at 800 ps, the crossing paths between ``clk`` and ``axi_clk``, the AXI ports, the lane SRAM read stages, the enables of the SRAM gates in both levels, the clock skew against 40 ps, scan shift, the power window and its reading as an upper bound, the drop at the higher clock, and the fast limits files against release 1.1's.

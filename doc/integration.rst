@@ -227,6 +227,47 @@ The frame holds the workload's CEF block and eight data blocks and none of its s
 
 Both gated levels give SIGNOFF PASS. The gated lane is synthesized at a higher effort than release 1.0's, so that its cells fit the frozen core at the plan's starting utilization. This changes nothing at its boundary.
 
+Release 1.2
+-----------
+
+Release 1.2 is the gated block of release 1.1 closed at 1.25 GHz. It has the outline (256.608 x 205.2 um), ports, pins, pin order, channels and lane placements of release 1.1, and at its ports it behaves as release 1.1 does, cycle for cycle, as the Minke-FDE interface specification describes it. The sign-off of each fast level holds ports, pins, pin order and outline to the ECO'd database of release 1.0. The chip can therefore take it in release 1.1's place, with its clocks at the periods below. Release 1.2 is not yet signed off.
+
+=============  ==========  ==========
+Clock          ``func``    ``shift``
+=============  ==========  ==========
+``clk``        800 ps      10 ns
+``axi_clk``    1600 ps     10 ns
+=============  ==========  ==========
+
+``axi_clk`` must still be divided from the source of ``clk`` and phase-aligned with it at the block's pins, because every crossing path is timed in one ``clk`` period, now 800 ps. The uncertainty stays at 27 ps for setup and 8 ps for hold in both modes. Both levels are built again from synthesis, so their clock insertion delays differ from release 1.1's, and the chip's tree must balance against the Liberty views of release 1.2.
+
+The resets keep their minimum lengths in cycles, 16 ``clk`` cycles for ``rst_n`` and 8 ``axi_clk`` cycles for ``axi_rst_n`` (12.8 ns each at the new periods), and the edges at which each domain is in reset are those given under Clocks and resets. Inside, each lane registers its reset at its pin and takes it one stage earlier from the top's tree, which keeps those edges.
+
+The outside delays of the top's ports belong to the neighbours and do not shrink with the period, so they are those of release 1.1:
+
+==================  ===========  ==================  ==================
+Interface           Clock        ``func``            ``shift``
+==================  ===========  ==================  ==================
+Received spectrum   ``clk``      400 ps in           4.0 ns in
+Decision spectrum   ``clk``      480 ps in           4.0 ns in
+Equalized spectrum  ``clk``      400 ps out          4.0 ns out
+AXI4-Lite           ``axi_clk``  800 ps in and out   4.0 ns in and out
+Core reset          ``clk``      400 ps in           4.0 ns in
+AXI reset           ``axi_clk``  400 ps in           4.0 ns in
+Chains 0 to 17      ``clk``      400 ps in and out   4.0 ns in and out
+Chain 18            ``axi_clk``  400 ps in and out   4.0 ns in and out
+==================  ===========  ==================  ==================
+
+Every minimum delay is 0, and the driver and load are those under Port budgets. The block keeps 88.9 ps less of each ``clk`` period inside than release 1.1, and 177.8 ps less of each ``axi_clk`` period.
+
+Every lane port has 440 ps of outside delay in ``func``, in and out, with a minimum of 0, counted from the mean clock arrival of the lane's registers. That leaves the lane 360 ps, of which 27 ps are uncertainty. In ``shift`` the split stays at 5.5 ns of the 10 ns period. The pin order and the four placements under Lane budgets and placements do not change, and the top's registers at the lane pins are held within 40 ps (5% of 800 ps) of each lane's boundary mean.
+
+The scan chains keep their ports and clocks. Their lengths, polarities and flop order are in the netlist of release 1.2.
+
+The layout of both levels may use SLVT cells, up to the specification's 25% of each level's cells, and flops and clock buffers stay LVT. SLVT cells leak more than LVT cells, so the block's leakage rises with their share. In release 1.2 SLVT is 7.9% of the lane's cells and 13.5% of the top's, and it leaks 0.018 mW a lane and 0.032 mW in the top at TT.
+
+Power is recorded over the frame of the workload at 800 ps, from 20,545 to 22,861 ns, and no goal bounds it. The testbench keeps its block period of 327 cycles, which at 800 ps is 261.6 ns against the modem's 290.9 ns, so the frame figures are an upper bound on the block's power in traffic at 1.25 GHz. They rest on the typical-only SRAM views and are estimates. Over the frame a lane draws 45.34 mW and the block 208.72 mW (``runs/power.rst``). The split of the drop limit and the SRAM figures of the drop analysis do not change, and the two levels' drops add up to 1.028% on ``VDD`` and 1.583% on ``VSS`` at frame power.
+
 Open items
 ----------
 

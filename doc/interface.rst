@@ -6,7 +6,7 @@ Minke-FDE equalizes one spatial stream. A 1024-bin received spectrum arrives as 
 Clocks and edges
 ----------------
 
-``clk`` runs at 1.125 GHz and ``axi_clk`` at half that rate. Every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. Edges below are rising ``clk`` edges, counted as integers, and "sampled at edge t" means the value that a register clocked at t captures. Both resets are synchronous and active low.
+``clk`` runs at 1.125 GHz and ``axi_clk`` at half that rate. The 1.25 GHz grade of release 1.2 runs ``clk`` at 800 ps and ``axi_clk`` at 1600 ps, and everything below holds for it unchanged, since it is counted in edges. Every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. Edges below are rising ``clk`` edges, counted as integers, and "sampled at edge t" means the value that a register clocked at t captures. Both resets are synchronous and active low.
 
 Ports
 -----
@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 888.889 ps
+     - core clock, 888.889 ps (800 ps in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1

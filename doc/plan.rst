@@ -640,3 +640,235 @@ Starting utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 The gated lane's synthesized cells hold the ECO's logic and the five gates, which release 1.0's lane took in by a layout ECO after its start. At the default synthesis effort they fill 54.98% of the frozen core at the first placement, where the floorplan check reads the starting utilization, 0.48 points above the half-point window around 54% set under Lane floorplan. The outline cannot grow without leaving release 1.0's place in the chip. The gated lane is therefore synthesized at high effort, which gives 53.92%. Release 1.0's lane keeps the default effort and its netlist.
+
+Release 1.2: 1.25 GHz speed grade
+---------------------------------
+
+Release 1.2 is a faster grade of the gated block of release 1.1 (commit eeb5b4a). It runs ``clk`` at 800 ps (1.25 GHz) and ``axi_clk`` at 1600 ps (625 MHz), and it keeps release 1.1's ports, pins, pin order, outline, channels and lane placements. Every port sees the same values in the same cycles as in release 1.1, so the fast block takes release 1.1's place in the chip. Release 1.1 uses no SLVT cell. The speed comes from SLVT cells in the repair after placement, from two RTL changes that move no port cycle, and from a repair stage at the top that takes back surplus hold buffers.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+===========  ===================  ===============
+Clock        ``func``             ``shift``
+===========  ===================  ===============
+``clk``      800.0 ps (1.25 GHz)  10 ns (100 MHz)
+``axi_clk``  1600.0 ps (625 MHz)  10 ns (100 MHz)
+===========  ===================  ===============
+
+``axi_clk`` is still divided from the source of ``clk`` and phase-aligned by the chip's clock controller, so every crossing path is timed in one ``clk`` period, 800 ps less the uncertainty. The uncertainty (27 ps setup, 8 ps hold), the 5% derates and the SRAM read derate do not change. The functional constraints of the fast levels (``constraints/fde_lane_fast_func.sdc`` and ``constraints/minke_fde_fast_func.sdc``) differ from release 1.0's only in the clock periods and, in the lane, in the top's share of the boundary. Shift mode uses release 1.0's shift constraints.
+
+The fast design runs the locked testbench of the ECO, in which ``LATENCY`` is 22, so no register stage can be added between ports. Logic may move between the existing stages, and arithmetic may be restructured, as long as every port keeps its values and cycles.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The split of section Lane boundary holds at 800 ps and still counts from the mean clock arrival of the lane's registers.
+
+=========  ===========  ========  ==========================================================================
+Share      888.889 ps   800 ps    Covers
+=========  ===========  ========  ==========================================================================
+top, 55%   488.9 ps     440.0 ps  clock-to-output or setup of the top register, and the wire
+lane, 45%  400.0 ps     360.0 ps  27 ps of uncertainty and 333 ps from pin to register or register to pin
+=========  ===========  ========  ==========================================================================
+
+The lane's constraints set 440.0 ps of outside delay on every data port, in and out, with a minimum of 0. In ``shift`` the split stays at 5.5 ns of the 10 ns period.
+
+Lane reset at the pin
+~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the lane's ``rst_n`` pin drives the reset term of every clock gate's enable without a register between them. A gate sits above its branch of the clock tree, so its clock leads the mean arrival of the lane's registers by about 182 ps, and it samples its enable about 65 ps before its own clock edge. The path from the pin to a gate enable therefore has the lane's share less the lead, the gate's setup and the uncertainty:
+
+- At 888.9 ps it has 400 - 182 - 65 - 27 = 126 ps, of which release 1.0's lane used 116 ps.
+- At 800 ps it has 360 - 182 - 65 - 27 = 86 ps, which is 30 ps short.
+
+The fast lane registers ``rst_n`` at its pin (``u_reset_pin``, a ``fde_reset_stage``), and every reset term inside the lane takes that register's output. The pin then needs one register's setup within the lane's 360 ps, like every other lane input, and the path from the register to the gate enables has a whole period, 800 - 182 - 65 - 27 = 526 ps less the register's clock-to-output.
+
+The register delays the lane's reset by a cycle, so the top's lane branch is one stage shorter. The lanes take the third stage of the core reset tree (``core_stage3_rst_n``) and register it at their pins as their fourth, where release 1.1's lanes took a leaf of the fourth stage. The lanes and the top's port valids therefore still leave reset on the same edge (the Minke-FDE design review, row 10), and the reset edges and minimum lengths of the interface specification do not change.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The outside delays belong to the neighbours and do not scale with the block's clock, so the fast top keeps the specification's figures. Every ``clk`` port then keeps 88.9 ps less inside than at 888.9 ps, and every ``axi_clk`` port 177.8 ps less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Left inside at 888.9 ps
+     - Left inside at 800 ps
+   * - Received spectrum
+     - ``clk``
+     - 400 ps in
+     - 461.9 ps
+     - 373.0 ps
+   * - Decision spectrum
+     - ``clk``
+     - 480 ps in
+     - 381.9 ps
+     - 293.0 ps
+   * - Equalized spectrum
+     - ``clk``
+     - 400 ps out
+     - 461.9 ps
+     - 373.0 ps
+   * - AXI4-Lite
+     - ``axi_clk``
+     - 800 ps in and out
+     - 950.8 ps
+     - 773.0 ps
+   * - Core reset
+     - ``clk``
+     - 400 ps in
+     - 461.9 ps
+     - 373.0 ps
+   * - AXI reset
+     - ``axi_clk``
+     - 400 ps in
+     - 1350.8 ps
+     - 1173.0 ps
+   * - Every port in ``shift``
+     - both
+     - 4.0 ns in and out
+     - 5.973 ns
+     - 5.973 ns
+
+As under Port budgets, the figure left inside is the period less the outside delay and the uncertainty. The ``dec_*`` paths, with the largest outside delay, keep the least, 293 ps for the input buffer, the wire from the south edge and the port register's setup.
+
+RTL changes
+~~~~~~~~~~~
+
+The fast RTL is the gated RTL with ``fast/rtl.patch`` applied to a copy.
+
+=================  ==============================================================================================
+Module             Change
+=================  ==============================================================================================
+``fde_lane``       ``rst_n`` registered at the pin in ``u_reset_pin``, and every reset term on its output
+``minke_fde``      the lanes take ``core_stage3_rst_n``, and the leaf stage of the core reset tree drops from eight outputs to four
+``fde_bin_dist``   the reference engine captures the AXI write's word, data and strobes in ``merge_word``, ``merge_data`` and ``merge_strb`` at ``start_write``, and the merge a cycle later uses them
+``fde_nvar_est``   the state update multiplies the mean by INV_POW a nibble at a time (``product``), and the stage after adds the four products where it added two
+=================  ==============================================================================================
+
+In release 1.1 the merge of a 32-bit AXI write into its 128-bit reference word starts at the AXI side's registers. The path from those registers through the merge into the CEF memory's ``wd_in`` therefore crosses from ``axi_clk`` to ``clk`` and has one ``clk`` period. The fast top takes the write's word, data and strobes into ``clk`` registers as the write starts, and the merge, its row and its memory select in the next cycle read those registers. The level request holds the AXI side's values until the write is acknowledged, so the copies equal them for the whole write and no port cycle moves. The change adds 48 flops to the top.
+
+The noise estimator's state update multiplied the block's mean by the high and the low byte of INV_POW in one stage and added the two products in the next. At 800 ps the 16 x 8 multiplies missed by up to 18 ps at SS in one build of the top. The fast RTL forms four 16 x 4 products in that stage and adds them in the next, rounding the low byte's product down before the last add exactly as before, so ``inst`` carries the same value in the same cycle. The change adds 16 flops to the top.
+
+The guard-interval read stays in cycle 2. Its address, its enable and the reference engine's window depend on ``rx_first``, ``dec_valid`` and whether a block is open, which are known only from the port registers. A read a cycle earlier on a predicted bin counter takes the wrong row after a short block, and the engine's row after a reference write just before ``rx_first`` (design review, row 29). The stage was to be recovered in the layout instead, with SLVT cells on the saturating adder and, where that fell short, the guard-interval SRAM's gate clocked up to about 20 ps earlier. The SLVT cells of the repair were enough (the SRAM stages of the fast top in the run record), so the gate stays where release 1.1's hook puts it.
+
+No register is duplicated for fanout in the RTL. The repair after placement does that, for the reason given under Starting utilization below.
+
+Hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF does not change with the period, but the setup room of the port paths does. The top's hold repair at global route overshoots on the ``dec_data`` paths (run record Gated lane and top, release 1.1), and at 800 ps the overshoot can exceed the setup that those paths keep. The fast top's global route therefore ends with a take-back step. In the logic between each received or decision port and its registers, it removes a hold buffer where the paths through it have under 40 ps of setup and keep at least 10 ps of hold in the flow's constraints without it. The flow gives port registers 10 ps more hold uncertainty than sign-off, so that aim is 20 ps at sign-off. The step takes one buffer from a port's logic a round, on fresh timing, until none qualifies, and prints each buffer that it takes with its slacks.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps its frozen outline, and its starting utilization must stay at 54% within half a point.
+
+======================  ============  ===============================================
+Quantity                Value         Derivation
+======================  ============  ===============================================
+Core                    7,887.2 um^2  frozen lane outline
+One point               78.9 um^2     7,887.2 / 100
+Ceiling                 54.5%         54% and half a point
+Release 1.1's lane      53.92%        at its first placement
+Room                    45.7 um^2     (54.5 - 53.92) x 78.87
+Room in scan flops      about 125     ``SDFHx1`` at 1.35 x 0.27 = 0.3645 um^2
+======================  ============  ===============================================
+
+Synthesis sizes the netlist for the clock that it reads, and in release 1.1 the synthesis settings alone moved the figure by 1.06 points. The fast lane is therefore synthesized exactly as release 1.1's lane is, to the 888.9 ps constraints (``constraints/fde_lane_func.sdc``) at high effort, with the ECO stages' synthesis margin kept, since the lane came out larger without it. The floorplan's repair, which sizes the netlist before the first placement, also reads the synthesis constraints, and the 800 ps constraints take over once the floorplan is built. The starting utilization counts the synthesized cells, so the cells that the repair adds after placement do not count against it, and fanout is duplicated there. Every flop that the RTL adds to the lane counts against the room, the reset register at the pin included.
+
+The top has no utilization target and is synthesized to its 800 ps constraints.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The fast settings of both levels offer SLVT cells to the repair (``ASAP7_USE_VT`` set to LVT, RVT and SLVT). Synthesis keeps LVT and RVT. LVT stays first in the list, so flops and clock buffers remain LVT. The repair swaps cells to SLVT on every path that is short when it runs, and many of those paths have slack to spare once the lane is routed. After global route the fast lane therefore puts every SLVT cell back to its LVT twin, most slack first, wherever the setup slack through it and the lane's worst slack stay above 25 ps in the flow's estimate. The twins share the footprint and pins, so no wire moves. Clock tree cells are left alone.
+
+The specification's limit is at most 25% SLVT cells at each level. The share is counted on the final netlist of each level, over the standard cells of its final DEF without fill, taps and decaps, by the SLVT check of ``scripts/check_targets.py``. The top's DEF holds the lanes as macros, so each lane's cells count in the lane's own figure. SLVT cells leak more than LVT cells, and that leakage is part of the measured power.
+
+Clock skew
+~~~~~~~~~~
+
+The window of section Clock skew between the levels is 5% of the period, which is 40.0 ps at 800 ps. At its edge the top keeps 440.0 - 40.0 = 400.0 ps for its clock-to-output and wire on a path into a lane. On the hold side the flops' derated clock-to-output of 48.4 ps at SS covers the window, and 25.5 ps at FF covers about two thirds of it. Hold across the boundary at FF therefore still rests on the hold margin of the repair and on flat timing.
+
+Power window
+~~~~~~~~~~~~
+
+The locked testbench runs the same cycles at 800 ps, so every instant of the workload is 800 / 888.889 = 0.9 times release 1.1's. The frame, a CEF block and eight data blocks, lies from the first received CEF beat at 20,546.0 ns to the last equalized beat at 22,860.4 ns, the same 2,893 cycles. The fast limits files take the window from 20,545.0 to 22,861.0 ns and set no goal on power, so power is recorded and not bounded.
+
+A block of the modem is 1024 samples at 3.52 Gsps, 290.9 ns, which is 327 cycles at 1.125 GHz and 363.6 cycles at 1.25 GHz. The testbench keeps its block period of 327 cycles, 261.6 ns at 800 ps, so in the frame the blocks come about 11% more often than the modem sends them (363.6 / 327 = 1.11). Each block does the same work in less time, and the frame power at 1.25 GHz is therefore an upper bound on the block's power in traffic.
+
+Release 1.1 draws 42.42 mW a lane and 196.0 mW for the block over its frame, of which 20 mW a lane and 98 mW for the block are the fixed SRAM figures. If the rest scales with the clock, by 888.889 / 800 = 1.111, a lane draws about 20 + 1.111 x 22.4 = 45 mW and the block about 98 + 1.111 x 98.0 = 207 mW. The drop rises by at most the same factor, from release 1.1's summed 1.016% on ``VDD`` and 1.481% on ``VSS`` at frame power to about 1.13% and 1.65%, against 3%. The split of the drop limit (lane 0.5%, top 2.5%) does not change. These figures rest on the typical-only SRAM views and are estimates.
+
+Building beside release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 stay as they are and remain buildable. ``make fast-rtl`` writes the fast RTL to ``build/fast/rtl`` by applying ``fast/rtl.patch`` to a copy of the gated RTL under ``build/gated``, and writes it again when the digest of the gated copy or of the patch changes. The testbench is the ECO'd testbench, as for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - Level
+     - ``fde_lane_fast``
+     - ``minke_fde_fast``
+   * - Design description
+     - ``fast/fde_lane.json``
+     - ``fast/design.json``
+   * - Sign-off configuration
+     - ``signoff/fde_lane_fast.toml``
+     - ``signoff/minke_fde_fast.toml``, with the bump map
+   * - Limits
+     - ``signoff/fde_lane_fast.limits.toml``
+     - ``signoff/minke_fde_fast.limits.toml``
+   * - Functional constraints
+     - ``constraints/fde_lane_fast_func.sdc``
+     - ``constraints/minke_fde_fast_func.sdc``
+   * - Layout settings, besides release 1.1's
+     - ``flow/fde_lane_fast/config.mk``
+     - ``flow/minke_fde_fast/config.mk``
+   * - Build folder
+     - ``build/fde_lane_fast``
+     - ``build/minke_fde_fast``
+   * - [frozen] start
+     - ECO'd lane, ``build/fde_lane_eco``
+     - ECO'd top, ``build/minke_fde_eco``
+
+The limits files are release 1.1's with the clock periods above, the window above and no power goal. Both levels are built from synthesis with release 1.1's scripts, settings and clock-tree hooks, and the fast top reads the fast lane's views and GDS. The [frozen] table of each configuration starts from the level's ECO'd database of release 1.0 and keeps ports, pins, pin order and outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``make fast-function``
+     - lock, design, bench, coverage and mutants of ``minke_fde_fast``, with every bench run at 800 ps
+   * - ``make fde_lane_fast-place``, ``-cts``, ``-grt``, ``-final``
+     - the lane's flow to each stage, with ``-report``, ``-check`` and ``-picture-routed`` as for release 1.0
+   * - ``make minke_fde_fast-place``, ``-cts``, ``-grt``, ``-final``
+     - the top's flow, likewise
+   * - ``make signoff-fde_lane_fast``, ``signoff-minke_fde_fast``
+     - each fast level's whole sign-off run, in ``build/signoff``
+   * - ``make sram-clocks-fast``, ``sram-timing-fast``
+     - the SRAM clock gating check and the SRAM stages of both fast levels
+   * - ``make scan-shift-lane-fast``, ``scan-shift-top-fast``, ``xprop-fast``
+     - scan shift through every chain and the four-state reset check
+   * - ``make flat-timing-fast``, ``clock-skew-fast``, ``targets-fast``
+     - flat timing, clock skew and insertion, SLVT share and summed drop, on both fast sign-off runs
+   * - ``make early-fast``, ``handoff-fast``
+     - the early sign-off of both fast levels in CI, and their hand-off views
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The interface specification, the model and the testbench are those of the ECO.
+- Outline, pins, pin order, channels and lane placements are release 1.0's.
+- Latency stays at 22 cycles and throughput at four bins a cycle.
+- The timing targets, the uncertainty, the SLVT limit, the split of the drop limit and the minimum reset lengths do not change.

@@ -1,5 +1,5 @@
-Power, release 1.0 against release 1.1
-=======================================
+Power by release
+================
 
 Release 1.1 clocks every SRAM through its own gate, enabled by the memory's chip enable. We compare it with release 1.0's ECO'd design over two spans of the workload run (``+test=workload``): the whole run of 25,582 ns, which is mostly resets, register set-up and reference loading over AXI, and the frame from 22,828 to 25,401 ns (a CEF block and eight data blocks), which the gated levels' limits name as the power window. Every figure is sign-off's power check at TT on the typical-only SRAM views, so all of them are estimates.
 
@@ -73,6 +73,60 @@ both levels    0.896 / 1.322%     1.016 / 1.481%
 =============  =================  =================
 
 Both levels added stay within 3% on each rail (``make targets-gated``), the lane within its 0.5% and the top within its 2.5%. The plan estimated 1.52% on VSS for the two levels at window power.
+
+Release 1.2 at 800 ps
+---------------------
+
+The fast levels' own sign-off runs give their power over the frame at 800 ps, from 20,545 to 22,861 ns, the same 2,893 cycles as release 1.1's frame. Every figure is sign-off's power check at TT on the typical-only SRAM views, so all of them are estimates. The testbench keeps its block period of 327 cycles, which at 800 ps comes 11% more often than the modem's blocks, so these figures are an upper bound on the block's power in traffic at 1.25 GHz. ``scripts/power_table.py`` writes the tables from the runs' reports, instance tables and activity. Leakage is part of each group above it, and its SLVT part is the leakage of the cells whose names end in ``_SL``.
+
+=============================  ==========  ==========
+Lane (mW)                      1.1 frame   1.2 frame
+=============================  ==========  ==========
+clock tree                     1.59        2.07
+registers                      4.12        4.60
+logic                          6.38        7.27
+macros                         30.32       31.40
+total                          42.42       45.34
+leakage, in the groups above   0.656       0.672
+of it, SLVT cells              0.000       0.018
+=============================  ==========  ==========
+
+=============================  ==========  ==========
+Top (mW)                       1.1 frame   1.2 frame
+=============================  ==========  ==========
+clock tree                     1.21        1.33
+registers                      2.01        2.41
+logic                          2.57        2.76
+macros                         190.23      202.21
+total                          196.03      208.72
+top's own part                 26.35       27.36
+leakage, in the groups above   0.264       0.293
+of it, SLVT cells              0.000       0.032
+=============================  ==========  ==========
+
+=========================  ====================  ====================
+SRAM                       1.1 frame             1.2 frame
+=========================  ====================  ====================
+``g_estimate[0]``          0.796, 0.796, 6.54    0.796, 0.796, 6.81
+``g_estimate[1]``          0.796, 0.796, 6.55    0.796, 0.796, 6.82
+``g_received[0]``          0.531, 0.531, 5.74    0.531, 0.531, 5.92
+``g_received[1]``          0.531, 0.531, 5.74    0.531, 0.531, 5.92
+``g_received[2]``          0.531, 0.531, 5.76    0.531, 0.531, 5.93
+``u_cef_ram``              0.088, 0.088, 9.41    0.088, 0.088, 9.45
+``u_gi_ram``               0.619, 0.619, 11.14   0.619, 0.619, 11.39
+=========================  ====================  ====================
+
+The lane's power above the fixed 20 mW of its SRAMs rises from 22.42 to 25.34 mW, 13% against the 11% of the clock alone. The registers rise with the clock, while the clock tree takes 0.30 mW and the logic 0.18 mW more than the clock alone would give. The SLVT cells, 7.9% of the lane's cells, leak 0.018 mW. The block reads 208.72 mW, against the plan's estimate of about 207 mW, and the top's own part 27.36 mW. The SRAMs keep their enabled shares, so the gating of release 1.1 carries over unchanged.
+
+=============  =================  =================
+Level          1.1 VDD / VSS      1.2 VDD / VSS
+=============  =================  =================
+lane           0.230 / 0.158%     0.188 / 0.170%
+top            0.786 / 1.323%     0.841 / 1.413%
+both levels    1.016 / 1.481%     1.028 / 1.583%
+=============  =================  =================
+
+Both levels added stay within 3% on each rail (``make targets-fast``), the lane within its 0.5% and the top within its 2.5%. The plan estimated about 1.65% on VSS for the two levels.
 
 Not measured
 ------------

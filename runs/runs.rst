@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Figures are func mode at SS (setup) and FF
-(hold), 888.9 ps. Placement figures use ideal clocks and estimated parasitics; every
+(hold), at 888.9 ps, and at 800 ps for the fast levels. Placement figures use ideal clocks and estimated parasitics; every
 figure that rests on the typical-only SRAM views is an estimate. Routed and sign-off
 rows are sign-off's figures unless marked (flow), and their area is the standard cells'.
 DRC counts the markers of the rules that sign-off judges; the 794 and 889 of the top's
@@ -38,4 +38,11 @@ clean make signoff 3, commit 7a9b3ef       signoff    +17.0     0         +13.7 
 fde_lane_gated, synthesis at high effort   signoff    +5.2      0         +7.8      0         0      2,713.6       fde_lane_gated.rst
 fde_lane_gated, repair margins             signoff    +9.9      0         +9.4      0         0      2,750.0       fde_lane_gated.rst
 minke_fde_gated, on the lane of run 5      signoff    +63.1     0         +13.2     0         0      1,611.4       fde_lane_gated.rst
+fde_lane_fast, 800 ps from the floorplan   signoff    +37.3     0         +17.2     0         0      2,776.8       fde_lane_fast.rst
+fde_lane_fast, no ECO synthesis margin     signoff    +28.8     0         +15.1     n/a       n/a    n/a           fde_lane_fast.rst
+fde_lane_fast, Vt recovery                 signoff    +27.3     0         +16.9     0         0      2,775.7       fde_lane_fast.rst
+minke_fde_fast, take-back on buffers       signoff    -2.0      -2.0      +14.7     0         0      1,630.2       fde_lane_fast.rst
+minke_fde_fast, take-back on port logic    signoff    -17.8     -48.6     +12.6     n/a       n/a    n/a           fde_lane_fast.rst
+minke_fde_fast, nibble products            signoff    +2.6      0         +14.3     0         0      1,694.4       fde_lane_fast.rst
+minke_fde_fast, take-back hold aim 0 ps    signoff    +16.1     0         +14.3     0         0      1,690.4       fde_lane_fast.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

@@ -28,6 +28,20 @@ fde_lane_eco,synth_cells,17512
 fde_lane_eco,timed_endpoints,9184
 fde_lane_eco,unmoved_share,0.99908
 fde_lane_eco,wire_length_um,96846.1
+fde_lane_fast,bench_bins_per_cycle,4
+fde_lane_fast,bench_latency_cycles,22
+fde_lane_fast,cell_area_um2,2775.7
+fde_lane_fast,core_area_um2,7887.2
+fde_lane_fast,die_area_um2,8066.82
+fde_lane_fast,excepted_endpoints,0
+fde_lane_fast,exceptions,2
+fde_lane_fast,hold_slack_ns,0.016892
+fde_lane_fast,period_ns,0.8
+fde_lane_fast,power_mw,45.3449
+fde_lane_fast,setup_slack_ns,0.027331
+fde_lane_fast,synth_cells,16937
+fde_lane_fast,timed_endpoints,9198
+fde_lane_fast,wire_length_um,94546.8
 fde_lane_gated,bench_bins_per_cycle,4
 fde_lane_gated,bench_latency_cycles,22
 fde_lane_gated,cell_area_um2,2750.01
@@ -72,6 +86,21 @@ minke_fde_eco,setup_slack_ns,0.062918
 minke_fde_eco,synth_cells,5919
 minke_fde_eco,timed_endpoints,7602
 minke_fde_eco,wire_length_um,207641
+minke_fde_fast,bench_bins_per_cycle,4
+minke_fde_fast,bench_latency_cycles,22
+minke_fde_fast,cell_area_um2,1690.45
+minke_fde_fast,core_area_um2,52656
+minke_fde_fast,die_area_um2,52656
+minke_fde_fast,excepted_endpoints,0
+minke_fde_fast,exceptions,2
+minke_fde_fast,hold_slack_ns,0.01434
+minke_fde_fast,lane_load_mw,46.0535
+minke_fde_fast,period_ns,0.8
+minke_fde_fast,power_mw,208.719
+minke_fde_fast,setup_slack_ns,0.016103
+minke_fde_fast,synth_cells,6265
+minke_fde_fast,timed_endpoints,7926
+minke_fde_fast,wire_length_um,205578
 minke_fde_gated,bench_bins_per_cycle,4
 minke_fde_gated,bench_latency_cycles,22
 minke_fde_gated,cell_area_um2,1611.43

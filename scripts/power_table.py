@@ -10,6 +10,8 @@ from pathlib import Path
 
 GROUPS = [("clock_power_mw", "clock tree"), ("sequential_power_mw", "registers"),
           ("combinational_power_mw", "logic"), ("macro_power_mw", "macros"), ("power_mw", "total")]
+# Leakage is a part of every group above, and the SLVT cells' leakage a part of it.
+LEAKAGE = [("leakage_power_mw", "leakage, in the groups above"), ("slvt_leakage_mw", "of it, SLVT cells")]
 
 
 def read_activity(path):
@@ -34,7 +36,7 @@ def main():
         folder = Path(folder)
         report = json.loads((folder / "report.json").read_text())
         figures = report["figures"]
-        missing = [key for key, _ in GROUPS if key not in figures]
+        missing = [key for key, _ in GROUPS + LEAKAGE[:1] if key not in figures]
         if missing:
             print(f"FAIL {label}: no {', '.join(missing)} in {folder}/report.json")
             return 1
@@ -43,10 +45,15 @@ def main():
             print(f"FAIL {label}: no activity of {args.clock} in {folder}/activity/activity.tcl")
             return 1
         macros = {}
+        leakage = {"all": 0.0, "slvt": 0.0}
         with open(folder / "power" / "instances.tsv") as table:
             for row in csv.DictReader(table, delimiter="\t"):
                 if row["cell"].startswith("fakeram"):
                     macros[row["instance"]] = float(row["total_w"]) * 1000.0
+                leakage["all"] += float(row["leakage_w"]) * 1000.0
+                if row["cell"].endswith("_ASAP7_75t_SL"):
+                    leakage["slvt"] += float(row["leakage_w"]) * 1000.0
+        figures = dict(figures, slvt_leakage_mw=leakage["slvt"])
         if not macros:
             print(f"FAIL {label}: no SRAM macro in {folder}/power/instances.tsv")
             return 1
@@ -57,10 +64,10 @@ def main():
     print("   * - Group (mW)")
     for label, *_ in runs:
         print(f"     - {label}")
-    for key, name in GROUPS:
+    for key, name in GROUPS + LEAKAGE:
         print(f"   * - {name}")
         for _, figures, _, _ in runs:
-            print(f"     - {figures[key]:.2f}")
+            print(f"     - {figures[key]:.3f}" if key in dict(LEAKAGE) else f"     - {figures[key]:.2f}")
     print()
     print(".. list-table::")
     print("   :header-rows: 1\n")
