@@ -230,7 +230,7 @@ Both gated levels give SIGNOFF PASS. The gated lane is synthesized at a higher e
 Release 1.2
 -----------
 
-Release 1.2 is the gated block of release 1.1 closed at 1.25 GHz. It has the outline (256.608 x 205.2 um), ports, pins, pin order, channels and lane placements of release 1.1, and at its ports it behaves as release 1.1 does, cycle for cycle, as the Minke-FDE interface specification describes it. The sign-off of each fast level holds ports, pins, pin order and outline to the ECO'd database of release 1.0. The chip can therefore take it in release 1.1's place, with its clocks at the periods below. Release 1.2 is not yet signed off.
+Release 1.2 is the gated block of release 1.1 closed at 1.25 GHz. It has the outline (256.608 x 205.2 um), ports, pins, pin order, channels and lane placements of release 1.1, and at its ports it behaves as release 1.1 does, cycle for cycle, as the Minke-FDE interface specification describes it. The sign-off of each fast level holds ports, pins, pin order and outline to the ECO'd database of release 1.0. The chip can therefore take it in release 1.1's place, with its clocks at the periods below. Both fast levels give SIGNOFF PASS, at +27.3 ps of setup in the lane and +16.1 ps in the top at SS, in the clean ``make signoff`` of release 1.2 (``runs/signoff_clean.rst``, run 5).
 
 =============  ==========  ==========
 Clock          ``func``    ``shift``

@@ -45,4 +45,5 @@ minke_fde_fast, take-back on buffers       signoff    -2.0      -2.0      +14.7 
 minke_fde_fast, take-back on port logic    signoff    -17.8     -48.6     +12.6     n/a       n/a    n/a           fde_lane_fast.rst
 minke_fde_fast, nibble products            signoff    +2.6      0         +14.3     0         0      1,694.4       fde_lane_fast.rst
 minke_fde_fast, take-back hold aim 0 ps    signoff    +16.1     0         +14.3     0         0      1,690.4       fde_lane_fast.rst
+clean make signoff 5, commit 3822c57       signoff    +27.3     0         +16.9     0         0      2,775.7       signoff_clean.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

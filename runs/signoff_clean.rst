@@ -119,3 +119,50 @@ Placed cells                 19,253          12,749
 ===========================  ==============  ===============
 
 The own checks of the gated levels in the same run: the SRAM clock check at both levels and its failing case, both floorplan checks, scan shift through all 19 chains, the four-state reset check on the gated RTL, flat timing, clock skew (at SS from -1.7 to +23.2 ps, at FF from -4.6 to +9.9 ps against 44.4 ps), the SLVT share (0% at both levels) and the summed drop. ``make handoff-gated`` built the gated levels' views on the working build of the same design.
+
+Release 1.2
+-----------
+
+``make signoff`` now also builds the fast levels of release 1.2 from synthesis after the gated ones, and runs the sign-off command and the own checks on them. We ran it once from a fresh clone at the release commit with ``build/`` linked to an empty folder under /var/cache. CI passed beside it from another fresh clone at the same commit, with an empty HOME, on seven other cores, in 17 min 6 s.
+
+=======  ==========  ========  ===============================================================
+Run      Commit      Time      Result
+=======  ==========  ========  ===============================================================
+5        3822c57     73:48     SIGNOFF PASS at all eight configurations, every own check passed
+=======  ==========  ========  ===============================================================
+
+Run 5
+~~~~~
+
+The lock check reads N/A in the clone, which has no lock folder beside it, and passes on all eight configurations in the working checkout. ``signoff/pending`` is empty. Every sign-off figure of the eight configurations equals that of the working build from which ``runs/signoff.csv`` was recorded, and the flat timing, clock skew and drop of releases 1.0 and 1.1 equal those of run 4. The fast levels' Vt recovery and hold take-back printed the same lines as in the working build (``runs/minke_fde_fast_takeback.txt`` lists every buffer that the take-back removed). The lines below are from its log (``runs/signoff_clean_5.txt`` holds them in order):
+
+.. code-block:: text
+
+   Vt recovery: 2932 of 4488 SLVT cells back to LVT, SLVT 1556 of 19593 cells (7.9%) from 4488 (22.9%), worst setup 25.0 ps from 27.2 ps
+   SIGNOFF PASS fde_lane_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   Hold take-back: 118 hold buffers removed on 181 ports, 1555.2 ps of early delay, in 2 rounds
+   SIGNOFF PASS minke_fde_fast: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS utilization: 54.15% of 7887.2 um2, target 54.0 within 0.5 points
+   FLAT func SS setup 9.4 ps hold 29.2 ps PASS
+   FLAT func FF setup 151.5 ps hold 14.3 ps PASS
+   CLOCK SKEW PASS
+   PASS slvt:fde_lane 7.9% of 19593 cells (1556 SLVT, at most 25%)
+   PASS slvt:minke_fde 13.5% of 13231 cells (1789 SLVT, at most 25%)
+   PASS drop:VDD 1.028% over 2 levels (at most 3%)
+   PASS drop:VSS 1.583% over 2 levels (at most 3%)
+   make signoff: every level and every own check passed
+
+===========================  ==============  ===============
+Figure                       fde_lane_fast   minke_fde_fast
+===========================  ==============  ===============
+Setup, func, SS (ps)         +27.3           +16.1
+Setup, shift, SS (ns)        +4.21           +5.38
+Hold, worst corner (ps)      +16.9 (FF)      +14.3 (FF)
+Static drop VDD / VSS        0.188 / 0.170%  0.841 / 1.413%
+Power over the frame (mW)    45.34           208.72
+SLVT share                   7.9%            13.5%
+Synthesized cells            16,937          6,265
+Placed cells                 19,593          13,231
+===========================  ==============  ===============
+
+The own checks of the fast levels in the same run: the SRAM clock check at both levels, both floorplan checks, scan shift through all 19 chains, the four-state reset check on the fast RTL, flat timing in both modes at SS and FF, clock skew at the lane boundary within 40 ps (SS -18.1 to +8.7 ps, FF -10.3 to +20.3 ps), the SLVT share and the summed drop. ``make handoff-fast-views`` then built the fast levels' 30 views, Liberty at 1.25 GHz among them, with their checksum list, in 40 s on this run's build.
