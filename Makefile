@@ -63,7 +63,7 @@ ci-folders:
 	mkdir -p $(MINKE_FDE_BUILD)
 
 test: ci
-ci: model-test xprop xprop-case function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast fde_lane-check fde_lane-check-case fde_lane_fast-check ci-folders minke_fde-check-case
+ci: model-test xprop xprop-case function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.
@@ -119,15 +119,19 @@ flat-timing:
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each, then the
 # project's own checks, first on the frozen design, then on the ECO'd one, then on the
-# gated one of release 1.1 and last on the fast grade of release 1.2. Each step runs
-# whatever failed before it, and the target fails at the end if any did.
+# gated one of release 1.1, the fast grade of release 1.2 and last on release 1.3, the
+# fast grade with spare cells. Each step runs whatever failed before it, and the target
+# fails at the end if any did.
 SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-top xprop flat-timing clock-skew targets \
     eco-rtl eco-deepfade-frozen fde_lane-eco-equivalence fde_lane-eco-equivalence-case signoff-fde_lane_eco signoff-minke_fde_eco scan-shift-lane-eco scan-shift-top-eco \
     xprop-eco flat-timing-eco clock-skew-eco targets-eco \
     gated-rtl signoff-fde_lane_gated signoff-minke_fde_gated sram-clocks-gated sram-clocks-gated-case fde_lane_gated-check \
     minke_fde_gated-check scan-shift-lane-gated scan-shift-top-gated xprop-gated flat-timing-gated clock-skew-gated targets-gated \
     fast-rtl signoff-fde_lane_fast signoff-minke_fde_fast sram-clocks-fast fde_lane_fast-check minke_fde_fast-check \
-    scan-shift-lane-fast scan-shift-top-fast xprop-fast flat-timing-fast clock-skew-fast targets-fast
+    scan-shift-lane-fast scan-shift-top-fast xprop-fast flat-timing-fast clock-skew-fast targets-fast \
+    signoff-fde_lane_spares signoff-minke_fde_spares spares-check spares-check-case sram-clocks-spares \
+    fde_lane_spares-check minke_fde_spares-check scan-shift-lane-spares scan-shift-top-spares xprop-spares \
+    flat-timing-spares clock-skew-spares targets-spares
 .PHONY: signoff signoff-fde_lane signoff-minke_fde
 signoff-fde_lane: fde_lane-final
 	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --out $(BUILD)/signoff/fde_lane
@@ -157,3 +161,4 @@ include $(ROOT)/flow/eco.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/gated.mk
 include $(ROOT)/flow/fast.mk
+include $(ROOT)/flow/spares.mk

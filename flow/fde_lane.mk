@@ -19,6 +19,7 @@ LANE_KEYS = $(FDE_LANE_BUILD)/keys
 LANE_CONFIG = $(FDE_LANE_ROOT)/flow/fde_lane/config.mk
 LANE_SETTINGS ?= $(LANE_CONFIG)
 LANE_FLOORPLAN_HOOKS ?=
+LANE_RESIZE_HOOKS ?=
 LANE_CTS_HOOKS ?=
 LANE_GRT_HOOKS ?=
 LANE_SCRIPTS = $(FDE_LANE_ROOT)/flow/fde_lane
@@ -119,7 +120,7 @@ $(LANE_RESULTS)/6_1_fill.sdc: $(LANE_RESULTS)/6_1_fill.odb ;
 $(eval $(call lane_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,2_floorplan.sdc,$(LANE_SCRIPTS)/first_placement.tcl $(LANE_SCRIPTS)/scan_stitch.tcl $(LANE_SCRIPTS)/eco_room.tcl,PLACEMENT))
 $(eval $(call lane_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,2_floorplan.sdc,,PINS))
 $(eval $(call lane_stage,3_3_place_gp,3_2_place_iop.odb,2_floorplan.sdc,,PLACEMENT))
-$(eval $(call lane_stage,3_4_place_resized,3_3_place_gp.odb,2_floorplan.sdc,,PLACEMENT))
+$(eval $(call lane_stage,3_4_place_resized,3_3_place_gp.odb,2_floorplan.sdc,$(LANE_RESIZE_HOOKS),PLACEMENT SPARES))
 $(eval $(call lane_stage,3_5_place_dp,3_4_place_resized.odb,2_floorplan.sdc,,PLACEMENT,do-3_place do-3_place.sdc))
 
 # CLOCK TREE

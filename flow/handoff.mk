@@ -2,7 +2,7 @@
 # Views for chip integration, in build/handoff/STATE/LEVEL.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = $(ROOT)/flow/handoff
-HANDOFF_STATES = frozen eco gated fast
+HANDOFF_STATES = frozen eco gated fast spares
 HANDOFF_LEVELS = fde_lane minke_fde
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -25,6 +25,10 @@ HANDOFF_fast_fde_lane = $(BUILD)/fde_lane_fast/results/asap7/fde_lane/base
 HANDOFF_fast_fde_lane_views = $(BUILD)/fde_lane_fast/views
 HANDOFF_fast_minke_fde = $(BUILD)/minke_fde_fast/results/asap7/minke_fde/base
 HANDOFF_FAST_TARGETS = fde_lane_fast-final minke_fde_fast-final
+HANDOFF_spares_fde_lane = $(BUILD)/fde_lane_spares/results/asap7/fde_lane/base
+HANDOFF_spares_fde_lane_views = $(BUILD)/fde_lane_spares/views
+HANDOFF_spares_minke_fde = $(BUILD)/minke_fde_spares/results/asap7/minke_fde/base
+HANDOFF_SPARES_TARGETS = fde_lane_spares-final minke_fde_spares-final
 
 # LIBRARIES
 # The macros' views beside the kit's cells at each corner. The SRAM views are typical
@@ -47,6 +51,8 @@ HANDOFF_FLOW_fde_lane = $(LANE_FLOW)
 HANDOFF_FLOW_minke_fde = $(TOP_FLOW)
 HANDOFF_FLOW_fast_fde_lane = $(LANE_FLOW) DESIGN_CONFIG=$(ROOT)/flow/fde_lane_fast/config.mk
 HANDOFF_FLOW_fast_minke_fde = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_fast/config.mk
+HANDOFF_FLOW_spares_fde_lane = $(LANE_FLOW) DESIGN_CONFIG=$(ROOT)/flow/fde_lane_spares/config.mk
+HANDOFF_FLOW_spares_minke_fde = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_spares/config.mk
 handoff_flow = $(or $(HANDOFF_FLOW_$(1)_$(2)),$(HANDOFF_FLOW_$(2)))
 # $(call handoff_session,STATE,LEVEL,SCRIPT,LOG,SETTINGS)
 handoff_session = $(5) env -u FLOW_SCAN_EN_FREE $(call handoff_flow,$(1),$(2)) WORK_HOME=$(HANDOFF)/work/$(1)/$(2) \
@@ -79,6 +85,7 @@ endef
 # at the corner's mean register clock arrival. A speed grade's own constraints stand in
 # for a mode where it has them.
 HANDOFF_GRADE_fast = fast
+HANDOFF_GRADE_spares = fast
 # $(call handoff_mode_sdc,STATE,LEVEL,MODE)
 handoff_mode_sdc = $(firstword $(if $(HANDOFF_GRADE_$(1)),$(wildcard $(ROOT)/constraints/$(2)_$(HANDOFF_GRADE_$(1))_$(3).sdc)) \
     $(ROOT)/constraints/$(2)_$(3).sdc)
@@ -140,7 +147,8 @@ handoff_sums = cd $(HANDOFF)/$(1) && sha256sum $(patsubst $(HANDOFF)/$(1)/%,%,$(
     && echo "Hand-off of the $(1) design in $(HANDOFF)/$(1):" && ls $(HANDOFF_LEVELS)
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-eco-views handoff-gated handoff-gated-views handoff-fast handoff-fast-views
-handoff: handoff-frozen handoff-eco handoff-gated handoff-fast
+.PHONY: handoff-spares handoff-spares-views
+handoff: handoff-frozen handoff-eco handoff-gated handoff-fast handoff-spares
 
 handoff-frozen: $(call handoff_files,frozen)
 	$(call handoff_sums,frozen)
@@ -169,3 +177,11 @@ handoff-fast:
 
 handoff-fast-views: $(call handoff_files,fast)
 	$(call handoff_sums,fast)
+
+# The spares levels of release 1.3 likewise, at 1.25 GHz as release 1.2.
+handoff-spares:
+	$(if $(HANDOFF_SPARES_TARGETS),$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(HANDOFF_SPARES_TARGETS))
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff-spares-views
+
+handoff-spares-views: $(call handoff_files,spares)
+	$(call handoff_sums,spares)

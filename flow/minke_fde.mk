@@ -20,6 +20,7 @@ TOP_RESULTS = $(MINKE_FDE_BUILD)/results/asap7/minke_fde/base
 TOP_KEYS = $(MINKE_FDE_BUILD)/keys
 TOP_CONFIG = $(MINKE_FDE_ROOT)/flow/minke_fde/config.mk
 TOP_SETTINGS ?= $(TOP_CONFIG)
+TOP_RESIZE_HOOKS ?=
 TOP_CTS_HOOKS ?=
 TOP_GRT_HOOKS ?=
 TOP_SCRIPTS = $(MINKE_FDE_ROOT)/flow/minke_fde
@@ -118,7 +119,7 @@ $(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb,$(TOP_GEOMET
 $(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn.odb,$(TOP_GEOMETRY) $(TOP_SCRIPTS)/regions.tcl $(TOP_SCRIPTS)/fence_members.tcl $(TOP_SCRIPTS)/first_placement.tcl $(TOP_SCRIPTS)/scan_stitch.tcl,PLACEMENT))
 $(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io.odb,,PINS))
 $(eval $(call top_stage,3_3_place_gp,3_2_place_iop.odb,,PLACEMENT))
-$(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,$(TOP_SCRIPTS)/place_repair.tcl,PLACEMENT))
+$(eval $(call top_stage,3_4_place_resized,3_3_place_gp.odb,$(TOP_SCRIPTS)/place_repair.tcl $(TOP_RESIZE_HOOKS),PLACEMENT SPARES))
 $(eval $(call top_stage,3_5_place_dp,3_4_place_resized.odb,$(TOP_SCRIPTS)/fence_buffers.tcl,PLACEMENT,do-3_place do-3_place.sdc))
 
 # COPIES

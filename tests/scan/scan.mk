@@ -40,7 +40,11 @@ define scan_netlist
 	    || { tail -20 $(3:.v=.log); exit 1; }
 endef
 SCAN_FLOP = ^ *SDF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+[[:space:]]
-scan_flops = $$(grep -cE '$(SCAN_FLOP)' $(1))
+# Spare flops (spare_NN_*) have their scan enable tied low and join no chain until a fix
+# takes one, so they are left out of the count. Every other scan flop must be in a chain.
+SCAN_SPARE_FLOP = $(SCAN_FLOP)+spare_[0-9]+_
+scan_flops = $$(( $$(grep -cE '$(SCAN_FLOP)' $(1)) - $$(grep -cE '$(SCAN_SPARE_FLOP)' $(1)) ))
+scan_spare_count = echo "$(notdir $(1)): $$(grep -cE '$(SCAN_SPARE_FLOP)' $(1)) spare flops left out of the chains' count"
 
 # SHIFT
 # $(call scan_files,FOLDER,BENCH,NETLISTS)
@@ -58,6 +62,7 @@ scan-shift-lane: $(SCAN_LVT_MODELS) $(SCAN_SLVT_MODELS)
 	rm -rf $(SCAN_BUILD)/lane
 	mkdir -p $(SCAN_BUILD)/lane
 	$(call scan_netlist,$(SCAN_LANE_DB),$(LANE_CONFIG),$(SCAN_BUILD)/lane/fde_lane.v,)
+	@$(call scan_spare_count,$(SCAN_BUILD)/lane/fde_lane.v)
 	$(call scan_files,$(SCAN_BUILD)/lane,fde_lane_scan_tb,$(SCAN_BUILD)/lane/fde_lane.v)
 	$(call scan_shift,$(SCAN_BUILD)/lane,fde_lane_scan_tb,+scan_flops=$(call scan_flops,$(SCAN_BUILD)/lane/fde_lane.v))
 
@@ -67,6 +72,8 @@ scan-shift-top: $(SCAN_LVT_MODELS) $(SCAN_SLVT_MODELS)
 	mkdir -p $(SCAN_BUILD)/top
 	$(call scan_netlist,$(SCAN_LANE_DB),$(LANE_CONFIG),$(SCAN_BUILD)/top/fde_lane.v,)
 	$(call scan_netlist,$(SCAN_TOP_DB),$(TOP_CONFIG),$(SCAN_BUILD)/top/minke_fde.v,)
+	@$(call scan_spare_count,$(SCAN_BUILD)/top/fde_lane.v)
+	@$(call scan_spare_count,$(SCAN_BUILD)/top/minke_fde.v)
 	$(call scan_files,$(SCAN_BUILD)/top,minke_fde_scan_tb,$(SCAN_BUILD)/top/fde_lane.v $(SCAN_BUILD)/top/minke_fde.v)
 	$(call scan_shift,$(SCAN_BUILD)/top,minke_fde_scan_tb,\
 	    +top_flops=$(call scan_flops,$(SCAN_BUILD)/top/minke_fde.v) +lane_flops=$(call scan_flops,$(SCAN_BUILD)/top/fde_lane.v))
