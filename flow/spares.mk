@@ -50,10 +50,10 @@ signoff-minke_fde_spares: minke_fde_spares-final
 # SPARE CHECK
 # Types, clocks and clusters of each level's spares, their share, reach, tied inputs and
 # unloaded outputs, on the final DEF.
-LANE_SPARES_LEFS = $(LANE_CHECK_LEFS)
-TOP_SPARES_LEFS = $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,L R SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(LANE_PLATFORM)/lef/fakeram_256x128.lef $(LANE_SPARES_VIEWS)/fde_lane.lef
+SPARES_CELL_LEFS = $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_SPARES_LEFS = $(SPARES_CELL_LEFS) $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
+TOP_SPARES_LEFS = $(SPARES_CELL_LEFS) $(LANE_PLATFORM)/lef/fakeram_256x128.lef $(LANE_SPARES_VIEWS)/fde_lane.lef
 # $(call spare_check,DEF,LEFS,REPORT)
 spare_check = python3 $(SPARES_ROOT)/scripts/check_spares.py --def $(1) --lef $(2) --report $(3)
 .PHONY: spares-check spares-check-case
@@ -71,7 +71,7 @@ spares-check-case:
 	python3 $(SPARES_ROOT)/tests/cases/spares_bad.py --def $(SPARES_CASE_DEF) --lef $(LANE_SPARES_LEFS) \
 	    --missing-type $(SPARES_CASE)/missing_type.def --lost-cluster $(SPARES_CASE)/lost_cluster.def
 	! $(call spare_check,$(SPARES_CASE)/missing_type.def,$(LANE_SPARES_LEFS),$(SPARES_CASE)/missing_type.rpt) > /dev/null
-	grep "^SPARES FAIL: .*missing" $(SPARES_CASE)/missing_type.rpt
+	grep "^SPARES FAIL: cluster .* lacks " $(SPARES_CASE)/missing_type.rpt
 	! $(call spare_check,$(SPARES_CASE)/lost_cluster.def,$(LANE_SPARES_LEFS),$(SPARES_CASE)/lost_cluster.rpt) > /dev/null
 	grep "^SPARES FAIL: .*reach" $(SPARES_CASE)/lost_cluster.rpt
 	@echo "CASE spares: the check fails on both bad databases, as it must"

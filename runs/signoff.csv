@@ -56,6 +56,20 @@ fde_lane_gated,setup_slack_ns,0.009922
 fde_lane_gated,synth_cells,16760
 fde_lane_gated,timed_endpoints,9194
 fde_lane_gated,wire_length_um,97958
+fde_lane_spares,bench_bins_per_cycle,4
+fde_lane_spares,bench_latency_cycles,22
+fde_lane_spares,cell_area_um2,2801.75
+fde_lane_spares,core_area_um2,7887.2
+fde_lane_spares,die_area_um2,8066.82
+fde_lane_spares,excepted_endpoints,0
+fde_lane_spares,exceptions,2
+fde_lane_spares,hold_slack_ns,0.017322
+fde_lane_spares,period_ns,0.8
+fde_lane_spares,power_mw,45.3538
+fde_lane_spares,setup_slack_ns,0.029535
+fde_lane_spares,synth_cells,16937
+fde_lane_spares,timed_endpoints,9198
+fde_lane_spares,wire_length_um,94811
 minke_fde,bench_bins_per_cycle,4
 minke_fde,bench_latency_cycles,22
 minke_fde,cell_area_um2,1587.3

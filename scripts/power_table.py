@@ -12,6 +12,9 @@ GROUPS = [("clock_power_mw", "clock tree"), ("sequential_power_mw", "registers")
           ("combinational_power_mw", "logic"), ("macro_power_mw", "macros"), ("power_mw", "total")]
 # Leakage is a part of every group above, and the SLVT cells' leakage a part of it.
 LEAKAGE = [("leakage_power_mw", "leakage, in the groups above"), ("slvt_leakage_mw", "of it, SLVT cells")]
+# Spare cells (spare_NN_*), in the groups above: their flops' clock pins, and the leakage
+# of every spare.
+SPARES = [("spare_flop_mw", "spare flops, in the groups above"), ("spare_leakage_mw", "leakage of every spare cell")]
 
 
 def read_activity(path):
@@ -46,6 +49,7 @@ def main():
             return 1
         macros = {}
         leakage = {"all": 0.0, "slvt": 0.0}
+        spares = {"flop": 0.0, "leakage": 0.0, "cells": 0}
         with open(folder / "power" / "instances.tsv") as table:
             for row in csv.DictReader(table, delimiter="\t"):
                 if row["cell"].startswith("fakeram"):
@@ -53,7 +57,13 @@ def main():
                 leakage["all"] += float(row["leakage_w"]) * 1000.0
                 if row["cell"].endswith("_ASAP7_75t_SL"):
                     leakage["slvt"] += float(row["leakage_w"]) * 1000.0
-        figures = dict(figures, slvt_leakage_mw=leakage["slvt"])
+                if re.match(r"spare_\d+_", row["instance"]):
+                    spares["cells"] += 1
+                    spares["leakage"] += float(row["leakage_w"]) * 1000.0
+                    if row["cell"].startswith("SDF"):
+                        spares["flop"] += float(row["total_w"]) * 1000.0
+        figures = dict(figures, slvt_leakage_mw=leakage["slvt"], spare_flop_mw=spares["flop"],
+                       spare_leakage_mw=spares["leakage"])
         if not macros:
             print(f"FAIL {label}: no SRAM macro in {folder}/power/instances.tsv")
             return 1
@@ -64,10 +74,10 @@ def main():
     print("   * - Group (mW)")
     for label, *_ in runs:
         print(f"     - {label}")
-    for key, name in GROUPS + LEAKAGE:
+    for key, name in GROUPS + LEAKAGE + SPARES:
         print(f"   * - {name}")
         for _, figures, _, _ in runs:
-            print(f"     - {figures[key]:.3f}" if key in dict(LEAKAGE) else f"     - {figures[key]:.2f}")
+            print(f"     - {figures[key]:.2f}" if key in dict(GROUPS) else f"     - {figures[key]:.3f}")
     print()
     print(".. list-table::")
     print("   :header-rows: 1\n")

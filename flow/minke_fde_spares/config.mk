@@ -1,19 +1,25 @@
 include $(MINKE_FDE_ROOT)/flow/minke_fde_fast/config.mk
 
 # SPARES
-# As in the lane. The register file, the distribution and collection logic are the
-# top's control, where the pool is denser, and the register file's clusters hold flops
-# on axi_clk for its own chain.
+# As in the lane, with the channels and margins, where repair strings its repeaters
+# after the spares are in, and the register file's fence, over which it spreads the AXI
+# buffer trees, counted as placed cells. The top's cells lie in long
+# strips, so it needs about three clusters for every one of the lane's, each serving fewer
+# cells, and a cluster holds one gate of each two-input and AOI or OAI type. The register
+# file, the distribution and collection logic are the top's control, where the pool is
+# denser, and the register file's clusters hold flops on axi_clk for its own chain.
 export PRE_RESIZE_TCL = $(MINKE_FDE_ROOT)/flow/spares/insert.tcl
-export SPARE_CELLS = inv INVx2_ASAP7_75t_R 3 low buf BUFx2_ASAP7_75t_R 2 low \
-    nand2 NAND2x1_ASAP7_75t_R 2 low nor2 NOR2x1_ASAP7_75t_R 2 high \
-    aoi21 AOI21x1_ASAP7_75t_R 2 low oai21 OAI21x1_ASAP7_75t_R 2 high \
+export SPARE_CELLS = inv INVx2_ASAP7_75t_R 2 low buf BUFx2_ASAP7_75t_R 2 low \
+    nand2 NAND2x1_ASAP7_75t_R 1 low nor2 NOR2x1_ASAP7_75t_R 1 high \
+    aoi21 AOI21x1_ASAP7_75t_R 1 low oai21 OAI21x1_ASAP7_75t_R 1 high \
     xor2 XOR2x1_ASAP7_75t_R 1 low xnor2 XNOR2x1_ASAP7_75t_R 1 high \
-    flop SDFHx1_ASAP7_75t_R 4 low tielo TIELOx1_ASAP7_75t_R 1 - tiehi TIEHIx1_ASAP7_75t_R 1 -
+    flop SDFHx1_ASAP7_75t_R 2 low tielo TIELOx1_ASAP7_75t_R 1 - tiehi TIEHIx1_ASAP7_75t_R 1 -
 export SPARE_CLUSTER_ROWS = 3
-export SPARE_REACH = 22
-export SPARE_DENSE_REACH = 16
+export SPARE_REACH = 24
+export SPARE_DENSE_REACH = 18
 export SPARE_DENSE_GROUPS = register_file west east
+export SPARE_CHANNEL_WIDTH = 16
+export SPARE_FENCE_GROUPS = register_file
 export SPARE_PHASES = 4
 export SPARE_CLOCK = clk
 export SPARE_CLOCK_GROUPS = register_file axi_clk

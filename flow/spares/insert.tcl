@@ -10,7 +10,7 @@
 # have the shorter SPARE_DENSE_REACH, which makes the pool denser there.
 
 # The flow sources this inside a procedure, so what the procedures below share is global.
-global block core micron rows row_height blocked cluster_width cluster_rows step_x step_y reach
+global block core micron rows row_height blocked cluster_width cluster_rows step_x step_y reach demand bin
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -132,6 +132,13 @@ proc distance {x1 y1 x2 y2} {
 set demand {}
 set placed 0
 set on_macros 0
+proc add_demand {x y aim} {
+    global demand core bin
+    set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
+    if {![dict exists $demand $key] || [dict get $demand $key] > $aim} {
+        dict set demand $key $aim
+    }
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
@@ -150,18 +157,90 @@ foreach inst [$block getInsts] {
     if {$group ne "NULL" && [lsearch -exact $dense_groups [$group getName]] >= 0} {
         set aim $dense_reach
     }
-    set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
-    if {![dict exists $demand $key] || [dict get $demand $key] > $aim} {
-        dict set demand $key $aim
+    add_demand $x $y $aim
+}
+
+# MACRO PINS
+# The tree's leaf buffers and the hold buffers of a macro's inputs come later and stand
+# at its pins, so each connected signal pin of a macro counts as a placed cell.
+set macro_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            add_demand $x $y $reach
+            incr macro_pins
+        }
     }
 }
+# CHANNELS
+# Repair strings buffers along the channels and margins between macros, where global
+# placement may have left no cell, as at the top. So every free bin of a strip narrower
+# than SPARE_CHANNEL_WIDTH, between macros, blockages or the core's edge, counts too.
+proc free_run {x y dx dy limit} {
+    global bin
+    set run 0
+    while {$run < $limit} {
+        set x [expr {$x + $dx * $bin}]
+        set y [expr {$y + $dy * $bin}]
+        if {![in_row $x $y] || [is_blocked $x $y]} {
+            break
+        }
+        incr run $bin
+    }
+    return $run
+}
+set channel_bins 0
+if {[env_var_or_empty SPARE_CHANNEL_WIDTH] ne ""} {
+    set width [um $::env(SPARE_CHANNEL_WIDTH)]
+    for {set x [expr {[$core xMin] + $bin / 2}]} {$x < [$core xMax]} {incr x $bin} {
+        for {set y [expr {[$core yMin] + $bin / 2}]} {$y < [$core yMax]} {incr y $bin} {
+            if {![in_row $x $y] || [is_blocked $x $y]} {
+                continue
+            }
+            set across_x [expr {[free_run $x $y -1 0 $width] + [free_run $x $y 1 0 $width]}]
+            set across_y [expr {[free_run $x $y 0 -1 $width] + [free_run $x $y 0 1 $width]}]
+            if {$across_x < $width || $across_y < $width} {
+                add_demand $x $y $reach
+                incr channel_bins
+            }
+        }
+    }
+}
+
+# CONTROL FENCES
+# Repair spreads buffer trees over the whole of a fence, so every free bin of the
+# groups in SPARE_FENCE_GROUPS counts too, at the level's aim.
+set fence_bins 0
+foreach group [$block getGroups] {
+    if {[lsearch -exact [env_var_or_empty SPARE_FENCE_GROUPS] [$group getName]] < 0 || [$group getRegion] eq "NULL"} {
+        continue
+    }
+    foreach box [[$group getRegion] getBoundaries] {
+        for {set x [expr {[$box xMin] + $bin / 2}]} {$x < [$box xMax]} {incr x $bin} {
+            for {set y [expr {[$box yMin] + $bin / 2}]} {$y < [$box yMax]} {incr y $bin} {
+                if {[in_row $x $y] && ![is_blocked $x $y]} {
+                    add_demand $x $y $reach
+                    incr fence_bins
+                }
+            }
+        }
+    }
+}
+
 set bins {}
 dict for {key aim} $demand {
     lassign $key bx by
     lappend bins [list [expr {[$core xMin] + $bx * $bin + $bin / 2}] [expr {[$core yMin] + $by * $bin + $bin / 2}] $aim]
 }
-puts [format "Spares: %d placed cells in %d bins of 2 um, %d more on a macro or blockage" \
-    [expr {$placed - $on_macros}] [llength $bins] $on_macros]
+puts [format "Spares: %d placed cells, %d macro pins, %d channel and %d fence bins in %d bins of 2 um, %d more cells on a macro or blockage" \
+    [expr {$placed - $on_macros}] $macro_pins $channel_bins $fence_bins [llength $bins] $on_macros]
 
 proc covers {site point} {
     lassign $site sx sy
