@@ -12,9 +12,9 @@ LANE_SPARES_RESULTS = $(FDE_LANE_SPARES_BUILD)/results/asap7/fde_lane/base
 LANE_SPARES_VIEWS = $(FDE_LANE_SPARES_BUILD)/views
 LANE_SPARES_CONFIG = $(SPARES_ROOT)/flow/fde_lane_spares/config.mk
 SPARE_INSERTION = $(SPARES_ROOT)/flow/spares/insert.tcl
-lane_spares = $(call lane_fast,$(1) FDE_LANE_BUILD=$(FDE_LANE_SPARES_BUILD) LANE_CONFIG=$(LANE_SPARES_CONFIG) \
+lane_spares = $(call lane_fast,FDE_LANE_BUILD=$(FDE_LANE_SPARES_BUILD) LANE_CONFIG=$(LANE_SPARES_CONFIG) \
     LANE_SETTINGS="$(SPARES_ROOT)/flow/fde_lane/config.mk $(SPARES_ROOT)/flow/fde_lane_gated/config.mk $(LANE_FAST_CONFIG) $(LANE_SPARES_CONFIG)" \
-    LANE_RESIZE_HOOKS=$(SPARE_INSERTION))
+    LANE_RESIZE_HOOKS=$(SPARE_INSERTION) $(1))
 
 .PHONY: fde_lane_spares-place fde_lane_spares-cts fde_lane_spares-grt fde_lane_spares-final fde_lane_spares-report
 fde_lane_spares-place fde_lane_spares-cts fde_lane_spares-grt fde_lane_spares-final fde_lane_spares-report \
@@ -25,14 +25,18 @@ fde_lane_spares-picture-routed: fast-rtl
 
 # TOP
 # The top's own flow and settings, in build/minke_fde_spares, on the spares lane's views.
+# The repair at global route closes every end within reach, because the scan enable's
+# paths in the flow's constraints miss by more than the repair can mend, and a repair that
+# goes by the worst end then left the noise estimator's sums 20 ps short at sign-off.
+TOP_SPARES_GRT_HOOKS = $(SPARES_ROOT)/flow/minke_fde_fast/hold_takeback.tcl $(SPARES_ROOT)/tools/repair_reach.tcl
 MINKE_FDE_SPARES_BUILD = $(SPARES_ROOT)/build/minke_fde_spares
 TOP_SPARES_RESULTS = $(MINKE_FDE_SPARES_BUILD)/results/asap7/minke_fde/base
 TOP_SPARES_CONFIG = $(SPARES_ROOT)/flow/minke_fde_spares/config.mk
 TOP_SPARES_LANE_VIEWS ?= $(LANE_SPARES_VIEWS)
-top_spares = $(call top_fast,$(1) MINKE_FDE_BUILD=$(MINKE_FDE_SPARES_BUILD) TOP_CONFIG=$(TOP_SPARES_CONFIG) \
+top_spares = $(call top_fast,MINKE_FDE_BUILD=$(MINKE_FDE_SPARES_BUILD) TOP_CONFIG=$(TOP_SPARES_CONFIG) \
     LANE_VIEWS=$(TOP_SPARES_LANE_VIEWS) LANE_GDS=$(LANE_SPARES_RESULTS)/6_final.gds \
     TOP_SETTINGS="$(SPARES_ROOT)/flow/minke_fde/config.mk $(SPARES_ROOT)/flow/minke_fde_gated/config.mk $(TOP_FAST_CONFIG) $(TOP_SPARES_CONFIG)" \
-    TOP_RESIZE_HOOKS=$(SPARE_INSERTION))
+    TOP_RESIZE_HOOKS=$(SPARE_INSERTION) TOP_GRT_HOOKS="$(TOP_SPARES_GRT_HOOKS)" $(1))
 
 .PHONY: minke_fde_spares-place minke_fde_spares-cts minke_fde_spares-grt minke_fde_spares-final minke_fde_spares-report
 minke_fde_spares-place minke_fde_spares-cts minke_fde_spares-grt minke_fde_spares-final minke_fde_spares-report \

@@ -23,3 +23,7 @@ export SPARE_FENCE_GROUPS = register_file
 export SPARE_PHASES = 4
 export SPARE_CLOCK = clk
 export SPARE_CLOCK_GROUPS = register_file axi_clk
+
+# GLOBAL ROUTE
+# The repair at global route closes every end that it can reach, not only the worst.
+export PRE_GLOBAL_ROUTE_TCL = $(MINKE_FDE_ROOT)/tools/repair_reach.tcl
