@@ -28,7 +28,11 @@ fde_lane_spares-picture-routed: fast-rtl
 # The repair at global route closes every end within reach, because the scan enable's
 # paths in the flow's constraints miss by more than the repair can mend, and a repair that
 # goes by the worst end then left the noise estimator's sums 20 ps short at sign-off.
-TOP_SPARES_GRT_HOOKS = $(SPARES_ROOT)/flow/minke_fde_fast/hold_takeback.tcl $(SPARES_ROOT)/tools/repair_reach.tcl
+TOP_SPARES_CTS_HOOKS = $(SPARES_ROOT)/flow/minke_fde_gated/clock_tree.tcl $(SPARES_ROOT)/flow/minke_fde_gated/clock_repair.tcl \
+    $(SPARES_ROOT)/flow/minke_fde_spares/clock_tree.tcl $(SPARES_ROOT)/flow/minke_fde_spares/clock_repair.tcl \
+    $(SPARES_ROOT)/flow/spares/flops_off_tree.tcl $(SPARES_ROOT)/flow/spares/flops_on_tree.tcl
+TOP_SPARES_GRT_HOOKS = $(SPARES_ROOT)/flow/minke_fde_fast/hold_takeback.tcl \
+    $(SPARES_ROOT)/flow/minke_fde_spares/output_takeback.tcl $(SPARES_ROOT)/tools/repair_reach.tcl
 MINKE_FDE_SPARES_BUILD = $(SPARES_ROOT)/build/minke_fde_spares
 TOP_SPARES_RESULTS = $(MINKE_FDE_SPARES_BUILD)/results/asap7/minke_fde/base
 TOP_SPARES_CONFIG = $(SPARES_ROOT)/flow/minke_fde_spares/config.mk
@@ -36,7 +40,7 @@ TOP_SPARES_LANE_VIEWS ?= $(LANE_SPARES_VIEWS)
 top_spares = $(call top_fast,MINKE_FDE_BUILD=$(MINKE_FDE_SPARES_BUILD) TOP_CONFIG=$(TOP_SPARES_CONFIG) \
     LANE_VIEWS=$(TOP_SPARES_LANE_VIEWS) LANE_GDS=$(LANE_SPARES_RESULTS)/6_final.gds \
     TOP_SETTINGS="$(SPARES_ROOT)/flow/minke_fde/config.mk $(SPARES_ROOT)/flow/minke_fde_gated/config.mk $(TOP_FAST_CONFIG) $(TOP_SPARES_CONFIG)" \
-    TOP_RESIZE_HOOKS=$(SPARE_INSERTION) TOP_GRT_HOOKS="$(TOP_SPARES_GRT_HOOKS)" $(1))
+    TOP_RESIZE_HOOKS=$(SPARE_INSERTION) TOP_CTS_HOOKS="$(TOP_SPARES_CTS_HOOKS)" TOP_GRT_HOOKS="$(TOP_SPARES_GRT_HOOKS)" $(1))
 
 .PHONY: minke_fde_spares-place minke_fde_spares-cts minke_fde_spares-grt minke_fde_spares-final minke_fde_spares-report
 minke_fde_spares-place minke_fde_spares-cts minke_fde_spares-grt minke_fde_spares-final minke_fde_spares-report \

@@ -24,6 +24,19 @@ export SPARE_PHASES = 4
 export SPARE_CLOCK = clk
 export SPARE_CLOCK_GROUPS = register_file axi_clk
 
+# CLOCK TREE
+# As sinks of the tree builder, the spare flops in the channels and margins gave the
+# core tree a trunk of smaller buffers, and the guard-interval registers at the lanes'
+# inputs came 39 ps later than in release 1.2, over the 40 ps skew limit. They are held
+# off the tree while it is built and join the nearest leaf of their clock after it.
+export PRE_CTS_TCL = $(MINKE_FDE_ROOT)/flow/minke_fde_spares/clock_tree.tcl
+export POST_CTS_TCL = $(MINKE_FDE_ROOT)/flow/minke_fde_spares/clock_repair.tcl
+export SPARE_CLOCK_PIN = CLK
+export TOP_SCAN_OUT_MARGIN = 60
+
 # GLOBAL ROUTE
-# The repair at global route closes every end that it can reach, not only the worst.
+# The repair at global route closes every end that it can reach, not only the worst. The
+# hold take-back covers the scan outputs as well as the input ports.
 export PRE_GLOBAL_ROUTE_TCL = $(MINKE_FDE_ROOT)/tools/repair_reach.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MINKE_FDE_ROOT)/flow/minke_fde_spares/output_takeback.tcl
+export TOP_TAKEBACK_OUTPUTS = scan_out*
