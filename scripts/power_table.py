@@ -14,7 +14,7 @@ GROUPS = [("clock_power_mw", "clock tree"), ("sequential_power_mw", "registers")
 LEAKAGE = [("leakage_power_mw", "leakage, in the groups above"), ("slvt_leakage_mw", "of it, SLVT cells")]
 # Spare cells (spare_NN_*), in the groups above: their flops' clock pins, and the leakage
 # of every spare.
-SPARES = [("spare_flop_mw", "spare flops, in the groups above"), ("spare_leakage_mw", "leakage of every spare cell")]
+SPARES = [("spare_flop_mw", "spare flops, in the groups above"), ("spare_leakage_mw", "leakage of every spare cell, in uW")]
 
 
 def read_activity(path):
@@ -77,7 +77,10 @@ def main():
     for key, name in GROUPS + LEAKAGE + SPARES:
         print(f"   * - {name}")
         for _, figures, _, _ in runs:
-            print(f"     - {figures[key]:.2f}" if key in dict(GROUPS) else f"     - {figures[key]:.3f}")
+            if key == "spare_leakage_mw":
+                print(f"     - {figures[key] * 1000.0:.4f}")
+            else:
+                print(f"     - {figures[key]:.2f}" if key in dict(GROUPS) else f"     - {figures[key]:.3f}")
     print()
     print(".. list-table::")
     print("   :header-rows: 1\n")
