@@ -1,9 +1,14 @@
 # SPARE FLOPS ON THE TREE
-# Each spare flop joins the leaf of its own clock whose buffer stands nearest, on the
-# functional tree: a net that the clock port reaches through buffers alone and that
-# clocks registers. Gated branches are left out.
+# The spare flops of each cluster join the functional tree of their clock after it is
+# built: the leaf whose buffer stands nearest drives a buffer of the same cell beside
+# it, which drives the cluster's flops. A leaf is a net that the clock port reaches
+# through buffers alone and that clocks registers, so gated branches are left out. A
+# cluster in a margin or channel can stand far from every register. Hung on a leaf
+# itself, its wire slowed that leaf's edge past the clock slew limit, and a buffer at the
+# cluster on the leaf's parent net slowed the parent's other leaves.
 global spare_flop_clocks
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 proc clock_leaves {port_net} {
     set leaves {}
@@ -39,7 +44,7 @@ proc clock_leaves {port_net} {
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} {
                         set box [[$iterm getInst] getBBox]
-                        lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                        lappend leaves [list [$iterm getInst] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
                     }
                 }
             }
@@ -49,9 +54,16 @@ proc clock_leaves {port_net} {
     return $leaves
 }
 
-set leaves_of {}
-set joined 0
+# CLUSTERS
+set clusters {}
 foreach {name clock_net} $spare_flop_clocks {
+    regexp {^(spare_[0-9]+)_} $name -> cluster
+    dict lappend clusters $cluster [list $name $clock_net]
+}
+
+set leaves_of {}
+dict for {cluster flops} $clusters {
+    set clock_net [lindex $flops 0 1]
     if {![dict exists $leaves_of $clock_net]} {
         set leaves [clock_leaves [$block findNet $clock_net]]
         if {[llength $leaves] == 0} {
@@ -59,19 +71,38 @@ foreach {name clock_net} $spare_flop_clocks {
         }
         dict set leaves_of $clock_net $leaves
     }
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pins {}
+    set x 0
+    set y 0
+    foreach flop $flops {
+        set inst [$block findInst [lindex $flop 0]]
+        set box [$inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend pins $inst
+    }
+    set x [expr {$x / [llength $flops]}]
+    set y [expr {$y / [llength $flops]}]
+
     set best {}
     foreach leaf [dict get $leaves_of $clock_net] {
-        lassign $leaf net leaf_x leaf_y
+        lassign $leaf leaf_buffer leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
+            set best [list $distance $leaf_buffer]
         }
     }
-    [$inst findITerm $::env(SPARE_CLOCK_PIN)] connect [lindex $best 1]
-    incr joined
+    lassign $best distance leaf_buffer
+    set leaf [[$leaf_buffer findITerm Y] getNet]
+    set load_pins {}
+    foreach inst $pins {
+        [$inst findITerm $::env(SPARE_CLOCK_PIN)] connect $leaf
+        lappend load_pins [get_pins "[$inst getName]/$::env(SPARE_CLOCK_PIN)"]
+    }
+    set box [$leaf_buffer getBBox]
+    insert_buffer -buffer_cell [get_lib_cells */[[$leaf_buffer getMaster] getName]] -load_pins $load_pins \
+        -location [list [expr {double([$box xMax]) / $micron}] [expr {double([$box yMin]) / $micron}]] \
+        -buffer_name clkbuf_${cluster} -net_name clknet_${cluster}
+    puts [format "Spare flops of %s on a buffer beside the leaf %s, %.1f um away" \
+        $cluster [$leaf_buffer getName] [expr {$distance / double($micron)}]]
 }
-puts "Spare flops joined to the nearest leaf of their clock's tree: $joined"
