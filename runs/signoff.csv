@@ -130,3 +130,18 @@ minke_fde_gated,setup_slack_ns,0.063061
 minke_fde_gated,synth_cells,5911
 minke_fde_gated,timed_endpoints,7606
 minke_fde_gated,wire_length_um,208623
+minke_fde_spares,bench_bins_per_cycle,4
+minke_fde_spares,bench_latency_cycles,22
+minke_fde_spares,cell_area_um2,1814.96
+minke_fde_spares,core_area_um2,52656
+minke_fde_spares,die_area_um2,52656
+minke_fde_spares,excepted_endpoints,0
+minke_fde_spares,exceptions,2
+minke_fde_spares,hold_slack_ns,0.009391
+minke_fde_spares,lane_load_mw,46.0631
+minke_fde_spares,period_ns,0.8
+minke_fde_spares,power_mw,209.407
+minke_fde_spares,setup_slack_ns,0.007316
+minke_fde_spares,synth_cells,6328
+minke_fde_spares,timed_endpoints,7926
+minke_fde_spares,wire_length_um,208269
