@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis. Rows 33 to 35 are the findings of the review of release 1.3, in which the plan of release 1.3 was read against the requirements, the plan, the locked limits of the spares levels and the project as built at release 1.2.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain through the netlists, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks, which ``make signoff`` runs on every level.
 
@@ -174,9 +174,26 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - none
      - None. The gate opens in every cycle of a reset in the fast design as well, so the mutant changes only cycles outside a reset without a beat in stage 7, in which stage 8 loads again from what stage 7 still holds. Outside a reset, stage 9 loads stage 8 only with ``beat_valid[8]``, and ``err_sq`` only with ``eligible[8]``, which implies it. Either one means that stage 8 took a beat at the edge before, which the fast design clocks too, so no register that stage 8 feeds loads a different value and no output can differ. In ``shift`` the gate is open in both designs. Only the power changes, which the locked testbench does not judge. This reading is by inspection of the RTL, not a proof, and the locked testbench cannot gain a test for it.
      - mutants, which count it as a survivor within the bars
+   * - 33
+     - The top's fences cover the north strip on both sides of the keep-out (register file, estimator), the whole west strip and the east mouth, where most clusters lie. Spares inserted after global placement belong to no group, the fence hook adds free cells to their fence but skips registers, and the legalizer keeps free cells out of fences. A strip cluster's flops then land 40 to 65 um away (from (55, 186) um to the rows under the keep-out halo, or from (22, 130) um to the horizontal channel), so every strip cluster is incomplete, or passes by name with its flops beyond the 30 um reach. The lane's ECO rooms are exclusive regions that split a cluster the same way.
+     - serious
+     - Every spare, flops included, joins the group of the fence or exclusive region that its site lies in.
+     - the spare check (reach, complete clusters, cluster spread) on the final levels of ``make signoff``
+   * - 34
+     - Every spare flop on ``clk``, yet the pool is densest at the register file, which runs on ``axi_clk``. A fix there that needs a register, on a ``clk`` spare, captures the ``s_axi_*`` inputs (800 ps outside delay) at the next ``clk`` edge with 800 - 800 - 27 = -27 ps before any logic, and can join no chain without mixing clocks. Moving its clock pin onto the ``axi_clk`` tree is a clock-net change.
+     - serious
+     - Clusters in the register file's fence hold flops on the ``axi_clk`` tree, meant for its chain. The spare check traces every spare flop's clock to its port and fails when it differs from its cluster's.
+     - the spare check (clock of every spare flop) on the final levels, and the crossings and timing of ``minke_fde_spares`` in its sign-off
+   * - 35
+     - The planned bad case, one cluster removed, need not fail. With a grid pitch under 30 um a point near a removed inner site is still within 30 um of a neighbour, and removing a whole cluster never leaves a cluster incomplete.
+     - moderate
+     - Two bad databases: one spare type deleted from one cluster, and the cluster removed whose loss raises the reach most, which takes the reach above 30 um.
+     - ``make spares-check-case`` on the final lane, and in CI on the lane after the insertion (``make spares-placed-check``)
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
 
 In the review of release 1.1 the same pass found sound the enable of every SRAM access (lane reads and writes, reference reads, AXI reads and read-modify-writes), the registering of every SRAM output in the cycle after its read, the enable terms of release 1.0 in bank rotation, CEF blocks and the first block after reset, the drop of ``ce_in`` and the gate enable together in a reset, the SRAM clocks in scan shift, the lane's enable setup and read stage, the port budgets and the balancing to the lanes' register arrival, the power arithmetic and window, and the drop at window power.
 
 In the review of release 1.2 the same pass found sound the lane reset registered at its pin with the top's lane branch one stage shorter, which keeps the edge at which the lanes leave reset, the 55/45 split at 800 ps, the crossing paths between ``clk`` and ``axi_clk``, the AXI ports, the lane SRAM read stages, the enables of the SRAM gates in both levels, the clock skew against 40 ps, scan shift, the power window and its reading as an upper bound, the drop at the higher clock, and the fast limits files against release 1.1's.
+
+In the review of release 1.3 the same pass found sound the lane's spare area (about 34 um^2, 0.43 points), about 40 added clock sinks against 4,546 registers, the spares levels' limits files against release 1.2's, the spares' absence from the base chains (inserted after the stitch), the starting utilization read before the spares, the keep-out rows blocked to the legalizer, the SLVT share, the drop split, the channel widths, shift mode and reset with tied inputs, and equivalence and structure needing no sign-off entries. Minor points were fixed in the plan: the reach counts sign-off's placed cells without fill, decap and taps, the top's share was corrected, dont_touch does not stop the legalizer and must be cleared before a spare gate is reconnected, and CI reuses release 1.2's function results on the same RTL.

@@ -268,6 +268,51 @@ The layout of both levels may use SLVT cells, up to the specification's 25% of e
 
 Power is recorded over the frame of the workload at 800 ps, from 20,545 to 22,861 ns, and no goal bounds it. The testbench keeps its block period of 327 cycles, which at 800 ps is 261.6 ns against the modem's 290.9 ns, so the frame figures are an upper bound on the block's power in traffic at 1.25 GHz. They rest on the typical-only SRAM views and are estimates. Over the frame a lane draws 45.34 mW and the block 208.72 mW (``runs/power.rst``). The split of the drop limit and the SRAM figures of the drop analysis do not change, and the two levels' drops add up to 1.028% on ``VDD`` and 1.583% on ``VSS`` at frame power.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with spare cells in the base layers of both levels, so that a later logic fix can be made in the metal and via layers alone. Its ports, pins, pin order, outline, channels, lane placements, clocks, port budgets and behaviour at the ports are release 1.2's, and everything said above of release 1.2 holds for it. The sign-off of each spares level holds ports, pins, pin order and outline to the ECO'd database of release 1.0. Both levels are built again from synthesis, so the chip's tree must balance against the Liberty views of release 1.3.
+
+Spare pool
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells a cluster
+     - Spare cells
+     - Flops and their clock
+     - Reach
+   * - ``fde_lane``
+     - 13
+     - 21: 3 ``INVx2``, 2 ``BUFx2``, 2 each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, 1 each of ``XOR2x1``, ``XNOR2x1``, ``TIELOx1``, ``TIEHIx1``, 4 ``SDFHx1``
+     - 273, 1.4% of the placed cells
+     - 52, all on ``clk``
+     - every placed cell within 25.1 um of a complete cluster
+   * - ``minke_fde``
+     - 45
+     - 14: 2 ``INVx2``, 2 ``BUFx2``, 1 each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``TIELOx1``, ``TIEHIx1``, 2 ``SDFHx1``
+     - 630, 4.5% of the placed cells
+     - 90: 18 on ``axi_clk`` in the register file's 9 clusters, 72 on ``clk``
+     - every placed cell within 26.1 um of a complete cluster
+
+Every spare cell is RVT (``_ASAP7_75t_R``). Cells are named ``spare_NN_CLOCK_TYPE_K`` (cluster, clock, type, index), for example ``spare_07_axi_clk_nand2_0``, and each cluster's tie nets ``spare_NN_CLOCK_low`` and ``spare_NN_CLOCK_high``. The reach is the largest distance (Manhattan) from a placed cell, fill, decap and taps left out, to the farthest member of its nearest complete cluster. ``runs/fde_lane_spares_pool.txt`` and ``runs/minke_fde_spares_pool.txt`` give every cluster's clock, centre and spread, as the spare check reported them on the final databases.
+
+Every input of a spare gate and every data, scan and enable input of a spare flop is tied to its own cluster's tie cell (NAND2, AOI21, XOR2, inverters, buffers and flops low, NOR2, OAI21 and XNOR2 high). Spare outputs are open. The spare flops have no reset and are in no scan chain, and each is clocked from the ungated tree of its cluster's clock: in the lane as a sink of the tree, at the top through a clock buffer of its cluster's own beside the nearest leaf. Spare gates and tie cells are dont_touch in the databases. The spare flops are not. A spare flop's ``QN`` toggles only at its first clock edge, so the pool adds only its flops' clock power and its leakage (``runs/power.rst``).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+- The base layers must not change: every device layer and M1, which holds the cells' own wiring and their pins. No cell, spare, fill, decap or tap cell may move, resize or be swapped, since each is part of the base.
+- The change may use V1 and M2 to M5 in a lane and V1 and M2 to M7 at the top, within each level's routing layers. The power grid (the M1 and M2 rails, the straps above them and the top's M8 and M9 mesh) stays as it is.
+- A spare gate's dont_touch must be cleared before it is reconnected, since the database refuses to reconnect a dont_touch instance. Its inputs are taken off the tie net and wired to the fix's nets, and its output, open until then, drives the new load.
+- A spare flop's data, scan enable and scan input are taken off the tie net. Used as a register it keeps its clock, so no clock net changes, and it joins a chain of its own clock by metal: its ``SI`` takes the ``QN`` of a flop of that chain, and the next flop's ``SI`` takes the spare's ``QN``, with ``SE`` on the level's ``scan_en``. The kit's scan flop has only an inverted output, so this changes the chain's length by one and flips its polarity after the spare, and the test patterns must be written again. The register file's spare flops are on ``axi_clk`` and join chain 18 alone.
+- The changed layers are routed incrementally on the final database, with every cell held in place, and the level is signed off again with its configuration.
+
+The spares cost little at the boundary. The lane's starting utilization is 54.15% before the spares, as in release 1.2, and the spares add half a point. The figures of both spares levels, from the clean ``make signoff`` of release 1.3, are in the README's table of targets and in ``runs/spares.rst``.
+
 Open items
 ----------
 

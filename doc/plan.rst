@@ -872,3 +872,114 @@ What stays the same
 - Outline, pins, pin order, channels and lane placements are release 1.0's.
 - Latency stays at 22 cycles and throughput at four bins a cycle.
 - The timing targets, the uncertainty, the SLVT limit, the split of the drop limit and the minimum reset lengths do not change.
+
+Release 1.3: spare cells for metal-only changes
+-----------------------------------------------
+
+Release 1.3 is release 1.2 (commit 3822c57) with clusters of spare cells in the base layers of both levels, so that a later logic fix can be made in the metal and via layers alone. Its RTL, testbench, design descriptions, constraints, ports, pins, pin order, outline, channels, clocks and port budgets are release 1.2's, and only the layout changes. The levels are ``fde_lane_spares`` and ``minke_fde_spares``, and the top is built on the spares lane's views.
+
+Spare pool
+~~~~~~~~~~
+
+Every cluster holds every spare type, so a fix that needs a gate of one type finds it beside the others. The pool is sized by reach, not by a count: every placed cell of a level, as sign-off counts them (fill, decap and taps left out), lies within 30 um (Manhattan) of a complete cluster. We measure the distance to a cluster from the cell's centre to the centre of the cluster's farthest member, so that every type of the cluster is within it.
+
+======================  ==========================  ==================  ================
+Type                    Cell                        Lane, per cluster   Top, per cluster
+======================  ==========================  ==================  ================
+inverter                ``INVx2_ASAP7_75t_R``       3                   2
+buffer                  ``BUFx2_ASAP7_75t_R``       2                   2
+NAND2, NOR2             ``NAND2x1``, ``NOR2x1``     2 each              1 each
+AOI21, OAI21            ``AOI21x1``, ``OAI21x1``    2 each              1 each
+XOR2, XNOR2             ``XOR2x1``, ``XNOR2x1``     1 each              1 each
+flop                    ``SDFHx1_ASAP7_75t_R``      4                   2
+tie-low, tie-high       ``TIELOx1``, ``TIEHIx1``    1 each              1 each
+cells                                               21                  14
+area                                                3.03 um^2           1.84 um^2
+======================  ==========================  ==================  ================
+
+The cells are RVT at the drive that the repair uses most. The flop is the design's scan flop. A NAND2, AOI21, XOR2, inverter, buffer and flop input is held low by the cluster's tie-low cell, and a NOR2, OAI21 and XNOR2 input high by its tie-high cell. Spare outputs are left open.
+
+The flops have no reset (no scan flop of the kit has one), their data, scan and enable inputs are tied low, and they are in no base chain, because the chains are stitched at the first placement and the spares come later. Each is clocked from the functional (ungated) tree of its cluster's clock, so a fix that takes one changes no clock net and can stitch it by metal into a chain of its own clock. The register file's clusters (sites in its fence) hold flops on ``axi_clk``, meant for the ``axi_clk`` chain, and every other cluster holds flops on ``clk``. A ``clk`` flop used for an ``axi_clk`` register would capture the AXI inputs with 800 - 800 - 27 = -27 ps before any logic (design review, row 34). The flops are not dont_touch, because the tree builder refuses a dont_touch sink and the top's flow reconnects their clocks. Every spare gate and tie cell is dont_touch, so that no repair resizes or removes it. The legalizer can still move them, so the check reads the final database.
+
+Cells are named ``spare_NN_CLOCK_TYPE_K`` (cluster, clock, type, index) and the tie nets ``spare_NN_CLOCK_low`` and ``_high``, so that a script finds every cluster, type and clock by name.
+
+Sites
+~~~~~
+
+The sites are chosen by ``flow/spares/insert.tcl`` on the globally placed level and its settings (section SPARES of each level's settings). The script counts demand in bins of 2 um: every placed standard cell, every connected signal pin of a macro (the tree's leaf buffers and the hold buffers of SRAM inputs come later and stand there), and at the top the free bins of every strip narrower than 16 um between macros, blockages and the core's edge (the channels and margins, where repair strings its repeaters later) and of the register file's fence (where repair spreads the AXI buffer trees). A cell that global placement left on a macro is not counted, because the legalizer moves it to the macro's edge.
+
+A site must hold the cluster's footprint (three rows, or six or nine in a narrow strip) in rows and clear of macros with their 1 um halo and of blockages. The script draws a staggered grid over the core with a row pitch of the reach aim and a column pitch of twice that, so that no point of an open core is further than the aim from a grid site. A grid site on a macro or blockage moves to the nearest free site within half the aim, or is dropped. Sites that serve no demand go, then the uncovered bin furthest from every site gets the free site within its aim that covers most uncovered bins, until none is uncovered, and sites made redundant by the added ones go. The grid's phase is tried at 32 steps, and a plan with no grid at all last, and the plan with fewest sites is kept.
+
+The aim leaves room between the site's centre and the 30 um reach for the cluster's own extent (up to 3 um from its centre to a member), the 2 um bins, legalization and the cells that come after the spares.
+
+=====================  ===========  =============  ===================================================
+Setting                Lane         Top            Reason
+=====================  ===========  =============  ===================================================
+reach aim              22 um        24 um          8 um and 6 um of the 30 um for extent and later cells
+control aim            none         18 um          denser in the register file, distribution and collection fences
+channel demand         none         under 16 um    the channels, the south and east margins, the west strip
+fence demand           none         register file  AXI buffer trees spread over the fence
+=====================  ===========  =============  ===================================================
+
+The lane's area is a block of logic with three bays between the SRAM columns, where the grid serves: 9 grid sites, 5 of them moved off an SRAM, 5 added at the bays' corners and the pin edge, one redundant, 13 clusters. The top's logic lies in strips and channels narrower than the grid's pitch, and most grid sites fall on a lane. There the plan without a grid needs fewest sites, 45: 8 down the west strip, 9 in the register file's part of the north strip and above the CEF memory, 4 by the estimator, about 8 along the horizontal channel, 7 in the vertical channel, 7 along the south margin and 2 in the east mouth and margin.
+
+=========================  ==========================  ==========================
+Figure                     Lane                        Top
+=========================  ==========================  ==========================
+clusters                   13, all on ``clk``          45, 9 on ``axi_clk``
+spare cells                273 (52 flops)              630 (90 flops, 18 on ``axi_clk``)
+spare area                 39.4 um^2                   82.7 um^2
+share of placed cells      1.4% of 19,782              4.5% of 14,149
+=========================  ==========================  ==========================
+
+The top needs about three times as many clusters as the lane for a third of its placed cells, because a cluster in a 12 um channel serves a length of channel rather than an area. Its clusters therefore hold one gate of each two-input and AOI or OAI type, and two flops. The final figures of the pool are those of the spare check in ``runs/spares.rst``.
+
+Groups
+~~~~~~
+
+A cluster whose site lies in a fence or an exclusive region joins that region's group, flops included (design review, row 33). The top's fences cover the north strip on both sides of the keep-out, the west strip and the east mouth, and the lane's ECO rooms are exclusive regions that stay in the database. A free spare in a fence would be legalized out of it, 40 to 65 um from its cluster. The top's fences are dissolved before the clock tree as in release 1.0, so only its placement stages hold the spares to them.
+
+Flow
+~~~~
+
+The spares go in at the start of the placement repair stage (``3_4_place_resized``), after global placement and before the repair, the legalization and the clock tree. They are placed at their sites and legalized with the rest. In the lane the tree builder takes the spare flops as sinks of the functional tree. At the top, where 90 spare flops stand in the channels and margins, that gave the core tree a trunk of smaller buffers and took the registers at the lanes' inputs over the 40 ps skew limit, so the top's spare flops are held off their clock nets while the tree is built. After it, the flops of each cluster take a clock buffer of their own, of the same cell as the leaf buffer of their clock that stands nearest, placed beside that leaf buffer and driven by its net. Hung on the leaf itself, a far cluster's wire broke the clock slew limit, and a buffer at the cluster on the leaf's parent net slowed the parent's other leaves past the skew limit. Either way a spare flop hangs on the ungated tree of its clock, which the spare check traces. The rest of the flow is release 1.2's: synthesis, floorplan, Vt recovery in the lane and hold take-back at the top.
+
+The spares top differs from release 1.2's flow in three more settings, each with its cause in the run record:
+
+- The setup repair at global route closes every end within reach. The flow's constraints leave ``scan_en`` free, and its paths to the clock gates and scan enables missed there by more than the repair can mend, which stopped the repair at the worst end and left the noise estimator's sums short at sign-off.
+- The hold take-back also runs on the logic that drives each ``scan_out`` port.
+- After the tree the flow's constraints give the ``scan_out`` ports 60 ps more output delay, because flat timing reads the lanes' scan output paths about 50 ps longer than the top's timing through the lane's view. Sign-off reads the committed constraints.
+
+The starting utilization is read at the first placement, before the spares, and stays the design's own: 54.15% on the frozen lane core, as in release 1.2. The lane's spares add 39.4 um^2, half a point (54.65% with the spares at the same placement), and the routed lane's cell and macro area grows from 57.98% to about 58.2% of the core.
+
+Checks
+~~~~~~
+
+``scripts/check_spares.py`` reads each level's final DEF and reports the spares by type, clock and cluster, their share of the placed cells and the reach. It fails when the reach is over 30 um, a cluster lacks a type, a spare input is not tied to its own cluster's tie cell, a spare output is loaded, or a spare flop's clock, traced from its pin through buffers to a port, is gated, inverted or not its cluster's clock. ``make spares-check-case`` writes two bad copies of the final lane (``tests/cases/spares_bad.py``), one with a type deleted from one cluster and one without the cluster whose loss raises the reach most, and the check must fail on each for its own reason (design review, row 35). The scan-shift check leaves the spare flops out of its count by name and still requires every other flop in a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make fde_lane_spares-place``, ``-cts``, ``-grt``, ``-final``
+     - the spares lane's flow in ``build/fde_lane_spares``
+   * - ``make minke_fde_spares-place``, ``-cts``, ``-grt``, ``-final``
+     - the spares top's flow on the spares lane's views
+   * - ``make signoff-fde_lane_spares``, ``signoff-minke_fde_spares``
+     - each spares level's whole sign-off run
+   * - ``make spares-check``, ``spares-check-case``
+     - the spare check on both final levels, and its two bad cases on the final lane
+   * - ``make spares-placed-check``
+     - in CI, the spares lane's floorplan check at its first placement, and the spare check and its cases on the lane after the insertion
+   * - ``make scan-shift-lane-spares``, ``scan-shift-top-spares``, ``xprop-spares``
+     - scan shift through every chain, and the four-state reset check
+   * - ``make flat-timing-spares``, ``clock-skew-spares``, ``targets-spares``, ``sram-clocks-spares``
+     - flat timing, clock skew, SLVT share and summed drop, and the SRAM clock gating check
+   * - ``make early-spares``, ``handoff-spares``
+     - the early sign-off of both spares levels in CI, and their hand-off views
+
+Cost
+~~~~
+
+The spare gates only leak, and the spare flops add clock power (52 sinks on the lane's tree of about 4,600), which the power record gives beside release 1.2's over the same frame. Timing must still close at 800 ps with 5% OCV and the specification's uncertainty, and the run record compares the worst paths with release 1.2's.

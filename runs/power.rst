@@ -128,6 +128,50 @@ both levels    1.016 / 1.481%     1.028 / 1.583%
 
 Both levels added stay within 3% on each rail (``make targets-fast``), the lane within its 0.5% and the top within its 2.5%. The plan estimated about 1.65% on VSS for the two levels.
 
+Release 1.3 with spare cells
+----------------------------
+
+The spares levels' own sign-off runs give their power over the same frame as release 1.2's, with the same activity window and estimates. The spare flops' row is their whole power, almost all of it their clock pins' internal power, since their data is tied and ``QN`` changes only at the first edge. It and the spares' leakage are parts of the groups above them, the flops in the registers and the gates and ties in the logic.
+
+==================================  ==========  ==========
+Lane (mW)                           1.2 frame   1.3 frame
+==================================  ==========  ==========
+clock tree                          2.07        1.98
+registers                           4.60        4.68
+logic                               7.27        7.29
+macros                              31.40       31.40
+total                               45.34       45.35
+leakage, in the groups above        0.672       0.677
+of it, SLVT cells                   0.018       0.023
+spare flops, in the groups above    0.000       0.079
+leakage of every spare cell (uW)    0.0000      0.0351
+==================================  ==========  ==========
+
+==================================  ==========  ==========
+Top (mW)                            1.2 frame   1.3 frame
+==================================  ==========  ==========
+clock tree                          1.33        1.77
+registers                           2.41        2.64
+logic                               2.76        2.75
+macros                              202.21      202.25
+total                               208.72      209.41
+top's own part                      27.36       28.01
+leakage, in the groups above        0.293       0.316
+of it, SLVT cells                   0.032       0.054
+spare flops, in the groups above    0.000       0.123
+leakage of every spare cell (uW)    0.0000      0.0787
+==================================  ==========  ==========
+
+The lane's 52 spare flops take 0.08 mW on a tree whose own power fell by 0.09 mW in this build, so the lane's total moves by 0.01 mW. The top's 90 spare flops take 0.12 mW, and its clock tree 0.44 mW more, for their 45 cluster buffers and a tree built again. The 903 spare cells of both levels leak 0.11 uW at TT. Leakage at SS is about seven times that at TT, and was not measured. The SRAMs' enabled shares and power equal release 1.2's.
+
+=============  =================  =================
+Level          1.2 VDD / VSS      1.3 VDD / VSS
+=============  =================  =================
+lane           0.188 / 0.170%     0.191 / 0.212%
+top            0.841 / 1.413%     0.841 / 1.413%
+both levels    1.028 / 1.583%     1.031 / 1.625%
+=============  =================  =================
+
 Not measured
 ------------
 

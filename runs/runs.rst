@@ -46,4 +46,14 @@ minke_fde_fast, take-back on port logic    signoff    -17.8     -48.6     +12.6 
 minke_fde_fast, nibble products            signoff    +2.6      0         +14.3     0         0      1,694.4       fde_lane_fast.rst
 minke_fde_fast, take-back hold aim 0 ps    signoff    +16.1     0         +14.3     0         0      1,690.4       fde_lane_fast.rst
 clean make signoff 5, commit 3822c57       signoff    +27.3     0         +16.9     0         0      2,775.7       signoff_clean.rst
+fde_lane_spares, placed cells alone        signoff    +27.1     0         +13.6     0         0      2,790.5       spares.rst
+fde_lane_spares, macro pins counted        signoff    +29.5     0         +17.3     0         0      2,801.8       spares.rst
+minke_fde_spares, placed cells (flow)      route      -49.8     n/a       +1.3      n/a       n/a    n/a           spares.rst
+minke_fde_spares, channels counted (flow)  route      -5.3      n/a       +6.5      n/a       n/a    n/a           spares.rst
+minke_fde_spares, register file fence      signoff    -20.0     -44.9     +2.2      0         0      1,824.4       spares.rst
+minke_fde_spares, setup margin 25 ps       signoff    -3.8      -5.3      +6.2      n/a       n/a    n/a           spares.rst
+minke_fde_spares, every reachable end      signoff    +22.6     0         +7.6      0         0      1,850.6       spares.rst
+minke_fde_spares, flop buffers on parents  signoff    +5.9      0         +2.9      n/a       n/a    n/a           spares.rst
+minke_fde_spares, flops on nearest leaf    signoff    +0.6      0         +13.3     0         n/a    n/a           spares.rst
+minke_fde_spares, flop buffers on leaves   signoff    +7.3      0         +9.4      0         0      1,815.0       spares.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
