@@ -921,7 +921,7 @@ channel demand         none         under 16 um    the channels, the south and e
 fence demand           none         register file  AXI buffer trees spread over the fence
 =====================  ===========  =============  ===================================================
 
-The lane's area is a block of logic with three bays between the SRAM columns, where the grid serves: 9 grid sites, 5 of them moved off an SRAM, 5 added at the bays' corners and the pin edge, one redundant, 13 clusters. The top's logic lies in strips and channels narrower than the grid's pitch, and most grid sites fall on a lane. There the plan without a grid needs fewest sites, 45: 8 down the west strip, 9 in the register file's part of the north strip and above the CEF memory, 4 by the estimator, about 8 along the horizontal channel, 7 in the vertical channel, 7 along the south margin and 2 in the east mouth and margin.
+The lane's area is a block of logic with three bays between the SRAM columns, where the grid serves: 9 grid sites, 5 of them moved off an SRAM, 5 added at the bays' corners and the pin edge, one redundant, 13 clusters. The top's logic lies in strips and channels narrower than the grid's pitch, and most grid sites fall on a lane. There the plan without a grid needs fewest sites, 45: 9 in the register file's part of the north strip and above the CEF memory, 3 by the estimator and one more in the north strip, 7 down the west strip, 8 along the horizontal channel, 5 in the vertical channel, 7 along the south margin and 5 in the east mouth and margin.
 
 =========================  ==========================  ==========================
 Figure                     Lane                        Top
@@ -929,10 +929,10 @@ Figure                     Lane                        Top
 clusters                   13, all on ``clk``          45, 9 on ``axi_clk``
 spare cells                273 (52 flops)              630 (90 flops, 18 on ``axi_clk``)
 spare area                 39.4 um^2                   82.7 um^2
-share of placed cells      1.4% of 19,782              4.5% of 14,149
+share of placed cells      1.4% of 19,782              4.5% of 13,864
 =========================  ==========================  ==========================
 
-The top needs about three times as many clusters as the lane for a third of its placed cells, because a cluster in a 12 um channel serves a length of channel rather than an area. Its clusters therefore hold one gate of each two-input and AOI or OAI type, and two flops. The final figures of the pool are those of the spare check in ``runs/spares.rst``.
+The top needs about three times as many clusters as the lane for 70% of its placed cells, because a cluster in a 12 um channel serves a length of channel rather than an area. Its clusters therefore hold one gate of each two-input and AOI or OAI type, and two flops. The figures are those of the spare check on the final levels (``runs/fde_lane_spares_pool.txt``, ``runs/minke_fde_spares_pool.txt``).
 
 Groups
 ~~~~~~

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Figures are func mode at SS (setup) and FF
-(hold), at 888.9 ps, and at 800 ps for the fast levels. Placement figures use ideal clocks and estimated parasitics; every
+(hold), at 888.9 ps, and at 800 ps for the fast and spares levels. Placement figures use ideal clocks and estimated parasitics; every
 figure that rests on the typical-only SRAM views is an estimate. Routed and sign-off
 rows are sign-off's figures unless marked (flow), and their area is the standard cells'.
 DRC counts the markers of the rules that sign-off judges; the 794 and 889 of the top's
@@ -56,4 +56,5 @@ minke_fde_spares, every reachable end      signoff    +22.6     0         +7.6  
 minke_fde_spares, flop buffers on parents  signoff    +5.9      0         +2.9      n/a       n/a    n/a           spares.rst
 minke_fde_spares, flops on nearest leaf    signoff    +0.6      0         +13.3     0         n/a    n/a           spares.rst
 minke_fde_spares, flop buffers on leaves   signoff    +7.3      0         +9.4      0         0      1,815.0       spares.rst
+clean make signoff 6, commit 58178f6       signoff    +29.5     0         +17.3     0         0      2,801.8       signoff_clean.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

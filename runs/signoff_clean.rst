@@ -166,3 +166,56 @@ Placed cells                 19,593          13,231
 ===========================  ==============  ===============
 
 The own checks of the fast levels in the same run: the SRAM clock check at both levels, both floorplan checks, scan shift through all 19 chains, the four-state reset check on the fast RTL, flat timing in both modes at SS and FF, clock skew at the lane boundary within 40 ps (SS -18.1 to +8.7 ps, FF -10.3 to +20.3 ps), the SLVT share and the summed drop. ``make handoff-fast-views`` then built the fast levels' 30 views, Liberty at 1.25 GHz among them, with their checksum list, in 40 s on this run's build.
+
+Release 1.3
+-----------
+
+``make signoff`` now also builds the spares levels of release 1.3 from synthesis after the fast ones, and runs the sign-off command and the own checks on them, the spare check and its two bad cases among them. We ran it once from a fresh clone at the release commit with ``build/`` linked to an empty folder under /var/cache. CI passed beside it from another fresh clone at the same commit, with an empty HOME, on seven other cores, in 20 min 23 s, and in 12 min 57 s on its own eight cores after it.
+
+=======  ==========  ========  ===============================================================
+Run      Commit      Time      Result
+=======  ==========  ========  ===============================================================
+6        58178f6     87:27     SIGNOFF PASS at all ten configurations, every own check passed
+=======  ==========  ========  ===============================================================
+
+Run 6
+~~~~~
+
+The lock check reads N/A in the clone and passes on all ten configurations in the working checkout. ``signoff/pending`` is empty. Every sign-off figure of the ten configurations equals that of the working build from which ``runs/signoff.csv`` was recorded, the run times of the simulations aside, and the flat timing, clock skew and drop of releases 1.0 to 1.2 equal those of run 5. The spares levels' insertion, Vt recovery and take-back printed the same lines as in the working build (``runs/minke_fde_spares_takeback.txt`` lists every buffer that the take-backs removed, and ``runs/fde_lane_spares_pool.txt`` and ``runs/minke_fde_spares_pool.txt`` hold the spare check's reports). The lines below are from its log (``runs/signoff_clean_6.txt`` holds them in order):
+
+.. code-block:: text
+
+   Vt recovery: 4590 of 6565 SLVT cells back to LVT, SLVT 1986 of 19782 cells (10.0%) from 6576 (33.2%), worst setup 24.7 ps from 24.6 ps
+   SIGNOFF PASS fde_lane_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   Hold take-back: 41 hold buffers removed on 181 ports, 665.6 ps of early delay, in 1 rounds
+   Output take-back: 9 hold buffers removed on 19 ports, 151.7 ps of early delay, in 2 rounds
+   SIGNOFF PASS minke_fde_spares: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   Reach: 25.11 um (limit 30 um), worst cell u_update.square_r_8[16]$_DFF_P_ at (42.90, 0.68) um, nearest complete cluster 04
+   Reach: 26.14 um (limit 30 um), worst cell load_slew22653 at (25.35, 40.09) um, nearest complete cluster 01
+   CASE spares: the check fails on both bad databases, as it must
+   PASS utilization: 54.15% of 7887.2 um2, target 54.0 within 0.5 points
+   FLAT func SS setup 17.9 ps hold 22.4 ps PASS
+   FLAT func FF setup 144.5 ps hold 9.3 ps PASS
+   CLOCK SKEW PASS
+   PASS slvt:fde_lane 10.0% of 19782 cells (1986 SLVT, at most 25%)
+   PASS slvt:minke_fde 19.8% of 13864 cells (2748 SLVT, at most 25%)
+   PASS drop:VDD 1.031% over 2 levels (at most 3%)
+   PASS drop:VSS 1.625% over 2 levels (at most 3%)
+   make signoff: every level and every own check passed
+
+===========================  ===============  ================
+Figure                       fde_lane_spares  minke_fde_spares
+===========================  ===============  ================
+Setup, func, SS (ps)         +29.5            +7.3
+Setup, shift, SS (ns)        +4.23            +5.32
+Hold, worst corner (ps)      +17.3 (FF)       +9.4 (FF)
+Static drop VDD / VSS        0.191 / 0.212%   0.841 / 1.413%
+Power over the frame (mW)    45.35            209.41
+SLVT share                   10.0%            19.8%
+Synthesized cells            16,937           6,328
+Placed cells                 19,782           13,864
+Spare cells, clusters        273, 13          630, 45
+Reach                        25.1 um          26.1 um
+===========================  ===============  ================
+
+The own checks of the spares levels in the same run: the spare check on both final levels and its two bad cases on the final lane, the SRAM clock check at both levels, both floorplan checks, scan shift through all 19 chains with the 52 spare flops of each lane and the 90 of the top left out of the count, the four-state reset check on the fast RTL, flat timing in both modes at SS and FF, clock skew at the lane boundary within 40 ps (SS -1.8 to +23.2 ps, FF -17.5 to +6.9 ps), the SLVT share and the summed drop. The lane's Vt recovery found 33.2% SLVT after the repair and left 10.0%. ``make handoff-spares-views`` then built the spares levels' 30 views with their checksum list, in 46 s on this run's build.

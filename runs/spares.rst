@@ -19,7 +19,7 @@ Lane run 2: macro pins counted
 
 ::
 
-   Spares: 17730 placed cells, 375 macro pins and 0 channel bins in 1270 bins of 2 um, 44 more cells on a macro or blockage
+   Spares: 17730 placed cells, 375 macro pins, 0 channel and 0 fence bins in 1270 bins of 2 um, 44 more cells on a macro or blockage
    Spares: grid phase (22.0, 0.0) um, 9 grid sites, 5 moved off a macro or blockage, 9 kept, 5 added, 1 redundant, 13 clusters
    Reach: 25.11 um (limit 30 um), worst cell u_update.square_r_8[16]$_DFF_P_ at (42.90, 0.68) um, nearest complete cluster 04
    SIGNOFF PASS fde_lane_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -111,7 +111,8 @@ Top run 8: the release
 
    Spares: 6731 placed cells, 1094 macro pins, 1571 channel and 886 fence bins in 3041 bins of 2 um, 55 more cells on a macro or blockage
    Spares: no grid, 0 grid sites, 0 moved off a macro or blockage, 0 kept, 46 added, 1 redundant, 45 clusters
-   Hold take-back: 87 hold buffers removed on 181 ports, 1328.6 ps of early delay, in 2 rounds
+   Hold take-back: 41 hold buffers removed on 181 ports, 665.6 ps of early delay, in 1 rounds
+   Output take-back: 9 hold buffers removed on 19 ports, 151.7 ps of early delay, in 2 rounds
    Reach: 26.14 um (limit 30 um), worst cell load_slew22653 at (25.35, 40.09) um, nearest complete cluster 01
    SIGNOFF PASS minke_fde_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
    FLAT func SS setup 17.9 ps hold 22.4 ps PASS
