@@ -284,7 +284,7 @@ Addresses are byte addresses, and every register is 32 bits wide and word aligne
      - ``STATUS``
      - RW1C, RO
      - 0
-     - [0] ``GAP_SHORT``, [1] ``BLOCK_SHORT``, [2] ``RX_STRAY``, [3] ``DEC_STRAY``, [4] ``REF_TIMEOUT`` (sticky, write 1 to clear); [8] ``SEEDED``, [9] ``CORE_RESET`` (live, read only)
+     - [0] ``GAP_SHORT``, [1] ``BLOCK_SHORT``, [2] ``RX_STRAY``, [3] ``DEC_STRAY``, [4] ``REF_TIMEOUT``, [5] ``DEC_PARTIAL`` (from release 1.4) (sticky, write 1 to clear); [8] ``SEEDED``, [9] ``CORE_RESET`` (live, read only)
    * - 0x0014
      - ``BLOCK_COUNT``
      - RO
@@ -305,6 +305,11 @@ Addresses are byte addresses, and every register is 32 bits wide and word aligne
      - RO
      - 0
      - [25:0] sum of those errors
+   * - 0x0024
+     - ``REVISION``
+     - RO
+     - 0x0000_0104
+     - [15:8] major release, [7:0] minor release (from release 1.4)
    * - 0x1000 to 0x1FFC
      - ``GI``
      - RW
@@ -316,7 +321,7 @@ Addresses are byte addresses, and every register is 32 bits wide and word aligne
      - none
      - CEF reference, same layout
 
-``CTRL``, ``NVAR_INIT`` and ``INV_POW`` are reset by ``axi_rst_n``. ``STATUS`` bits [4:0], ``BLOCK_COUNT``, ``NVAR``, ``ERR_COUNT`` and ``ERR_SUM`` belong to the core and are reset by ``rst_n``; ``NVAR[15:0]`` then holds ``NVAR_INIT`` and ``NVAR[31:16]`` is 0. ``SEEDED`` mirrors the lane state. ``CORE_RESET`` is 1 while the core is in reset.
+``CTRL``, ``NVAR_INIT`` and ``INV_POW`` are reset by ``axi_rst_n``. ``STATUS`` bits [5:0], ``BLOCK_COUNT``, ``NVAR``, ``ERR_COUNT`` and ``ERR_SUM`` belong to the core and are reset by ``rst_n``; ``NVAR[15:0]`` then holds ``NVAR_INIT`` and ``NVAR[31:16]`` is 0. ``SEEDED`` mirrors the lane state. ``CORE_RESET`` is 1 while the core is in reset.
 
 Reference memories
 ------------------
@@ -388,6 +393,22 @@ Each component of the output saturates in place of wrap-around, ``Z = sat(rnd(M 
      - the value itself
    * - below -8192
      - -8192 (0x2000)
+
+Change after release 1.3
+------------------------
+
+Release 1.4 adds one status flag and one register, and changes nothing else at the ports. Both are marked "from release 1.4" in the register table. Releases 1.0 to 1.3 have neither: ``STATUS[5]`` reads 0 there, and an access to 0x0024 gets ``SLVERR``. The model takes the new rules with its ``metal`` option.
+
+``STATUS.DEC_PARTIAL`` is set when a complete data block ends with ``count`` from 1 to 1023 (a multiple of 4 from 4 to 1020, since decisions come four bins a beat), so some of its bins had an eligible decision and others had none, and the estimator held its ``state``. It is set at edge t_L + 11, where t_L is the edge that sampled the block's last beat, 13 edges before ``ERR_COUNT`` takes the same count. A CEF block, a data block with ``count`` 0, a complete block with ``count`` 1024 and a short block never set it, whatever their count.
+
+The flag behaves exactly as bits [4:0] do:
+
+- it is sticky, and a write with ``s_axi_wstrb[0]`` set and ``s_axi_wdata[5]`` at 1 clears it;
+- the write is performed at the ``axi_clk`` edge A at which ``s_axi_bvalid`` rises, and the clear is taken at the next ``clk`` edge, A + 1, and not at A + 2, which ends that ``axi_clk`` cycle;
+- a set event at edge A is cleared at A + 1, a set event at A + 1 leaves the flag set, and one at A + 2 sets it again after the clear;
+- it is cleared at every edge at which the core is in reset, and an AXI reset leaves it as it is.
+
+``REVISION`` at 0x0024 is read only and reads 0x0000_0104 (major 1, minor 4) with ``OKAY``. A write to it gets ``OKAY`` and changes nothing. Addresses from 0x0028 up to 0x0FFC stay unlisted and get ``SLVERR``.
 
 Partition boundary
 ------------------

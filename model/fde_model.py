@@ -12,17 +12,20 @@ SAFE_GAP = 12
 RESET_DEPTH = 4
 WRITE_DISTANCE = 12
 BLOCK_PERIOD = 327
+PARTIAL_DELAY = 11
 
 CTRL_RESET = 0x0000_0243
 NVAR_INIT_RESET = 0x0000_0040
 INV_POW_RESET = 0x0000_0800
 ID_VALUE = 0x4D46_4445
+REVISION_VALUE = 0x0000_0104
 
 GAP_SHORT = 1 << 0
 BLOCK_SHORT = 1 << 1
 RX_STRAY = 1 << 2
 DEC_STRAY = 1 << 3
 REF_TIMEOUT = 1 << 4
+DEC_PARTIAL = 1 << 5
 SEEDED = 1 << 8
 CORE_RESET = 1 << 9
 
@@ -254,11 +257,12 @@ class FdeModel:
     """Edge-by-edge model of minke_fde as seen at its ports and registers."""
 
     def __init__(self, width=16, eco=False, gi=None, cef=None, ctrl=CTRL_RESET,
-                 nvar_init=NVAR_INIT_RESET, inv_pow=INV_POW_RESET):
+                 nvar_init=NVAR_INIT_RESET, inv_pow=INV_POW_RESET, metal=False):
         if not 12 <= width <= 16:
             raise ValueError("EST_WIDTH must be 12 to 16")
         self.width = width
         self.eco = eco
+        self.metal = metal
         self.ctrl = ctrl
         self.nvar_init = nvar_init
         self.inv_pow = inv_pow
@@ -291,7 +295,9 @@ class FdeModel:
         elif name == "INV_POW":
             self.inv_pow = value & 0xFFFF
         elif name == "STATUS":
-            self.status &= ~(value & 0x1F)
+            self.status &= ~(value & (0x3F if self.metal else 0x1F))
+        elif name == "REVISION" and self.metal:
+            pass
         else:
             raise KeyError(name)
 
@@ -308,7 +314,7 @@ class FdeModel:
         nvar = None
         if self.state is not None and self.nvar_last is not None:
             nvar = (self.state & 0xFFFF) | ((self.nvar_last & 0xFFFF) << 16)
-        return {
+        values = {
             "CTRL": self.ctrl,
             "NVAR_INIT": self.nvar_init,
             "INV_POW": self.inv_pow,
@@ -319,6 +325,9 @@ class FdeModel:
             "ERR_COUNT": self.err_count,
             "ERR_SUM": self.err_sum,
         }
+        if self.metal:
+            values["REVISION"] = REVISION_VALUE
+        return values
 
     # CORE STATE
 
@@ -384,6 +393,9 @@ class FdeModel:
             inst = usat((mean * settings.inv_pow) >> 16, 16)
             self.state = self.state + ((inst - self.state) >> settings.smooth)
         return action
+
+    def _partial_event(self):
+        self.status |= DEC_PARTIAL
 
     # BLOCKS
 
@@ -490,6 +502,8 @@ class FdeModel:
             self.last_complete_edge = t
             update = (not block.cef) and block.count == BINS
             self._schedule(t + ESTIMATOR_DELAY, self._statistics_event(block, update))
+            if self.metal and not block.cef and 0 < block.count < BINS:
+                self._schedule(t + PARTIAL_DELAY, self._partial_event)
 
     # EDGE
 
@@ -646,17 +660,18 @@ def main(argv=None):
     parser.add_argument("--blocks", type=int, default=8, help="data blocks of the sustained workload")
     parser.add_argument("--width", type=int, default=16, help="EST_WIDTH")
     parser.add_argument("--eco", action="store_true", help="denominator floor and output saturation")
+    parser.add_argument("--metal", action="store_true", help="STATUS.DEC_PARTIAL and the REVISION register")
     arguments = parser.parse_args(argv)
 
     if arguments.cases:
         (ctrl, nvar_init, inv_pow), gi, cef, stimulus, expected = read_cases(
             arguments.cases, "expect_eco.hex" if arguments.eco else "expect.hex")
         model = FdeModel(width=arguments.width, eco=arguments.eco, gi=gi, cef=cef,
-                         ctrl=ctrl, nvar_init=nvar_init, inv_pow=inv_pow)
+                         ctrl=ctrl, nvar_init=nvar_init, inv_pow=inv_pow, metal=arguments.metal)
     else:
         stimulus, gi, cef = sustained_workload(arguments.blocks)
         expected = None
-        model = FdeModel(width=arguments.width, eco=arguments.eco, gi=gi, cef=cef)
+        model = FdeModel(width=arguments.width, eco=arguments.eco, gi=gi, cef=cef, metal=arguments.metal)
     outputs = model.run(stimulus)
     result = figures(outputs)
     print(f"FIGURE bins_per_cycle {result['bins_per_cycle']:.2f}")

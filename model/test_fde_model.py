@@ -656,6 +656,150 @@ def test_eco_option_changes_only_the_output():
     assert any(a.eq_bins != b.eq_bins for a, b in zip(plain.outputs, eco.outputs) if a.eq_valid)
 
 
+
+# RELEASE 1.4: DEC_PARTIAL AND REVISION
+
+def some_decisions(block, kept):
+    """Decisions of block n-2 on the beats for which kept(beat) holds."""
+    table = symbols(block)
+    return lambda beat: table[beat] if kept(beat) else None
+
+
+def metal_driver(**options):
+    """A core after a preamble and two data blocks, so the next block has eligible decisions."""
+    driver = Driver(metal=True, **options)
+    driver.reset()
+    standard_run(driver, 2)
+    return driver
+
+
+def partial_flag(driver):
+    return bool(driver.model.registers()["STATUS"] & fde.DEC_PARTIAL)
+
+
+def test_metal_flag_is_set_at_t_l_plus_11():
+    driver = metal_driver()
+    edges = driver.block(data_received(3), decisions=some_decisions(1, lambda beat: beat < 10))
+    driver.idle(fde.PARTIAL_DELAY - 1)
+    assert not partial_flag(driver)
+    driver.edge()
+    assert driver.t - 1 == edges[-1] + fde.PARTIAL_DELAY
+    assert partial_flag(driver)
+    driver.idle(fde.ESTIMATOR_DELAY - fde.PARTIAL_DELAY - 1)
+    assert driver.model.registers()["ERR_COUNT"] == 0
+    driver.edge()
+    assert driver.model.registers()["ERR_COUNT"] == 40
+
+
+@pytest.mark.parametrize("kept,count,flag", [
+    (lambda beat: True, 1024, False),
+    (lambda beat: False, 0, False),
+    (lambda beat: beat == 0, 4, True),
+    (lambda beat: beat != 255, 1020, True),
+    (lambda beat: beat % 2 == 1, 512, True),
+])
+def test_metal_flag_follows_the_count_of_a_complete_data_block(kept, count, flag):
+    driver = metal_driver()
+    driver.block(data_received(3), decisions=some_decisions(1, kept))
+    driver.idle(fde.ESTIMATOR_DELAY + 1)
+    assert driver.model.registers()["ERR_COUNT"] == count
+    assert partial_flag(driver) == flag
+
+
+def test_metal_flag_stays_clear_after_preambles_and_short_blocks():
+    driver = metal_driver()
+    partial = some_decisions(1, lambda beat: beat < 100)
+    driver.block(cef_received, cef=True, decisions=partial)
+    driver.idle(71)
+    for number in (4, 5):
+        driver.block(data_received(number), decisions=partial)
+        driver.idle(71)
+    assert [block.count for block in driver.model.blocks[-3:]] == [0, 0, 0]
+    driver.block(data_received(6), decisions=some_decisions(4, lambda beat: True))
+    driver.idle(71)
+    driver.block(data_received(7), decisions=some_decisions(5, lambda beat: beat < 60), beats=100)
+    driver.idle(40)
+    driver.block(data_received(8), decisions=some_decisions(6, lambda beat: True), beats=255)
+    driver.idle(40)
+    driver.block(data_received(9))
+    driver.idle(fde.ESTIMATOR_DELAY + 1)
+    assert [block.count for block in driver.model.blocks[-4:]] == [1024, 240, 1020, 0]
+    assert driver.model.blocks[-2].short and driver.model.blocks[-3].short
+    assert not partial_flag(driver)
+
+
+@pytest.mark.parametrize("offset,kept", [(-1, False), (0, True), (1, True)])
+def test_metal_clear_at_the_edge_of_a_set_event(offset, kept):
+    driver = metal_driver()
+    driver.block(data_received(3), decisions=some_decisions(1, lambda beat: beat < 20))
+    driver.idle(71)
+    assert partial_flag(driver)
+    edges = driver.block(data_received(4), decisions=some_decisions(2, lambda beat: beat < 20))
+    clear_edge = edges[-1] + fde.PARTIAL_DELAY - offset
+    driver.idle(clear_edge - driver.t)
+    driver.model.write_register("STATUS", fde.DEC_PARTIAL)
+    driver.edge()
+    assert partial_flag(driver) == (offset == 0)
+    driver.idle(4)
+    assert partial_flag(driver) == kept
+
+
+def test_metal_clear_leaves_the_other_flags_and_needs_bit_5():
+    driver = metal_driver()
+    driver.edge(fde.PortIn(rx_valid=1))
+    driver.block(data_received(3), decisions=some_decisions(1, lambda beat: beat < 20))
+    driver.idle(30)
+    assert driver.model.status == fde.RX_STRAY | fde.DEC_PARTIAL
+    driver.model.write_register("STATUS", 0x1F)
+    assert driver.model.status == fde.DEC_PARTIAL
+    driver.model.write_register("STATUS", fde.DEC_PARTIAL)
+    assert driver.model.status == 0
+
+
+def test_metal_core_reset_clears_the_flag_and_drops_a_set_event_in_flight():
+    driver = metal_driver()
+    driver.block(data_received(3), decisions=some_decisions(1, lambda beat: beat < 20))
+    driver.idle(71)
+    assert partial_flag(driver)
+    driver.block(data_received(4), decisions=some_decisions(2, lambda beat: beat < 20))
+    driver.idle(fde.PARTIAL_DELAY - fde.RESET_DEPTH - 1)
+    driver.reset()
+    assert not partial_flag(driver)
+    driver.idle(40)
+    assert not partial_flag(driver)
+
+
+def test_metal_revision_register():
+    driver = metal_driver()
+    before = driver.model.registers()
+    assert before["REVISION"] == fde.REVISION_VALUE == 0x104
+    driver.model.write_register("REVISION", 0xFFFF_FFFF)
+    assert driver.model.registers() == before
+    plain = Driver()
+    assert "REVISION" not in plain.model.registers()
+    with pytest.raises(KeyError):
+        plain.model.write_register("REVISION", 0)
+
+
+def test_metal_option_changes_only_the_status():
+    plain = Driver()
+    metal = Driver(metal=True)
+    for driver in (plain, metal):
+        driver.reset()
+        standard_run(driver, 2)
+        for number in range(3, 7):
+            driver.block(data_received(number), decisions=some_decisions(number - 2, lambda beat: beat % 3 != 0))
+            driver.idle(71)
+    assert plain.outputs == metal.outputs
+    assert [b.total for b in plain.model.blocks] == [b.total for b in metal.model.blocks]
+    plain_registers = plain.model.registers()
+    metal_registers = metal.model.registers()
+    assert metal_registers.pop("REVISION") == fde.REVISION_VALUE
+    assert metal_registers.pop("STATUS") == plain_registers.pop("STATUS") | fde.DEC_PARTIAL
+    assert metal_registers == plain_registers
+    assert fde.main(["--blocks", "2", "--metal"]) == 0
+
+
 # VECTOR FILES
 
 def vector_problems(folder):
