@@ -130,6 +130,21 @@ minke_fde_gated,setup_slack_ns,0.063061
 minke_fde_gated,synth_cells,5911
 minke_fde_gated,timed_endpoints,7606
 minke_fde_gated,wire_length_um,208623
+minke_fde_metal,bench_bins_per_cycle,4
+minke_fde_metal,bench_latency_cycles,22
+minke_fde_metal,cell_area_um2,1814.96
+minke_fde_metal,core_area_um2,52656
+minke_fde_metal,die_area_um2,52656
+minke_fde_metal,excepted_endpoints,0
+minke_fde_metal,exceptions,2
+minke_fde_metal,hold_slack_ns,0.009394
+minke_fde_metal,lane_load_mw,46.0631
+minke_fde_metal,period_ns,0.8
+minke_fde_metal,power_mw,209.414
+minke_fde_metal,setup_slack_ns,0.007316
+minke_fde_metal,synth_cells,6342
+minke_fde_metal,timed_endpoints,7934
+minke_fde_metal,wire_length_um,211419
 minke_fde_spares,bench_bins_per_cycle,4
 minke_fde_spares,bench_latency_cycles,22
 minke_fde_spares,cell_area_um2,1814.96
