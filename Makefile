@@ -1,6 +1,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/sim.mk
+include $(ROOT)/tools/metal.mk
 include $(ROOT)/flow/fde_lane.mk
 include $(ROOT)/flow/minke_fde.mk
 
@@ -63,7 +64,8 @@ ci-folders:
 	mkdir -p $(MINKE_FDE_BUILD)
 
 test: ci
-ci: model-test xprop xprop-case function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check ci-folders minke_fde-check-case
+ci: model-test xprop xprop-case function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares early-metal metal-function fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check \
+    spares-placed-metal-case ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.
@@ -131,7 +133,11 @@ SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-to
     scan-shift-lane-fast scan-shift-top-fast xprop-fast flat-timing-fast clock-skew-fast targets-fast \
     signoff-fde_lane_spares signoff-minke_fde_spares spares-check spares-check-case sram-clocks-spares \
     fde_lane_spares-check minke_fde_spares-check scan-shift-lane-spares scan-shift-top-spares xprop-spares \
-    flat-timing-spares clock-skew-spares targets-spares
+    flat-timing-spares clock-skew-spares targets-spares \
+    signoff-minke_fde_metal metal-masks metal-masks-case metal-held-nets metal-held-nets-case metal-paths \
+    spares-check-metal spares-check-metal-case sram-clocks-metal minke_fde_metal-check minke_fde_metal-check-case \
+    scan-shift-top-metal scan-shift-top-metal-case xprop-metal xprop-metal-case flat-timing-metal clock-skew-metal \
+    targets-metal metal-newcases-fast
 .PHONY: signoff signoff-fde_lane signoff-minke_fde
 signoff-fde_lane: fde_lane-final
 	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --out $(BUILD)/signoff/fde_lane
@@ -162,3 +168,6 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/gated.mk
 include $(ROOT)/flow/fast.mk
 include $(ROOT)/flow/spares.mk
+include $(ROOT)/flow/metal.mk
+include $(ROOT)/tests/metal/metal.mk
+include $(ROOT)/flow/metal_checks.mk

@@ -2,7 +2,7 @@
 # Views for chip integration, in build/handoff/STATE/LEVEL.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = $(ROOT)/flow/handoff
-HANDOFF_STATES = frozen eco gated fast spares
+HANDOFF_STATES = frozen eco gated fast spares metal
 HANDOFF_LEVELS = fde_lane minke_fde
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -29,6 +29,11 @@ HANDOFF_spares_fde_lane = $(BUILD)/fde_lane_spares/results/asap7/fde_lane/base
 HANDOFF_spares_fde_lane_views = $(BUILD)/fde_lane_spares/views
 HANDOFF_spares_minke_fde = $(BUILD)/minke_fde_spares/results/asap7/minke_fde/base
 HANDOFF_SPARES_TARGETS = fde_lane_spares-final minke_fde_spares-final
+# Release 1.4 changes the top in the metal alone and reuses release 1.3's lane.
+HANDOFF_metal_fde_lane = $(HANDOFF_spares_fde_lane)
+HANDOFF_metal_fde_lane_views = $(HANDOFF_spares_fde_lane_views)
+HANDOFF_metal_minke_fde = $(BUILD)/minke_fde_metal/results/asap7/minke_fde/base
+HANDOFF_METAL_TARGETS = fde_lane_spares-final minke_fde_metal-final
 
 # LIBRARIES
 # The macros' views beside the kit's cells at each corner. The SRAM views are typical
@@ -53,6 +58,8 @@ HANDOFF_FLOW_fast_fde_lane = $(LANE_FLOW) DESIGN_CONFIG=$(ROOT)/flow/fde_lane_fa
 HANDOFF_FLOW_fast_minke_fde = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_fast/config.mk
 HANDOFF_FLOW_spares_fde_lane = $(LANE_FLOW) DESIGN_CONFIG=$(ROOT)/flow/fde_lane_spares/config.mk
 HANDOFF_FLOW_spares_minke_fde = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_spares/config.mk
+HANDOFF_FLOW_metal_fde_lane = $(HANDOFF_FLOW_spares_fde_lane)
+HANDOFF_FLOW_metal_minke_fde = $(HANDOFF_FLOW_spares_minke_fde)
 handoff_flow = $(or $(HANDOFF_FLOW_$(1)_$(2)),$(HANDOFF_FLOW_$(2)))
 # $(call handoff_session,STATE,LEVEL,SCRIPT,LOG,SETTINGS)
 handoff_session = $(5) env -u FLOW_SCAN_EN_FREE $(call handoff_flow,$(1),$(2)) WORK_HOME=$(HANDOFF)/work/$(1)/$(2) \
@@ -86,6 +93,7 @@ endef
 # for a mode where it has them.
 HANDOFF_GRADE_fast = fast
 HANDOFF_GRADE_spares = fast
+HANDOFF_GRADE_metal = fast
 # $(call handoff_mode_sdc,STATE,LEVEL,MODE)
 handoff_mode_sdc = $(firstword $(if $(HANDOFF_GRADE_$(1)),$(wildcard $(ROOT)/constraints/$(2)_$(HANDOFF_GRADE_$(1))_$(3).sdc)) \
     $(ROOT)/constraints/$(2)_$(3).sdc)
@@ -147,8 +155,8 @@ handoff_sums = cd $(HANDOFF)/$(1) && sha256sum $(patsubst $(HANDOFF)/$(1)/%,%,$(
     && echo "Hand-off of the $(1) design in $(HANDOFF)/$(1):" && ls $(HANDOFF_LEVELS)
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-eco-views handoff-gated handoff-gated-views handoff-fast handoff-fast-views
-.PHONY: handoff-spares handoff-spares-views
-handoff: handoff-frozen handoff-eco handoff-gated handoff-fast handoff-spares
+.PHONY: handoff-spares handoff-spares-views handoff-metal handoff-metal-views
+handoff: handoff-frozen handoff-eco handoff-gated handoff-fast handoff-spares handoff-metal
 
 handoff-frozen: $(call handoff_files,frozen)
 	$(call handoff_sums,frozen)
@@ -185,3 +193,11 @@ handoff-spares:
 
 handoff-spares-views: $(call handoff_files,spares)
 	$(call handoff_sums,spares)
+
+# The metal top of release 1.4 likewise, beside release 1.3's lane.
+handoff-metal:
+	$(if $(HANDOFF_METAL_TARGETS),$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(HANDOFF_METAL_TARGETS))
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff-metal-views
+
+handoff-metal-views: $(call handoff_files,metal)
+	$(call handoff_sums,metal)

@@ -390,7 +390,7 @@ def trace_chains(design, macros, count, lanes=None):
     return chains
 
 
-def check_chains(design, macros, level, unstitched, lanes=None):
+def check_chains(design, macros, level, unstitched, lanes=None, limits=None):
     expected = LANE_CHAINS if level == LANE else 4 * len(LANE_ORIENTATIONS) + len(TOP_CHAINS)
     ins = sorted(int(m[1]) for name in design.pins if (m := re.fullmatch(r"scan_in\[(\d+)\]", name)))
     outs = sorted(int(m[1]) for name in design.pins if (m := re.fullmatch(r"scan_out\[(\d+)\]", name)))
@@ -415,13 +415,14 @@ def check_chains(design, macros, level, unstitched, lanes=None):
             ok = crossed == [lane_hop] and not flops
             report(ok, f"scan:chain{index}", f"through {', '.join(crossed) or 'no lane'}, {len(flops)} top flops, expected {lane_hop} alone")
         else:
-            ok = 0 < len(flops) <= CHAIN_LIMIT and clocks == {wanted} and not crossed
+            limit = (limits or {}).get(index, CHAIN_LIMIT)
+            ok = 0 < len(flops) <= limit and clocks == {wanted} and not crossed
             report(ok, f"scan:chain{index}", f"{len(flops)} flops on {', '.join(sorted(map(str, clocks))) or 'no clock'},"
-                   f" expected 1 to {CHAIN_LIMIT} on {wanted}")
+                   f" expected 1 to {limit} on {wanted}" + (f" (the level's own limit, {CHAIN_LIMIT} elsewhere)" if limit != CHAIN_LIMIT else ""))
 
 
 # LANE
-def check_lane(design, macros, layers, settings, unstitched):
+def check_lane(design, macros, layers, settings, unstitched, limits=None):
     x1, y1, x2, y2 = design.die
     width, height = x2 - x1, y2 - y1
     report(on_grid(width, GRID_X) and on_grid(height, GRID_Y), "outline:grid",
@@ -449,11 +450,11 @@ def check_lane(design, macros, layers, settings, unstitched):
         report(min(xs) > x1 + width / 2, "pins:cluster",
                f"pins from {min(xs):.3f} to {max(xs):.3f} um, in the east half of {x1:.3f} to {x2:.3f} um")
     check_layers(design, layers, LANE, settings)
-    check_chains(design, macros, LANE, unstitched)
+    check_chains(design, macros, LANE, unstitched, limits=limits)
 
 
 # TOP
-def check_top(design, macros, layers, settings, signoff, unstitched):
+def check_top(design, macros, layers, settings, signoff, unstitched, routed=False, limits=None):
     x1, y1, x2, y2 = design.die
     width, height = x2 - x1, y2 - y1
     aspect = width / height
@@ -594,9 +595,12 @@ def check_top(design, macros, layers, settings, signoff, unstitched):
     halo = (keepout[0] - KEEPOUT_HALO, keepout[1] - KEEPOUT_HALO, keepout[2] + KEEPOUT_HALO, keepout[3])
     report(any(covers(rect, halo) for rect in design.placement_blockages), "keepout:placement",
            f"placement blockage over ({', '.join(f'{v:.3f}' for v in halo)})")
-    missing = [layer for layer in layers if not any(covers(rect, keepout) for rect in design.layer_blockages.get(layer, []))]
-    report(not missing, "keepout:routing", f"routing blockage over the keep-out on every layer"
-           + (f"; missing on {', '.join(missing)}" if missing else ""))
+    if routed:
+        print("NOTE keepout:routing: the final DEF keeps no routing blockages, so keepout:wires holds the keep-out")
+    else:
+        missing = [layer for layer in layers if not any(covers(rect, keepout) for rect in design.layer_blockages.get(layer, []))]
+        report(not missing, "keepout:routing", f"routing blockage over the keep-out on every layer"
+               + (f"; missing on {', '.join(missing)}" if missing else ""))
     inside = [name for name, (master, place) in design.components.items()
               if place and overlaps((place[0], place[1], place[0] + macros[master].width, place[1] + macros[master].height), halo)]
     report(not inside, "keepout:cells", f"{len(inside)} instances in the keep-out or its halo" + (f": {', '.join(inside[:5])}" if inside else ""))
@@ -658,7 +662,7 @@ def check_top(design, macros, layers, settings, signoff, unstitched):
             report(not inside, f"bumps:{net}:keepout", f"{len(inside)} points in the keep-out halo")
 
     check_layers(design, layers, TOP, settings)
-    check_chains(design, macros, TOP, unstitched, lanes=set(lanes))
+    check_chains(design, macros, TOP, unstitched, lanes=set(lanes), limits=limits)
 
 
 def main():
@@ -669,7 +673,17 @@ def main():
                         help="the level's flow settings (config.mk); a later file overrides an earlier one")
     parser.add_argument("--signoff", help="the level's sign-off configuration, for the bump points")
     parser.add_argument("--unstitched", action="store_true", help="the DEF is from before scan stitching")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the final one, from which the flow has taken the routing blockages")
+    parser.add_argument("--chain-limit", action="append", default=[], metavar="CHAIN=FLOPS",
+                        help=f"a chain's own limit at this level, in place of {CHAIN_LIMIT}")
     args = parser.parse_args()
+    limits = {}
+    for entry in args.chain_limit:
+        if not re.fullmatch(r"\d+=\d+", entry):
+            parser.error(f"--chain-limit {entry}: expected CHAIN=FLOPS")
+        chain, flops = map(int, entry.split("="))
+        limits[chain] = flops
 
     layers, macros = read_lefs(args.lef)
     design = read_def(args.def_file)
@@ -678,9 +692,9 @@ def main():
     if unknown:
         report(False, "views", f"no LEF for {', '.join(unknown[:5])}")
     elif design.name == LANE:
-        check_lane(design, macros, layers, settings, args.unstitched)
+        check_lane(design, macros, layers, settings, args.unstitched, limits)
     elif design.name == TOP:
-        check_top(design, macros, layers, settings, args.signoff, args.unstitched)
+        check_top(design, macros, layers, settings, args.signoff, args.unstitched, args.routed, limits)
     else:
         report(False, "design", f"{design.name} is neither {LANE} nor {TOP}")
     failed = results.count(False)

@@ -296,6 +296,8 @@ class Spares:
         self.members = {}    # cluster number to {name: (type, x, y)}
         self.clocks = {}     # cluster number to clock
         self.by_name = {}    # spare name to (cluster, type)
+        self.used = {}       # spare name to the nets on its pins, for a level that may use spares
+        self.used_allowed = False
         self.read_cells()
 
     def fail(self, reason):
@@ -361,12 +363,14 @@ class Spares:
         self.members.setdefault(cluster, {})[name] = (kind, x, y)
         self.by_name[name] = (cluster, kind)
 
+    def unused(self, cluster):
+        return {name: member for name, member in self.members[cluster].items() if name not in self.used}
+
     def complete(self):
-        return [c for c, members in self.members.items()
-                if set(MASTER_PREFIX) <= {kind for kind, _, _ in members.values()}]
+        return [c for c in self.members if set(MASTER_PREFIX) <= {kind for kind, _, _ in self.unused(c).values()}]
 
     def extents(self):
-        return {c: cluster_extent([(x, y) for _, x, y in self.members[c].values()]) for c in self.complete()}
+        return {c: cluster_extent([(x, y) for _, x, y in self.unused(c).values()]) for c in self.complete()}
 
 
 def pin_of(macros, level, owner, pin):
@@ -423,6 +427,8 @@ def check_ties(spares, pin_net, lines):
     inputs = 0
     outputs = 0
     for name, (cluster, kind) in sorted(spares.by_name.items()):
+        if name in spares.used:
+            continue
         macro = macros[level.components[name][0]]
         for pin, (direction, use) in sorted(macro.pins.items()):
             net = pin_net.get((name, pin))
@@ -436,6 +442,10 @@ def check_ties(spares, pin_net, lines):
                         continue
                     target = spares.by_name.get(owner)
                     info = pin_of(macros, level, owner, other)
+                    # A change in the metal may tie an input of a used spare or of the design.
+                    if spares.used_allowed and owner is not None and (owner in spares.used or target is None) \
+                            and info is not None and info[0] == "INPUT":
+                        continue
                     if target is None or target[0] != cluster or target[1] in TIE_TYPES \
                             or info is None or info[0] != "INPUT":
                         spares.fail(f"tie {name} net {net} reaches {describe(level, owner, other)}, "
@@ -469,6 +479,71 @@ def check_ties(spares, pin_net, lines):
                     spares.fail(f"output {name}/{pin} is loaded on net {net} by "
                                 f"{describe(level, *loads[0])}" + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
     lines.append(f"Tied inputs: {inputs} spare inputs, unloaded outputs: {outputs} spare outputs")
+
+
+# USED SPARES
+# Only a level built by a change in the metal may take spares. A spare is used when its
+# output is loaded or one of its inputs is driven by anything but a tie cell.
+def find_used(spares, pin_net):
+    level, macros = spares.level, spares.macros
+    for name, (cluster, kind) in sorted(spares.by_name.items()):
+        if kind in TIE_TYPES:
+            continue
+        macro = macros[level.components[name][0]]
+        used = False
+        for pin, (direction, use) in macro.pins.items():
+            net = pin_net.get((name, pin))
+            if net is None or use != "SIGNAL":
+                continue
+            if direction == "OUTPUT":
+                used = used or any(connection != (name, pin) for connection in level.nets[net])
+            elif direction == "INPUT":
+                used = used or any(spares.by_name.get(owner, (None, None))[1] not in TIE_TYPES
+                                   for owner, _ in drivers(spares, net))
+        if used:
+            spares.used[name] = {pin: pin_net.get((name, pin)) for pin, (direction, use) in macro.pins.items()
+                                 if use in ("SIGNAL", "CLOCK")}
+
+
+def check_used(spares, pin_net, lines):
+    level, macros = spares.level, spares.macros
+    by_type = {}
+    for name in spares.used:
+        kind = spares.by_name[name][1]
+        by_type[kind] = by_type.get(kind, 0) + 1
+    lines.append(f"Used spares: {len(spares.used)} of {len(spares.by_name)}"
+                 + (" (" + ", ".join(f"{kind} {count}" for kind, count in sorted(by_type.items())) + ")" if by_type else ""))
+    for name in sorted(spares.used):
+        cluster, kind = spares.by_name[name]
+        master = level.components[name][0]
+        described = []
+        for pin, net in sorted(spares.used[name].items()):
+            direction = macros[master].pins[pin][0]
+            if direction == "OUTPUT":
+                loads = len([c for c in level.nets.get(net, []) if c != (name, pin)])
+                described.append(f"{pin}={net or '-'} ({loads} loads)")
+                if not loads:
+                    spares.fail(f"used spare {name} drives nothing from {pin}")
+                continue
+            described.append(f"{pin}={net or '-'}")
+            if net is None:
+                spares.fail(f"input {name}/{pin} of a used spare is unconnected")
+            elif len(drivers(spares, net)) != 1:
+                spares.fail(f"input {name}/{pin} of a used spare is on net {net} with {len(drivers(spares, net))} drivers")
+        lines.append(f"  {name} {master}, cluster {cluster} ({spares.clocks[cluster]}): {', '.join(described)}")
+
+    # Ties that hold inputs of the design
+    for name, (cluster, kind) in sorted(spares.by_name.items()):
+        if kind not in TIE_TYPES:
+            continue
+        for pin, (direction, use) in macros[level.components[name][0]].pins.items():
+            net = pin_net.get((name, pin))
+            if direction != "OUTPUT" or net is None:
+                continue
+            held = [describe(level, owner, other) for owner, other in level.nets[net]
+                    if owner is not None and owner not in spares.by_name]
+            if held:
+                lines.append(f"  {name} also holds {len(held)} design inputs on net {net}, such as {held[0]}")
 
 
 def trace_clock(spares, pin_net, flop, clock_pin):
@@ -536,8 +611,9 @@ def check_flops(spares, pin_net, lines):
         lines.append("  no flop traced to a pin")
 
 
-def check(level, macros, limit_um, def_path):
+def check(level, macros, limit_um, def_path, used_allowed=False):
     spares = Spares(level, macros)
+    spares.used_allowed = used_allowed
     lines = []
     um = float(level.units)
     lines.append(f"Spare cells of {level.design or '?'} in {def_path}")
@@ -545,6 +621,9 @@ def check(level, macros, limit_um, def_path):
     if not spares.by_name:
         spares.fail("no spare cells")
         return lines, spares.failures
+    pin_net = check_connections(spares)
+    if used_allowed:
+        find_used(spares, pin_net)
     total = len(spares.by_name)
     share = 100.0 * total / len(spares.cells) if spares.cells else 0.0
     lines.append(f"Placed cells: {len(spares.cells)}, spares: {total} ({share:.2f}%), "
@@ -575,10 +654,24 @@ def check(level, macros, limit_um, def_path):
         missing = [kind for kind in MASTER_PREFIX if kind not in {k for k, _, _ in members.values()}]
         if missing:
             spares.fail(f"cluster {cluster} ({spares.clocks[cluster]}) lacks {' '.join(missing)}")
+        taken = [kind for kind in MASTER_PREFIX if kind not in missing
+                 and kind not in {k for k, _, _ in spares.unused(cluster).values()}]
+        if taken:
+            lines.append(f"  cluster {cluster} is no longer complete: no unused {', '.join(taken)}")
 
     # Reach
+    # A change in the metal can only use up the pool, so at such a level the reach of the
+    # clusters left complete is a figure for the next change, and the limit is not applied.
     distance, index, cluster = reach(spares.reach_cells, spares.extents())
-    if distance is None:
+    if used_allowed:
+        if distance is None:
+            lines.append("Reach: no complete cluster is left")
+        else:
+            name, x, y = spares.reach_cells[index]
+            lines.append(f"Reach: {distance / um:.2f} um over the {len(spares.complete())} clusters left complete, "
+                         f"reported and not bound at this level ({limit_um:g} um sized the pool of release 1.3), "
+                         f"worst cell {name} at ({x / um:.2f}, {y / um:.2f}) um, nearest complete cluster {cluster}")
+    elif distance is None:
         spares.fail("no complete cluster, so no reach")
     else:
         name, x, y = spares.reach_cells[index]
@@ -593,7 +686,8 @@ def check(level, macros, limit_um, def_path):
                      f"such as {name} at ({x / um:.2f}, {y / um:.2f}) um")
 
     # Connections
-    pin_net = check_connections(spares)
+    if used_allowed:
+        check_used(spares, pin_net, lines)
     check_ties(spares, pin_net, lines)
     check_flops(spares, pin_net, lines)
     return lines, spares.failures
@@ -605,13 +699,15 @@ def main(argv=None):
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--reach-limit", type=float, default=REACH_LIMIT_UM, help="in um")
     parser.add_argument("--report", help="also write the report here")
+    parser.add_argument("--used-allowed", action="store_true",
+                        help="the level is a change in the metal, which may take spares into use")
     args = parser.parse_args(argv)
 
     start = time.monotonic()
     try:
         macros = read_lefs(args.lef)
         level = read_def(args.def_path)
-        lines, failures = check(level, macros, args.reach_limit, args.def_path)
+        lines, failures = check(level, macros, args.reach_limit, args.def_path, args.used_allowed)
     except (OSError, ValueError) as error:
         lines, failures = [], [str(error)]
     lines.append(f"Run time: {time.monotonic() - start:.1f} s")

@@ -15,6 +15,9 @@ LEAKAGE = [("leakage_power_mw", "leakage, in the groups above"), ("slvt_leakage_
 # Spare cells (spare_NN_*), in the groups above: their flops' clock pins, and the leakage
 # of every spare.
 SPARES = [("spare_flop_mw", "spare flops, in the groups above"), ("spare_leakage_mw", "leakage of every spare cell, in uW")]
+# Spares that a change in the metal took, from the spare check's report, leave the rows
+# above for a row of their own.
+USED = [("used_spare_mw", "spares in use, in the groups above")]
 
 
 def read_activity(path):
@@ -26,12 +29,27 @@ def read_activity(path):
     return activity
 
 
+def read_used(path):
+    """Names of the used spares that a spare check's report lists, or None where it lists none."""
+    names, listing, found_list = set(), False, False
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("Used spares:"):
+            listing = found_list = True
+        elif listing and (found := re.match(r"  (spare_\S+) ", line)):
+            names.add(found[1])
+        else:
+            listing = False
+    return names if found_list else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", required=True, help="LABEL=SIGN-OFF RUN FOLDER")
     parser.add_argument("--fixed-mw", type=float, required=True, help="fixed analysis power of each SRAM")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--used", action="append", default=[], help="LABEL=SPARE CHECK REPORT of a run")
     args = parser.parse_args()
+    used_reports = dict(entry.split("=", 1) for entry in args.used)
 
     runs = []
     for entry in args.run:
@@ -49,7 +67,13 @@ def main():
             return 1
         macros = {}
         leakage = {"all": 0.0, "slvt": 0.0}
-        spares = {"flop": 0.0, "leakage": 0.0, "cells": 0}
+        spares = {"flop": 0.0, "leakage": 0.0, "cells": 0, "used": 0.0}
+        used = set()
+        if label in used_reports:
+            used = read_used(used_reports[label]) if Path(used_reports[label]).exists() else None
+            if used is None:
+                print(f"FAIL {label}: no list of used spares in {used_reports[label]}")
+                return 1
         with open(folder / "power" / "instances.tsv") as table:
             for row in csv.DictReader(table, delimiter="\t"):
                 if row["cell"].startswith("fakeram"):
@@ -57,13 +81,15 @@ def main():
                 leakage["all"] += float(row["leakage_w"]) * 1000.0
                 if row["cell"].endswith("_ASAP7_75t_SL"):
                     leakage["slvt"] += float(row["leakage_w"]) * 1000.0
-                if re.match(r"spare_\d+_", row["instance"]):
+                if row["instance"] in used:
+                    spares["used"] += float(row["total_w"]) * 1000.0
+                elif re.match(r"spare_\d+_", row["instance"]):
                     spares["cells"] += 1
                     spares["leakage"] += float(row["leakage_w"]) * 1000.0
                     if row["cell"].startswith("SDF"):
                         spares["flop"] += float(row["total_w"]) * 1000.0
         figures = dict(figures, slvt_leakage_mw=leakage["slvt"], spare_flop_mw=spares["flop"],
-                       spare_leakage_mw=spares["leakage"])
+                       spare_leakage_mw=spares["leakage"], used_spare_mw=spares["used"])
         if not macros:
             print(f"FAIL {label}: no SRAM macro in {folder}/power/instances.tsv")
             return 1
@@ -74,7 +100,7 @@ def main():
     print("   * - Group (mW)")
     for label, *_ in runs:
         print(f"     - {label}")
-    for key, name in GROUPS + LEAKAGE + SPARES:
+    for key, name in GROUPS + LEAKAGE + SPARES + (USED if used_reports else []):
         print(f"   * - {name}")
         for _, figures, _, _ in runs:
             if key == "spare_leakage_mw":

@@ -39,12 +39,12 @@ define scan_netlist
 	    run RUN_SCRIPT=$(SCAN_TESTS)/netlist.tcl RUN_LOG_NAME_STEM=netlist > $(3:.v=.log) 2>&1 \
 	    || { tail -20 $(3:.v=.log); exit 1; }
 endef
-SCAN_FLOP = ^ *SDF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+[[:space:]]
-# Spare flops (spare_NN_*) have their scan enable tied low and join no chain until a fix
-# takes one, so they are left out of the count. Every other scan flop must be in a chain.
-SCAN_SPARE_FLOP = $(SCAN_FLOP)+spare_[0-9]+_
-scan_flops = $$(( $$(grep -cE '$(SCAN_FLOP)' $(1)) - $$(grep -cE '$(SCAN_SPARE_FLOP)' $(1)) ))
-scan_spare_count = echo "$(notdir $(1)): $$(grep -cE '$(SCAN_SPARE_FLOP)' $(1)) spare flops left out of the chains' count"
+# Spare flops (spare_NN_*) join no chain while a tie cell holds their scan enable, so they
+# are left out of the count. A spare that a fix has stitched into a chain has its scan
+# enable on the design's and counts like every other scan flop.
+# $(call scan_count,NETLIST) writes the count beside the netlist, and scan_flops reads it.
+scan_count = python3 $(SCAN_TESTS)/scan_flops.py $(1) > $(1:.v=.flops)
+scan_flops = $$(cat $(1:.v=.flops))
 
 # SHIFT
 # $(call scan_files,FOLDER,BENCH,NETLISTS)
@@ -62,21 +62,26 @@ scan-shift-lane: $(SCAN_LVT_MODELS) $(SCAN_SLVT_MODELS)
 	rm -rf $(SCAN_BUILD)/lane
 	mkdir -p $(SCAN_BUILD)/lane
 	$(call scan_netlist,$(SCAN_LANE_DB),$(LANE_CONFIG),$(SCAN_BUILD)/lane/fde_lane.v,)
-	@$(call scan_spare_count,$(SCAN_BUILD)/lane/fde_lane.v)
+	$(call scan_count,$(SCAN_BUILD)/lane/fde_lane.v)
 	$(call scan_files,$(SCAN_BUILD)/lane,fde_lane_scan_tb,$(SCAN_BUILD)/lane/fde_lane.v)
 	$(call scan_shift,$(SCAN_BUILD)/lane,fde_lane_scan_tb,+scan_flops=$(call scan_flops,$(SCAN_BUILD)/lane/fde_lane.v))
 
 # The lanes are their own netlist, so chains 0 to 15 are traced through the top's wiring.
+# A level may give a chain of the top its own limit (SCAN_TOP_LIMITS, CHAIN=FLOPS), and a
+# case may edit the top's database first (SCAN_TOP_EDITS).
+SCAN_TOP_LIMITS ?=
+SCAN_TOP_EDITS ?=
 scan-shift-top: $(SCAN_LVT_MODELS) $(SCAN_SLVT_MODELS)
 	rm -rf $(SCAN_BUILD)/top
 	mkdir -p $(SCAN_BUILD)/top
 	$(call scan_netlist,$(SCAN_LANE_DB),$(LANE_CONFIG),$(SCAN_BUILD)/top/fde_lane.v,)
-	$(call scan_netlist,$(SCAN_TOP_DB),$(TOP_CONFIG),$(SCAN_BUILD)/top/minke_fde.v,)
-	@$(call scan_spare_count,$(SCAN_BUILD)/top/fde_lane.v)
-	@$(call scan_spare_count,$(SCAN_BUILD)/top/minke_fde.v)
+	$(call scan_netlist,$(SCAN_TOP_DB),$(TOP_CONFIG),$(SCAN_BUILD)/top/minke_fde.v,$(SCAN_TOP_EDITS))
+	$(call scan_count,$(SCAN_BUILD)/top/fde_lane.v)
+	$(call scan_count,$(SCAN_BUILD)/top/minke_fde.v)
 	$(call scan_files,$(SCAN_BUILD)/top,minke_fde_scan_tb,$(SCAN_BUILD)/top/fde_lane.v $(SCAN_BUILD)/top/minke_fde.v)
 	$(call scan_shift,$(SCAN_BUILD)/top,minke_fde_scan_tb,\
-	    +top_flops=$(call scan_flops,$(SCAN_BUILD)/top/minke_fde.v) +lane_flops=$(call scan_flops,$(SCAN_BUILD)/top/fde_lane.v))
+	    +top_flops=$(call scan_flops,$(SCAN_BUILD)/top/minke_fde.v) +lane_flops=$(call scan_flops,$(SCAN_BUILD)/top/fde_lane.v) \
+	    $(addprefix +chain_limit_,$(SCAN_TOP_LIMITS)))
 
 # The check must fail when lane chain 1 is cut halfway, and only on that chain.
 scan-shift-case: $(SCAN_LVT_MODELS) $(SCAN_SLVT_MODELS)
@@ -84,6 +89,7 @@ scan-shift-case: $(SCAN_LVT_MODELS) $(SCAN_SLVT_MODELS)
 	mkdir -p $(SCAN_BUILD)/case
 	$(call scan_netlist,$(SCAN_LANE_DB),$(LANE_CONFIG),$(SCAN_BUILD)/case/fde_lane.v,$(ROOT)/tests/cases/scan_break.tcl)
 	grep "^Scan chain 1 cut at" $(SCAN_BUILD)/case/fde_lane.log
+	$(call scan_count,$(SCAN_BUILD)/case/fde_lane.v)
 	$(call scan_files,$(SCAN_BUILD)/case,fde_lane_scan_tb,$(SCAN_BUILD)/case/fde_lane.v)
 	! $(call scan_shift,$(SCAN_BUILD)/case,fde_lane_scan_tb,+scan_flops=$(call scan_flops,$(SCAN_BUILD)/case/fde_lane.v))
 	grep -q "^SCAN FAIL chain 1: " $(SCAN_BUILD)/case/scan.log

@@ -36,6 +36,16 @@ module scan_chain_check #(
     return 1'b0;
   endfunction
 
+  // LIMIT
+  // A level may give one chain a limit of its own, as +chain_limit_INDEX=FLOPS.
+  int length_max;
+  initial begin
+    length_max = LENGTH_MAX;
+    if ($value$plusargs($sformatf("chain_limit_%0d=%%d", INDEX), length_max)) begin
+      $display("chain %0d: the level's own limit of %0d flops", INDEX, length_max);
+    end
+  end
+
   // SHIFT
   // Bit n of the stream is applied before rising edge n + 1. The output is sampled at
   // the falling edge after rising edge n, where the next bit is applied.
@@ -96,8 +106,8 @@ module scan_chain_check #(
                INDEX, length, mismatches, first_mismatch - WALK, sampled[first_mismatch]);
     end else if (inverted != 1'(length % 2)) begin
       $display("SCAN FAIL chain %0d: %0d flops, but the data leaves %s", INDEX, length, inverted ? "inverted" : "true");
-    end else if (length < LENGTH_MIN || length > LENGTH_MAX) begin
-      $display("SCAN FAIL chain %0d: %0d flops, expected %0d to %0d", INDEX, length, LENGTH_MIN, LENGTH_MAX);
+    end else if (length < LENGTH_MIN || length > length_max) begin
+      $display("SCAN FAIL chain %0d: %0d flops, expected %0d to %0d", INDEX, length, LENGTH_MIN, length_max);
     end else begin
       $display("chain %0d: %0d flops, walking 1, 0011 pattern and index intact after exactly %0d shifts%s",
                INDEX, length, length, inverted ? ", inverted" : "");
