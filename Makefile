@@ -64,7 +64,7 @@ ci-folders:
 	mkdir -p $(MINKE_FDE_BUILD)
 
 test: ci
-ci: model-test xprop xprop-case function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares early-metal metal-function fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check \
+ci: model-test xprop xprop-case function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares early-metal metal-function metal-newcases-fast metal-newcases-fast-case xprop-metal xprop-metal-case fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check \
     spares-placed-metal-case ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK

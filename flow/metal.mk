@@ -136,7 +136,8 @@ metal_masks = $(GDS_PYTHON) $(METAL_ROOT)/scripts/mask_compare.py --before $(MET
     --allowed $(METAL_MASK_ALLOWED) --names $(METAL_MASK_NAMES)
 .PHONY: metal-masks metal-masks-case
 metal-masks: $(TOP_METAL_RESULTS)/6_final.gds
-	$(call metal_masks,$<) | tee $(MINKE_FDE_METAL_BUILD)/masks.rpt
+	$(call metal_masks,$<) > $(MINKE_FDE_METAL_BUILD)/masks.rpt || { cat $(MINKE_FDE_METAL_BUILD)/masks.rpt; exit 1; }
+	cat $(MINKE_FDE_METAL_BUILD)/masks.rpt
 
 # The check must fail on an extra M1 shape and on a V1 via whose M1 enclosure leaves its pin.
 METAL_MASK_CASE = $(MINKE_FDE_METAL_BUILD)/masks_case
@@ -167,7 +168,9 @@ metal_held_nets = python3 $(METAL_ROOT)/scripts/held_nets.py --before $(METAL_BA
     --after $(TOP_METAL_RESULTS)/6_final.def --changed $(1)
 .PHONY: metal-held-nets metal-held-nets-case
 metal-held-nets: $(TOP_METAL_RESULTS)/6_final.def
-	$(call metal_held_nets,$(METAL_ECO)/changed_nets.txt) | tee $(MINKE_FDE_METAL_BUILD)/held_nets.rpt
+	$(call metal_held_nets,$(METAL_ECO)/changed_nets.txt) > $(MINKE_FDE_METAL_BUILD)/held_nets.rpt \
+	    || { cat $(MINKE_FDE_METAL_BUILD)/held_nets.rpt; exit 1; }
+	cat $(MINKE_FDE_METAL_BUILD)/held_nets.rpt
 metal-held-nets-case: $(TOP_METAL_RESULTS)/6_final.def
 	: > $(MINKE_FDE_METAL_BUILD)/no_changed_nets.txt
 	! $(call metal_held_nets,$(MINKE_FDE_METAL_BUILD)/no_changed_nets.txt) > $(MINKE_FDE_METAL_BUILD)/held_nets_case.rpt
@@ -176,9 +179,19 @@ metal-held-nets-case: $(TOP_METAL_RESULTS)/6_final.def
 
 # PATHS OF THE CHANGE
 # Flat timing of every path through the used spares, from both levels' whole sign-off runs.
-.PHONY: metal-paths
+.PHONY: metal-paths metal-paths-case
+metal_paths_runs = FLAT_LANE_SIGNOFF=$(METAL_ROOT)/build/signoff/fde_lane_spares \
+    FLAT_TOP_SIGNOFF=$(METAL_ROOT)/build/signoff/minke_fde_metal FLAT_GRADE=fast METAL_USED_SPARES=$(METAL_ECO)/used_spares.txt
 metal-paths:
-	cd $(METAL_ROOT) && FLAT_LANE_SIGNOFF=$(METAL_ROOT)/build/signoff/fde_lane_spares \
-	FLAT_TOP_SIGNOFF=$(METAL_ROOT)/build/signoff/minke_fde_metal FLAT_GRADE=fast \
-	METAL_USED_SPARES=$(METAL_ECO)/used_spares.txt METAL_PATHS_FOLDER=$(MINKE_FDE_METAL_BUILD)/paths \
-	    $(call timing_session,scripts/metal_paths.tcl) | tee $(MINKE_FDE_METAL_BUILD)/paths.rpt
+	cd $(METAL_ROOT) && $(metal_paths_runs) METAL_PATHS_FOLDER=$(MINKE_FDE_METAL_BUILD)/paths \
+	    $(call timing_session,scripts/metal_paths.tcl) > $(MINKE_FDE_METAL_BUILD)/paths.rpt \
+	    || { cat $(MINKE_FDE_METAL_BUILD)/paths.rpt; exit 1; }
+	grep "worst" $(MINKE_FDE_METAL_BUILD)/paths.rpt
+
+# The check must fail when the core clock loses 300 ps more to uncertainty.
+metal-paths-case:
+	cd $(METAL_ROOT) && ! $(metal_paths_runs) METAL_PATHS_FOLDER=$(MINKE_FDE_METAL_BUILD)/paths_case \
+	    FLAT_EXTRA_SDC=$(METAL_ROOT)/tests/cases/flat_timing_tight.sdc \
+	    $(call timing_session,scripts/metal_paths.tcl) > $(MINKE_FDE_METAL_BUILD)/paths_case.rpt
+	grep -q "^PATHS func SS worst -.* FAIL" $(MINKE_FDE_METAL_BUILD)/paths_case.rpt
+	@echo "CASE paths: the check fails with 300 ps more uncertainty on clk, as it must"

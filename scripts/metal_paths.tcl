@@ -31,6 +31,11 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# a bad case may add constraints of its own
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+    read_sdc $::env(FLAT_EXTRA_SDC)
+}
+
 # PINS OF THE CHANGE
 set file [open $::env(METAL_USED_SPARES)]
 set spares [lmap name [split [read $file] \n] {expr {[string trim $name] eq "" ? [continue] : [string trim $name]}}]
@@ -51,10 +56,11 @@ foreach name $spares {
 
 # WORST PATH THROUGH EACH GATE, AND INTO AND OUT OF EACH NEW REGISTER
 set worst 1e9
-proc note {what path} {
-    if {![llength $path]} {
+proc note {what paths} {
+    if {![llength $paths]} {
         return
     }
+    set path [lindex $paths 0]
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]

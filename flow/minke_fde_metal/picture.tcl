@@ -42,11 +42,15 @@ foreach inst [$block getInsts] {
 # The marks can only be drawn inside the viewer, which is shown without a window.
 proc draw {} {
     foreach name $::spares {
-        gui::highlight_inst $name 4
+        gui::highlight_inst $name 0
     }
     foreach name $::nets {
         gui::highlight_net $name 2
     }
-    save_image -resolution 0.1 $::env(PICTURE_FILE)
+    # the north half, where every part of the change lies
+    set die [$::block getDieArea]
+    set units [$::block getDbUnitsPerMicron]
+    set area [list 0 [expr {[$die yMax] / $units / 2}] [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
+    save_image -area $area -resolution 0.06 $::env(PICTURE_FILE)
 }
 gui::show draw false
