@@ -36,3 +36,22 @@ after, ``--only mutants``    29/30, 19/20        28/30, 15/20
 ===========================  ==================  ==================
 
 Mutant 105 is now caught by ``+test=preamble``, both on a hand-made RTL copy in the simulator and on the analysis' netlist. The new hold check catches a register file copy whose output register loads with the lanes' valid alone, which the earlier bench passed. The other survivors remain and are listed in the review table; the analysis passes its bars with them.
+
+Release 1.4
+-----------
+
+The sign-off's mutant analysis of the patched RTL, on the metal testbench, runs in CI (``make metal-function``). Its draw catches 29 of 30 mutants and 20 of 20 control mutants. The one survivor is the fast copy's mutant of the lane reset register in a clock gate's enable (design review row 32), in RTL that the patch does not touch.
+
+A second draw with another seed (``--seed 2``), run once outside CI, caught 27 of 30 and 16 of 20 control mutants. One survivor, control mutant 92, was a gap of the bench: the AXI slave's write data take ignored ``s_axi_wready``, and the bench's master never presented W while the slave was busy. The ``revision`` run now holds a second write's AW, W or both behind a write in progress, five pairs of them, and reads both registers back. The same draw then caught 92 (17 of 20 control mutants) and nothing else changed. The six that survive cannot show at a port under the specification:
+
+=========  =================================================================  ==========================================================
+Mutant     Change                                                             Why no port shows it
+=========  =================================================================  ==========================================================
+15, 19     a lane stage's clock-gate enable held on                           only data registers load again, and the next stages' gates hold that data back
+26         the core-reset value of the block's ``INV_POW``                    every block loads its own at ``rx_first``, after the reset
+100        the estimator's update pipe without its reset                      the specification lets an update in flight at a core reset take place or not
+111        an extra read enable of an estimate bank                           no register takes that read's data
+112        a reference read acknowledge kept through a core reset            the AXI side drops its request on the reset, within the 16-cycle minimum
+=========  =================================================================  ==========================================================
+
+These readings are by inspection of the RTL, not proofs.
