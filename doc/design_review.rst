@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis. Rows 33 to 35 are the findings of the review of release 1.3, in which the plan of release 1.3 was read against the requirements, the plan, the locked limits of the spares levels and the project as built at release 1.2.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis. Rows 33 to 35 are the findings of the review of release 1.3, in which the plan of release 1.3 was read against the requirements, the plan, the locked limits of the spares levels and the project as built at release 1.2. Rows 36 to 40 are the findings of the review of release 1.4, in which the plan of the metal-only change was read against the requirements, the plan, the locked limits of the metal level and the project as built at release 1.3.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain through the netlists, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks, which ``make signoff`` runs on every level.
 
@@ -189,6 +189,31 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - moderate
      - Two bad databases: one spare type deleted from one cluster, and the cluster removed whose loss raises the reach most, which takes the reach above 30 um.
      - ``make spares-check-case`` on the final lane, and in CI on the lane after the insertion (``make spares-placed-check``)
+   * - 36
+     - ``status_clear`` is an ``axi_clk`` register, so ``clk`` sees it at two edges, and STATUS bits [4:0] take the clear at the first only (``axi_fresh`` in the bin distribution). A DEC_PARTIAL flag in the estimator with only a clear and a read net would take the clear at both: a STATUS write performed at ``axi_clk`` edge A (``clk`` edge c0) clears at c1 and again at c2, so the event of a block with count 500 at c1 is set and then cleared at c2, after the write's response, and is lost.
+     - serious
+     - The flag sits beside bits [4:0] in the bin distribution, on a ``clk`` spare flop of the west strip, and takes its clear with ``axi_fresh``. Only the set term crosses from the estimator, about 150 um, through three spare buffers.
+     - ``+test=partial`` of the metal testbench, with the set event at each of the two ``clk`` edges of a clear's ``axi_clk`` cycle, and the equivalence of ``minke_fde_metal`` with the patched RTL's synthesis in its sign-off
+   * - 37
+     - An incremental route on the routed top of release 1.3 moves neighbouring nets and clock trunks, whatever their wire type or dont_touch, so M5 to M7 change and the frozen layers fail, or, limited to M4, the route stops at old guides. Clock nets route from M4, which holding M5 to M9 does not protect.
+     - serious
+     - The changed nets are routed alone on M2 to M4 in a scratch session from the DEF in which every other net, clock nets included, is special with its shapes, and their wiring is spliced into the patched DEF. A net that the change must touch may have no wiring above M4, so the change reads each signal from a copy that has none.
+     - the frozen check of ``minke_fde_metal`` (base layers and layers), the held-net check, which finds every other net and all 246 clock nets as in release 1.3 (``make metal-held-nets``), and the clock skew check on the metal top
+   * - 38
+     - The scan count subtracts every flop named ``spare_NN_``, so the two used spares are left out while their chains grow by one, and the count fails. Chains 16 and 17 hold 700 flops each, the stitch's limit (the scan bench's and the floorplan check's), so the chain that takes the flag, at 701, fails both.
+     - moderate
+     - A spare flop counts as spare only while its scan enable is tied. The metal level allows 701 flops on the chain that takes the flag, because a load then takes 7.01 us at 100 MHz, within the plan's 8 us.
+     - scan shift through every chain of the metal top (``make scan-shift-top-metal``) and its floorplan check (``make minke_fde_metal-check``), each with its failing case at 700
+   * - 39
+     - The plan drew the change in M1 to M4, while the integration notes name M1 a base layer, and the frozen layers left M1 unchecked, so an edit on M1 would pass sign-off and break the rule given to the chip team. Signals route from M2.
+     - moderate
+     - The frozen layers also hold M1, and the change is drawn in V1 to V3 and M2 to M4, six masks. The sign-off's layer comparison counts a V1 via on M1 as well, so each access via of the change reads as new M1 there; the project's mask comparison of both releases' GDS shows the merged M1 unchanged, and the item stays open with that reason.
+     - the frozen layers of ``minke_fde_metal``, and ``make metal-masks`` with its two failing layouts (``make metal-masks-case``)
+   * - 40
+     - The four-state reset check judges qualifiers and handshakes and leaves ``s_axi_rdata`` out, reading only ID, so a flag without a reset term still passes it.
+     - minor
+     - The metal copy of the check reads STATUS after both resets and judges ``s_axi_rdata[5]``.
+     - ``make xprop-metal``, seen to fail on a flag without its reset (``make xprop-metal-case``)
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
 
@@ -197,3 +222,5 @@ In the review of release 1.1 the same pass found sound the enable of every SRAM 
 In the review of release 1.2 the same pass found sound the lane reset registered at its pin with the top's lane branch one stage shorter, which keeps the edge at which the lanes leave reset, the 55/45 split at 800 ps, the crossing paths between ``clk`` and ``axi_clk``, the AXI ports, the lane SRAM read stages, the enables of the SRAM gates in both levels, the clock skew against 40 ps, scan shift, the power window and its reading as an upper bound, the drop at the higher clock, and the fast limits files against release 1.1's.
 
 In the review of release 1.3 the same pass found sound the lane's spare area (about 34 um^2, 0.43 points), about 40 added clock sinks against 4,546 registers, the spares levels' limits files against release 1.2's, the spares' absence from the base chains (inserted after the stitch), the starting utilization read before the spares, the keep-out rows blocked to the legalizer, the SLVT share, the drop split, the channel widths, shift mode and reset with tied inputs, and equivalence and structure needing no sign-off entries. Minor points were fixed in the plan: the reach counts sign-off's placed cells without fill, decap and taps, the top's share was corrected, dont_touch does not stop the legalizer and must be cleared before a spare gate is reconnected, and CI reuses release 1.2's function results on the same RTL.
+
+In the review of release 1.4 the same pass found sound REVISION at index 9 (the read multiplexer's default in release 1.3, answered with SLVERR there), the free bits [7:5] of STATUS, the set term taken from the accumulator's end of a complete block, since the estimator's later event pipes cannot tell a short block from a complete one, the windows of the new paths between the clocks, the spare pool near each site (``axi_clk`` flops only in the register file's clusters, ``clk`` flops east of the keep-out and in the west strip, a cluster in the passage above the north lanes), the locked limits, the count of eleven configurations and the time of CI. Routing capacity in the passage and the hold of the new scan links in shift mode were left to the build.

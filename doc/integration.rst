@@ -313,6 +313,37 @@ Metal-only changes
 
 The spares cost little at the boundary. The lane's starting utilization is 54.15% before the spares, as in release 1.2, and the spares add half a point. The figures of both spares levels, from the clean ``make signoff`` of release 1.3, are in the README's table of targets and in ``runs/spares.rst``.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's top with two additions to its registers, made in the metal and via layers alone. Its ports, pins, pin order, outline, lanes, clocks, port budgets and every base layer are release 1.3's, and so is the lane, which keeps its database and views. What a chip built on release 1.3 must change is its V1, M2, V2, M3, V3 and M4 masks in the block's area, six masks, and every other mask stays. The top's views of release 1.4 replace those of release 1.3, and the lane's views are release 1.3's.
+
+Registers
+~~~~~~~~~
+
+==============  ========  =================================================================================
+Register        Address   Change
+==============  ========  =================================================================================
+``STATUS``      0x0010    bit 5 ``DEC_PARTIAL``, sticky, write 1 to clear, reset by the core reset
+``REVISION``    0x0024    new, read only, 0x0000_0104; a write gets ``OKAY`` and changes nothing
+==============  ========  =================================================================================
+
+Releases 1.0 to 1.3 read ``STATUS[5]`` as 0 and answer an access to 0x0024 with ``SLVERR``, so software tells release 1.4 and later by ``REVISION``. Addresses from 0x0028 up stay unlisted. The rules of both are in the Minke-FDE interface specification, section Change after release 1.3.
+
+Spares used and the pool left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change took 57 of the top's 630 spare cells, in 13 of its 45 clusters: 47 gates of its logic, 3 buffers that repeat the set term from the estimator to the west strip, 5 buffers for hold, and 2 flops. The flag is ``spare_07_clk_flop_1`` on ``clk``, in chain 16 after ``u_bin_dist.ref_wr_error``, which makes chain 16 701 flops long. The clear bit is ``spare_09_axi_clk_flop_1`` on ``axi_clk``, in chain 18 after ``u_axi_regs.ctrl_step[1]``. ``make spares-check-metal`` lists every used spare with its nets. The scan patterns of chains 16 and 18 must be written again, since each gained a flop and flipped its polarity after it.
+
+Clusters 0, 5, 6, 7, 8, 9, 11, 12, 14, 16, 19 and 31 lack at least one gate type now, and cluster 23, which gave one buffer, remains complete. The 33 complete clusters leave the north-west corner, where the register file and the top of the west strip lie, up to 86.6 um from a complete cluster. A later change there can still use the types that those clusters keep (flops, XOR2, buffers and inverters in most), or gates of complete clusters further away at a cost in wire.
+
+Rules of this change
+~~~~~~~~~~~~~~~~~~~~
+
+- The change is drawn in V1 to V3 and M2 to M4. M1, which holds the cells' own wiring and pins, and M5 to M9 with V4 to V8, which hold the grid and the lane-crossing buses, are release 1.3's. A V1 via of the change lands inside its M1 pin, so the merged M1 is unchanged (``make metal-masks``).
+- A net that the change joins is routed again on M2 to M4, so every such net had no wiring above M4. The change read each signal from a copy of it that met this, and left every other net, clock nets included, as it was (``make metal-held-nets``).
+- The record of the change, with its failures, is ``runs/metal.rst``.
+
 Open items
 ----------
 

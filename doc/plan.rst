@@ -983,3 +983,76 @@ Cost
 ~~~~
 
 The spare gates only leak, and the spare flops add clock power (52 sinks on the lane's tree of about 4,600), which the power record gives beside release 1.2's over the same frame. Timing must still close at 800 ps with 5% OCV and the specification's uncertainty, and the run record compares the worst paths with release 1.2's.
+
+Release 1.4: a metal-only change on the release 1.3 base
+--------------------------------------------------------
+
+Release 1.4 adds ``STATUS[5]`` (``DEC_PARTIAL``) and the read-only ``REVISION`` register to the top, drawn in the metal and via layers of release 1.3's routed top (commit 58178f6) alone. Every base layer is reused: the cells, their places, sizes and threshold voltages, fill, M1 and the power grid. The lane is release 1.3's ``fde_lane_spares``, database, views and sign-off unchanged. The function is given in the Minke-FDE interface specification, section Change after release 1.3. The level is ``minke_fde_metal``, built in ``build/minke_fde_metal`` from the routed top of ``build/minke_fde_spares``.
+
+RTL and design
+~~~~~~~~~~~~~~
+
+``metal/rtl.patch`` applies to a copy of the fast RTL (``build/metal/rtl``), and ``metal/tb.patch`` to a copy of the ECO'd testbench (``build/metal/tb``). ``metal/design.json`` names both. The patch changes three modules:
+
+- the estimator gives ``partial_end``, the end of a complete block whose count is neither 0 nor 1024, at the accumulator, where a short block can still be told from a complete one;
+- the bin distribution holds the flag beside bits [4:0], with the same core reset and the same clear through ``axi_fresh``, because the clear bit is an ``axi_clk`` register that ``clk`` sees at two edges (design review, row 36);
+- the register file widens the clear bits to six, lists index 9 and reads ``REVISION`` there.
+
+The patched RTL, synthesized exactly as release 1.3's top is, has the two new registers (``u_bin_dist.status_flags[5]``, ``u_axi_regs.status_clear[5]``) and no other. It is the sign-off's reference for equivalence.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+No tool computes the difference between two netlists, so we write it. ``flow/minke_fde_metal/delta.v`` states the new logic between nets that release 1.3's top already has: the two registers' next states, the read data bits 2, 5 and 8, the read response's error bit and the write response's OKAY term. ``scripts/metal_taps.py`` finds those nets in release 1.3's final netlist. Registers are found by name. Decodes and counts are found by their function, simulated over the registers that feed them (every address of a channel, random states of the estimator), so the change does not depend on the names that synthesis gave its gates. A net that the change joins is routed again on M2 to M4, so it must have no wiring above M4. Where a register output does, a buffered or inverted copy of it is taken instead, and the script writes the change's top module with those polarities.
+
+The read data and response registers take the change at their D pins, ORed (or, for the error bit, ANDed) with a term that holds only in a register read of the new address. The sign-off compares next states register by register over every state, reachable or not, so an OR at an earlier gate, which also feeds the reference memory's read path, did not pass (``runs/metal.rst``). The write response needs the new address only in the product term that reads the listed-address decode, so its gate's output is ORed with that term for index 9.
+
+Synthesis maps ``delta.v`` onto the spare types alone (``spare_synthesis`` in ``tools/metal.mk``): 47 gates, of which 17 NOR2, 11 NAND2, 13 inverters, 4 AOI21, one OAI21 and one XNOR2. ``scripts/metal_map.py`` then places each on a free spare. An AOI21 with an input tied high serves as a NOR2, an OAI21 with one tied low as a NAND2, and an XOR2 or XNOR2 with one input tied as an inverter or buffer, at a cost of a few micrometres against a spare of the gate's own type. Gates are placed from the edit points backwards, each at the mean of the nets that it joins, and take the nearest spare that can serve. The flag takes the ``clk`` spare flop nearest bits [4:0] in the west strip, and its clear bit the ``axi_clk`` spare flop nearest their clear bits in the register file's fence. Each new register follows the nearest flop of its clock, whose output has no wiring above M4, in that flop's chain.
+
+The set term crosses from the estimator, east of the keep-out, to the flag in the west strip, about 180 um, through spare buffers at clusters no more than 50 um apart along the passage under the keep-out's halo (clusters 23, 19 and 11). A new register's clock comes from its cluster's buffer beside a leaf, after the registers around it, so each new scan input passes two spare buffers and the flag's ``axi_fresh`` term one, for hold.
+
+Route
+~~~~~
+
+``flow/minke_fde_metal/eco.tcl`` makes the change on release 1.3's final database: every used spare's dont_touch is cleared and its pins leave the tie nets, and the moved pins leave their nets. It removes the wiring of every net whose pins changed, after it has checked that none reaches M1 or a layer above M4, and writes the patched DEF. ``route_changed.tcl`` routes those nets in a scratch session from that DEF, in which every other net, clock nets included, is special with its wires and vias as fixed shapes (design review, row 37). Routing is on M2 to M4, with the clock trees' spacing rule on the changed nets, because as special wiring the clock nets lose their own rule. Access vias stay inside the M1 pins. ``scripts/splice_routes.py`` copies the changed nets' wiring into the patched DEF and fails on any shape outside V1 to V3 and M2 to M4. The final stages of release 1.3 (report, netlist, parasitics, GDS) then run on the spliced top.
+
+Masks
+~~~~~
+
+The change is drawn in V1, M2, V2, M3, V3 and M4: six masks. The sign-off's frozen check holds ports, pins, pin order, outline and the base layers, and the layers M1, M5 to M9 and V4 to V8 (design review, row 39). Its layer comparison counts each via on both metal layers that it joins, so every V1 via of the change reads as a change of M1, although the via's M1 enclosure lies inside the cell's pin. That item stays open with this reason, and ``scripts/mask_compare.py`` compares the two releases' GDS instead: every cell below the top must be unchanged, the top's own shapes on every other layer equal, and wherever the top's instances differ the merged geometry of every layer but the six must be equal. ``scripts/held_nets.py`` holds every net that the change does not list to release 1.3's DEF entry, pins and wiring, clock nets included.
+
+Scan
+~~~~
+
+Both new registers join a chain of their own clock: the flag a core chain, which then holds 701 flops, and the clear bit chain 18. A load of 701 flops takes 7.01 us at 100 MHz, within the 8 us that the chains are sized for, so the metal level allows 701 on that chain, and every other chain keeps the limit of 700 (design review, row 38). The scan count takes a spare flop as spare only while its scan enable is tied, so the two used ones count in their chains.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make minke_fde_metal-final``
+     - the taps, the change's synthesis and map, the reconnection, the route, the splice and the final stages
+   * - ``make signoff-minke_fde_metal``
+     - the metal top's whole sign-off run, on its locked limits
+   * - ``make metal-masks``, ``metal-masks-case``
+     - the mask comparison with release 1.3, and its two bad layouts (an extra M1 shape, a V1 via moved off its pin)
+   * - ``make metal-held-nets``, ``metal-held-nets-case``
+     - every unlisted net as in release 1.3, and the same check told that no net changed, which must fail
+   * - ``make metal-paths``
+     - the setup and hold of every path through the change, flat across the metal top and its lanes
+   * - ``make spares-check-metal``, ``spares-check-metal-case``
+     - the used spares with the function each took, the unused ones held to release 1.3's rules, the reach of the clusters left complete
+   * - ``make scan-shift-top-metal``, ``minke_fde_metal-check``
+     - scan shift through every chain and the floorplan check, with 701 on the flag's chain, and their cases at 700
+   * - ``make xprop-metal``, ``xprop-metal-case``
+     - the four-state reset check with ``STATUS[5]`` read after both resets, and the flag without its reset, which must fail
+   * - ``make flat-timing-metal``, ``clock-skew-metal``, ``targets-metal``, ``sram-clocks-metal``
+     - flat timing, clock skew, SLVT share and summed drop, and the SRAM clock gating check
+   * - ``make metal-function``, ``early-metal``
+     - in CI, the bench, coverage and mutants of the patched RTL, and the metal level's early sign-off
+   * - ``make metal-newcases-fast``
+     - the new bench runs on release 1.3's RTL, where they must fail and fail only on the new function

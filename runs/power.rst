@@ -172,6 +172,28 @@ top            0.841 / 1.413%     0.841 / 1.413%
 both levels    1.028 / 1.583%     1.031 / 1.625%
 =============  =================  =================
 
+Release 1.4, the metal change
+-----------------------------
+
+The metal top's own sign-off run gives its power over the same frame, with the same window, activity and estimates as release 1.3's (``make power-metal``). The lane is release 1.3's run. The row of spares in use is the power of the 57 spare cells that the change connected, and the rows above it count the spare flops and leakage of the unused ones alone.
+
+==================================  ==========  ==========
+Top (mW)                            1.3 frame   1.4 frame
+==================================  ==========  ==========
+clock tree                          1.77        1.77
+registers                           2.64        2.64
+logic                               2.75        2.75
+macros                              202.25      202.25
+total                               209.41      209.41
+leakage, in the groups above        0.316       0.316
+of it, SLVT cells                   0.054       0.054
+unused spare flops                  0.123       0.121
+leakage of unused spares (uW)       0.0787      0.0724
+spares in use                       0.000       0.007
+==================================  ==========  ==========
+
+The change adds 7 uW over the frame: its gates switch only at register reads, writes and block ends, and its two flops are clocked as the spares were. The drop is release 1.3's within 0.001 point (top 0.841% on VDD and 1.414% on VSS, both levels added 1.031% and 1.625%).
+
 Not measured
 ------------
 

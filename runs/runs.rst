@@ -57,4 +57,9 @@ minke_fde_spares, flop buffers on parents  signoff    +5.9      0         +2.9  
 minke_fde_spares, flops on nearest leaf    signoff    +0.6      0         +13.3     0         n/a    n/a           spares.rst
 minke_fde_spares, flop buffers on leaves   signoff    +7.3      0         +9.4      0         0      1,815.0       spares.rst
 clean make signoff 6, commit 58178f6       signoff    +29.5     0         +17.3     0         0      2,801.8       signoff_clean.rst
+minke_fde_metal, taps on wired nets        ECO        n/a       n/a       n/a       n/a       n/a    n/a           metal.rst
+minke_fde_metal, change at data gates      signoff    n/a       n/a       n/a       n/a       n/a    1,815.0       metal.rst
+minke_fde_metal, far clusters              signoff    -111.3    -123.5    -8.3      n/a       n/a    1,815.0       metal.rst
+minke_fde_metal, from the edit points      signoff    +2.9      0         +7.6      n/a       0      1,815.0       metal.rst
+minke_fde_metal, delay on the phase side   signoff    +7.3      0         +9.4      n/a       0      1,815.0       metal.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
