@@ -219,3 +219,55 @@ Reach                        25.1 um          26.1 um
 ===========================  ===============  ================
 
 The own checks of the spares levels in the same run: the spare check on both final levels and its two bad cases on the final lane, the SRAM clock check at both levels, both floorplan checks, scan shift through all 19 chains with the 52 spare flops of each lane and the 90 of the top left out of the count, the four-state reset check on the fast RTL, flat timing in both modes at SS and FF, clock skew at the lane boundary within 40 ps (SS -1.8 to +23.2 ps, FF -17.5 to +6.9 ps), the SLVT share and the summed drop. The lane's Vt recovery found 33.2% SLVT after the repair and left 10.0%. ``make handoff-spares-views`` then built the spares levels' 30 views with their checksum list, in 46 s on this run's build.
+
+Release 1.4
+-----------
+
+``make signoff`` now also builds release 1.4's metal top after the spares levels, on release 1.3's routed top, and runs the sign-off command and the own checks on it, the mask comparison, the held-net check and the paths of the change among them, each with its bad case. We ran it once from a fresh clone at the release commit with ``build/`` linked to an empty folder under /var/cache. CI passed after it from another fresh clone at the same commit, with an empty HOME, on its own eight cores, in 17 min 12 s.
+
+=======  ==========  ========  =====================================================================================
+Run      Commit      Time      Result
+=======  ==========  ========  =====================================================================================
+7        6c720a5     110:31    SIGNOFF PASS at the ten configurations of releases 1.0 to 1.3; SIGNOFF OPEN at ``minke_fde_metal``, whose one open item is the frozen check's M1 comparison (``signoff/pending``); every own check passed
+=======  ==========  ========  =====================================================================================
+
+Run 7
+~~~~~
+
+Every sign-off figure of the eleven configurations equals that of the working build, from which ``runs/signoff.csv`` was recorded, the run times of the simulations aside, and releases 1.0 to 1.3 gave the figures of run 6. The metal stage took the same 57 spares and routed the same 120 nets as in the working build, and its DEF and netlist came out the same byte for byte. The record check of the metal top compared its figures with ``runs/signoff.csv`` and passed. The lock check reads N/A in the clone and passes on all eleven configurations in the working checkout. The lines below are from its log (``runs/signoff_clean_7.txt`` holds them in order):
+
+.. code-block:: text
+
+   SIGNOFF PASS minke_fde_spares: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   metal change: 57 spare cells used
+   metal change: 120 nets to route
+   SIGNOFF OPEN minke_fde_metal (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults
+   MASKS PASS: every layer but M2, V1, V2, M3, V3, M4 is unchanged
+   HELD PASS: every net that the change does not list is as in the base, clock nets included
+   PATHS func SS worst 18.0 ps PASS
+   PATHS func FF worst 19.2 ps PASS
+   PASS scan:chain16: 701 flops on clk, expected 1 to 701 on clk (the level's own limit, 700 elsewhere)
+   FLAT func SS setup 17.8 ps hold 22.3 ps PASS
+   FLAT func FF setup 144.4 ps hold 9.1 ps PASS
+   PASS drop:VSS 1.625% over 2 levels (at most 3%)
+   NEW CASES ON RELEASE 1.3: every run fails, on DEC_PARTIAL and REVISION alone
+   make signoff: every level and every own check passed
+
+Note that ``make signoff`` counts a step as passed when it exits 0, and the sign-off command exits 0 for SIGNOFF OPEN, so its last line does not tell PASS from OPEN. The verdict lines above do.
+
+===========================  ================
+Figure                       minke_fde_metal
+===========================  ================
+Setup, func, SS (ps)         +7.3
+Setup, shift, SS (ns)        +5.23
+Hold, worst corner (ps)      +9.4 (FF)
+Static drop VDD / VSS        0.841 / 1.414%
+Power over the frame (mW)    209.41
+SLVT share                   19.8%
+Synthesized cells            6,342
+Placed cells                 13,864
+Spares used, clusters        57, 13
+Nets rerouted                120
+===========================  ================
+
+The own checks of the metal top in the same run: the mask comparison with release 1.3 and its two bad layouts, the held-net check and its case, the paths of the change in both modes at SS and FF and their case, the spare check with the used spares listed and its cases, the SRAM clock check, the floorplan check and scan shift through all 19 chains with 701 flops on chain 16, each with its case at 700, the four-state reset check that reads ``STATUS[5]`` and its case, flat timing in both modes at SS and FF, clock skew within 40 ps, the SLVT share and summed drop, and the new bench runs failing on release 1.3's RTL on the new function alone.
