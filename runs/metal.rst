@@ -65,6 +65,8 @@ Every check passed but the record's, which had no row yet, with the M1 item open
 Run 5: the release
 ------------------
 
+The clean ``make signoff`` at commit 6c720a5 (``runs/signoff_clean.rst``, run 7) built this top again from release 1.3's and gave the same DEF and netlist, byte for byte, and the same figures.
+
 ::
 
    metal change: 57 spare cells used
