@@ -51,7 +51,7 @@ Mutant     Change                                                             Wh
 26         the core-reset value of the block's ``INV_POW``                    every block loads its own at ``rx_first``, after the reset
 100        the estimator's update pipe without its reset                      the specification lets an update in flight at a core reset take place or not
 111        an extra read enable of an estimate bank                           no register takes that read's data
-112        a reference read acknowledge kept through a core reset            the AXI side drops its request on the reset, within the 16-cycle minimum
+112        a reference read acknowledge kept through a core reset             the AXI side drops its request on the reset, within the 16-cycle minimum
 =========  =================================================================  ==========================================================
 
 These readings are by inspection of the RTL, not proofs.
