@@ -64,7 +64,7 @@ ci-folders:
 	mkdir -p $(MINKE_FDE_BUILD)
 
 test: ci
-ci: model-test xprop xprop-case function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares early-metal metal-function metal-newcases-fast metal-newcases-fast-case xprop-metal xprop-metal-case fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check \
+ci: model-test xprop xprop-case views-check-placed views-check-placed-cases function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares early-metal metal-function metal-newcases-fast metal-newcases-fast-case xprop-metal xprop-metal-case fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check \
     spares-placed-metal-case ci-folders minke_fde-check-case
 
 # FOUR-STATE RESET CHECK
@@ -137,18 +137,23 @@ SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-to
     signoff-minke_fde_metal metal-masks metal-masks-case metal-held-nets metal-held-nets-case metal-paths \
     spares-check-metal spares-check-metal-case sram-clocks-metal minke_fde_metal-check minke_fde_metal-check-case \
     scan-shift-top-metal scan-shift-top-metal-case xprop-metal xprop-metal-case flat-timing-metal clock-skew-metal \
-    targets-metal metal-newcases-fast
+    targets-metal metal-newcases-fast \
+    $(addprefix views-check-,$(VIEWS_LANES) $(VIEWS_TOPS))
 .PHONY: signoff signoff-fde_lane signoff-minke_fde
 signoff-fde_lane: fde_lane-final
 	cd $(ROOT) && $(SIGNOFF) run signoff/fde_lane.toml --out $(BUILD)/signoff/fde_lane
 signoff-minke_fde: minke_fde-final
 	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --out $(BUILD)/signoff/minke_fde
+# The last line counts the levels' verdicts, since SIGNOFF OPEN passes a step as PASS does.
+SIGNOFF_LEVELS = fde_lane minke_fde fde_lane_eco minke_fde_eco fde_lane_gated minke_fde_gated fde_lane_fast minke_fde_fast \
+    fde_lane_spares minke_fde_spares minke_fde_metal
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory -f $(ROOT)/Makefile $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level and every own check passed"
+	counts=$$(python3 $(ROOT)/scripts/signoff_verdicts.py $(BUILD) $(SIGNOFF_LEVELS) | tail -1); \
+	if [ -n "$$failed" ]; then echo "make signoff: $$counts; failed:$$failed"; exit 1; fi; \
+	echo "make signoff: $$counts, every own check passed"
 
 # The flat timing must fail when the core clock loses 300 ps more to uncertainty.
 .PHONY: flat-timing-case
@@ -164,6 +169,7 @@ flat-timing-case:
 include $(ROOT)/tests/eco/eco.mk
 include $(ROOT)/tests/clock/clock.mk
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/views.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/gated.mk
 include $(ROOT)/flow/fast.mk

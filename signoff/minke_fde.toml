@@ -18,7 +18,8 @@ name = "fakeram7_256x32"
 name = "fde_lane"
 lef = "build/fde_lane/views/fde_lane.lef"
 gds = "build/fde_lane/results/asap7/fde_lane/base/6_final.gds"
-lib = { slow = "build/fde_lane/views/fde_lane_SS.lib", typical = "build/fde_lane/views/fde_lane_TT.lib", fast = "build/fde_lane/views/fde_lane_FF.lib" }
+# timing views from the lane's sign-off extraction, written after its sign-off run
+lib = { slow = "build/fde_lane/signoff_views/fde_lane_SS.lib", typical = "build/fde_lane/signoff_views/fde_lane_TT.lib", fast = "build/fde_lane/signoff_views/fde_lane_FF.lib" }
 report = "build/signoff/fde_lane/report.json"
 
 # MODES

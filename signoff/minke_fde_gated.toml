@@ -21,7 +21,8 @@ name = "fakeram7_256x32"
 name = "fde_lane"
 lef = "$lane/views/fde_lane.lef"
 gds = "$lane/results/asap7/fde_lane/base/6_final.gds"
-lib = { slow = "$lane/views/fde_lane_SS.lib", typical = "$lane/views/fde_lane_TT.lib", fast = "$lane/views/fde_lane_FF.lib" }
+# timing views from the lane's sign-off extraction, written after its sign-off run
+lib = { slow = "$lane/signoff_views/fde_lane_SS.lib", typical = "$lane/signoff_views/fde_lane_TT.lib", fast = "$lane/signoff_views/fde_lane_FF.lib" }
 report = "build/signoff/fde_lane_gated/report.json"
 
 # MODES
