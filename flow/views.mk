@@ -163,10 +163,10 @@ views-check-placed-cases: views-check-placed
 	mkdir -p $(VIEWS_CHECK)/placed_faster/views $(VIEWS_CHECK)/placed_no_setup/views
 	cp $(VIEWS_PLACED_FILES) $(VIEWS_CHECK)/placed_faster/views/
 	cp $(VIEWS_PLACED_FILES) $(VIEWS_CHECK)/placed_no_setup/views/
-	python3 $(ROOT)/scripts/views_case.py faster --lib $(VIEWS_PLACED)/fde_lane_SS.lib \
+	python3 $(ROOT)/tests/cases/views_bad.py faster --lib $(VIEWS_PLACED)/fde_lane_SS.lib \
 	    --session $(VIEWS_PLACED_CHECK)/sessions/single_func_SS.tsv --out $(VIEWS_CHECK)/placed_faster/views/fde_lane_SS.lib \
 	    > $(VIEWS_CHECK)/placed_faster/case.txt
-	python3 $(ROOT)/scripts/views_case.py no-setup --lib $(VIEWS_PLACED)/fde_lane_SS.lib \
+	python3 $(ROOT)/tests/cases/views_bad.py no-setup --lib $(VIEWS_PLACED)/fde_lane_SS.lib \
 	    --session $(VIEWS_PLACED_CHECK)/sessions/single_func_SS.tsv --out $(VIEWS_CHECK)/placed_no_setup/views/fde_lane_SS.lib \
 	    > $(VIEWS_CHECK)/placed_no_setup/case.txt
 	! $(call views_placed_check,$(VIEWS_CHECK)/placed_faster/views,$(VIEWS_CHECK)/placed_faster/check,func)
