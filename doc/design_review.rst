@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis. Rows 33 to 35 are the findings of the review of release 1.3, in which the plan of release 1.3 was read against the requirements, the plan, the locked limits of the spares levels and the project as built at release 1.2. Rows 36 to 40 are the findings of the review of release 1.4, in which the plan of the metal-only change was read against the requirements, the plan, the locked limits of the metal level and the project as built at release 1.3.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis. Rows 33 to 35 are the findings of the review of release 1.3, in which the plan of release 1.3 was read against the requirements, the plan, the locked limits of the spares levels and the project as built at release 1.2. Rows 36 to 40 are the findings of the review of release 1.4, in which the plan of the metal-only change was read against the requirements, the plan, the locked limits of the metal level and the project as built at release 1.3. Rows 41 to 48 are the findings of the review of release 1.5, in which the plan to judge the timing views against the layout was read against the requirements, the plan and the project as built at release 1.4, with release 1.0's lane views, parasitics and sign-off report read from a build of it.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain through the netlists, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks, which ``make signoff`` runs on every level.
 
@@ -215,6 +215,47 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - The metal copy of the check reads STATUS after both resets and judges ``s_axi_rdata[5]``.
      - ``make xprop-metal``, seen to fail on a flag without its reset (``make xprop-metal-case``)
 
+   * - 41
+     - The top's sign-off counts its port budgets from the mean clock arrival of its own registers, since the arrival procedure skips macros, while flat timing counts the lanes' registers as well. The same top-only path (``dec_valid`` into the decision gate) reads +16.1 ps at sign-off and +9.4 ps flat at release 1.2, and +7.3 against +17.9 ps at release 1.3, so every ``clk`` port carries an offset of 7 to 10 ps that a 5 ps bar fails on a correct view, or that hides an error.
+     - serious
+     - Both sides of every comparison read one fixed file, the clock-port constraints of the context and corner, with the level's own mean register arrival added to each input delay and taken from each output delay, as the hand-off SDC is written. The difference between the top's own mean and the flat mean is reported per corner.
+     - ``make views-check`` on every level, and its reference lines in ``runs/views.rst``
+   * - 42
+     - The view's ``min_clock_tree_path`` and ``max_clock_tree_path`` are the earliest and latest register latency, about 16 ps either side of the mean on the frozen lane at SS, and the 5% derate alone spreads them by about 11.6 ps, so a 5 ps bar of each bound against the mean fails every correct view.
+     - serious
+     - The midpoint of the bounds against the flat mean register arrival, and each bound against the flat earliest early and latest late latency, each within 5 ps. The bounds are not narrowed to pass, since the top's tree builder reads them.
+     - the insertion items of ``make views-check``
+   * - 43
+     - The lane's constraints set budgets with the arrival procedure, which on a single Liberty instance finds no register and counts from the clock port, while the view's arcs already hold the lane's insertion: every input reads 231 ps optimistic at SS (126 ps at FF) and every output as much pessimistic. Placed views exist only for ``func`` at SS and FF.
+     - serious
+     - The lane gets clock-port constraints for each context and corner, written as the hand-off SDC is, and both the placed lane and its view as a single instance are timed under them. The placed lane gets views of each context.
+     - ``make views-check-placed`` in CI, with its two failing cases (``make views-check-placed-cases``)
+   * - 44
+     - Both modes' constraints hold ``scan_en`` by case analysis, and the hand-off sessions unset the flow's free-enable switch, so no view has a ``scan_en`` arc, flat timing in ``shift`` holds it too, and a port that flat timing constrains and the view does not cannot show the gap. A rule that every port must be read would fail ``scan_en``, ``clk`` and ``axi_clk`` on correct views. The spares top's ``scan_en`` misses (-68.7 ps) exist only with the enable free, which neither compared timing used.
+     - serious
+     - A third context, ``scan_en``: the shift constraints without the case analysis, with the enable budgeted as a shift-mode input against ``clk`` and, added, ``axi_clk``. Views, flat timing and the check run in it, and the spares top's ``scan_en`` paths are read there. Clock ports are judged by their insertion.
+     - ``make views-check`` in the ``scan_en`` context; the ``scan_en`` cause in ``runs/views.rst``
+   * - 45
+     - A corrected view 10 ps pessimistic on release 1.2's ``scan_out`` (+15.9 ps flat, +9.2 ps at the top's own reference) puts ``minke_fde_fast`` at -0.8 ps, and its layout may not change.
+     - moderate
+     - The pessimistic bar is 10 ps without a cause. A released top that goes negative on the corrected views while its flat timing passes is listed with both figures in its release row and in ``signoff/pending``, and its layout does not change.
+     - the sign-off of every top on the corrected lane views in the clean ``make signoff``
+   * - 46
+     - Only setup at SS and hold at FF were to be judged, while sign-off also checks hold at SS through the SS view and reads the TT view, and the hand-off ships TT.
+     - moderate
+     - Setup and hold at SS, TT and FF.
+     - ``make views-check``
+   * - 47
+     - Worst slack per port hides an optimistic table on the other edge: on ``scan_out[3]`` at SS the late fall is 367.1 ps and the late rise 361.4 ps, so a rise table made 20 ps faster leaves the worst slack on the fall edge and the planned bad case passes. The first timing group of each output is the early one, so editing it moves only hold, and pessimistically.
+     - moderate
+     - Each port is compared by edge, and the bad case edits the late table of the edge that sets the port's worst slack.
+     - ``make views-check-placed-cases``
+   * - 48
+     - The views and the hand-off SPEF come from the flow's extraction, whose net capacitance runs about 14% above sign-off's (median ratio 0.876 over 22,165 nets), while the plan named a SPEF corner difference that does not exist (sign-off's SS and FF files are identical).
+     - moderate
+     - The corrected views and the hand-off SPEF are written from sign-off's extraction, and the extraction that each side reads is a named candidate of the causes.
+     - ``make views-check``; the causes in ``runs/views.rst``
+
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
 
 In the review of release 1.1 the same pass found sound the enable of every SRAM access (lane reads and writes, reference reads, AXI reads and read-modify-writes), the registering of every SRAM output in the cycle after its read, the enable terms of release 1.0 in bank rotation, CEF blocks and the first block after reset, the drop of ``ce_in`` and the gate enable together in a reset, the SRAM clocks in scan shift, the lane's enable setup and read stage, the port budgets and the balancing to the lanes' register arrival, the power arithmetic and window, and the drop at window power.
@@ -224,3 +265,5 @@ In the review of release 1.2 the same pass found sound the lane reset registered
 In the review of release 1.3 the same pass found sound the lane's spare area (about 34 um^2, 0.43 points), about 40 added clock sinks against 4,546 registers, the spares levels' limits files against release 1.2's, the spares' absence from the base chains (inserted after the stitch), the starting utilization read before the spares, the keep-out rows blocked to the legalizer, the SLVT share, the drop split, the channel widths, shift mode and reset with tied inputs, and equivalence and structure needing no sign-off entries. Minor points were fixed in the plan: the reach counts sign-off's placed cells without fill, decap and taps, the top's share was corrected, dont_touch does not stop the legalizer and must be cleared before a spare gate is reconnected, and CI reuses release 1.2's function results on the same RTL.
 
 In the review of release 1.4 the same pass found sound REVISION at index 9 (the read multiplexer's default in release 1.3, answered with SLVERR there), the free bits [7:5] of STATUS, the set term taken from the accumulator's end of a complete block, since the estimator's later event pipes cannot tell a short block from a complete one, the windows of the new paths between the clocks, the spare pool near each site (``axi_clk`` flops only in the register file's clusters, ``clk`` flops east of the keep-out and in the west strip, a cluster in the passage above the north lanes), the locked limits, the count of eleven configurations and the time of CI. Routing capacity in the passage and the hold of the new scan links in shift mode were left to the build.
+
+In the review of release 1.5 the same pass found sound one lane view for all four placements (the lane's parasitics and view do not depend on orientation, and the top's wiring to each copy is in both timings), one corner a session in the writer and in the flat script, the AXI ports' freedom from the reference offset, table interpolation within about 1 ps (load slopes of 3.27 to 3.35 ps/fF), and the released flows' own views folders. Minor points were fixed in the plan: clock reconvergence credit is no candidate on paths that end at an output delay against a clock port, the lane view that the top's shift sign-off reads is judged in ``shift``, and CI's part gets about two minutes.

@@ -8,24 +8,26 @@ The design is signed off at release 1.0 (commit 73a4ecd): one ``make signoff`` f
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout. We deliver them for the frozen design and again after the ECO, with the same outline and pins. ``make handoff-frozen`` builds the frozen set and ``make handoff-eco`` the ECO's, after running the ECO's own build. Each level's files land in ``build/handoff/STATE/LEVEL``, where STATE is ``frozen`` or ``eco``, and ``SHA256SUMS`` in each state's folder lists them.
+``make handoff`` builds every view after ``make signoff``, since the timing views, constraints and parasitics come from each level's sign-off run. We deliver a set for each release, with the same outline and pins. ``make handoff-frozen`` builds the frozen set and ``make handoff-eco`` the ECO's, and ``handoff-gated``, ``-fast``, ``-spares`` and ``-metal`` those of releases 1.1 to 1.4. Each level's files land in ``build/handoff/STATE/LEVEL``, and ``SHA256SUMS`` in each state's folder lists them.
 
-=======  =====================================  ==========================================================================
-View     Files                                  Contents
-=======  =====================================  ==========================================================================
-GDS      ``LEVEL.gds``                          final layout, the top's with its four lanes merged in
-LEF      ``LEVEL.lef``                          outline, pins, and obstructions over the whole die on every layer that the level uses, apart from the top's keep-out
-Liberty  ``LEVEL_SS.lib``, ``_TT``, ``_FF``     timing view at each corner, each written in a session of its own
-Netlist  ``LEVEL.v``                            final netlist with scan stitched, without fill, taps and decaps
-SPEF     ``LEVEL_SS.spef``, ``_TT``, ``_FF``    parasitics extracted again from the final database, one session a corner
-SDC      ``LEVEL_MODE_CORNER.sdc``              ``func`` and ``shift`` at each corner, as signed off, with the port budgets
-=======  =====================================  ==========================================================================
+=======  ==========================================  ==========================================================================
+View     Files                                       Contents
+=======  ==========================================  ==========================================================================
+GDS      ``LEVEL.gds``                               final layout, the top's with its four lanes merged in
+LEF      ``LEVEL.lef``                               outline, pins, and obstructions over the whole die on every layer that the level uses, apart from the top's keep-out
+Liberty  ``LEVEL_SS.lib``, ``_TT``, ``_FF``          timing view of ``func`` at each corner, each written in a session of its own
+Liberty  ``LEVEL_shift_SS.lib``, ``_TT``, ``_FF``    timing view of ``shift``
+Liberty  ``LEVEL_scan_en_SS.lib``, ``_TT``, ``_FF``  timing view of the ``scan_en`` context, the only one with arcs from ``scan_en``
+Netlist  ``LEVEL.v``                                 final netlist with scan stitched, without fill, taps and decaps
+SPEF     ``LEVEL_SS.spef``, ``_TT``, ``_FF``         sign-off's extraction of the final layout
+SDC      ``LEVEL_CONTEXT_CORNER.sdc``                ``func``, ``shift`` and ``scan_en`` at each corner, with the port budgets against the clock ports
+=======  ==========================================  ==========================================================================
 
-The lane's LEF and Liberty views are the ones that the top was built on. The top's Liberty views are written from the functional constraints without a driving cell on the clock ports, so that the clock-to-output of each arc contains only the block's own delay. Note that the SRAM views inside are typical-only, so the block's slow and fast views rest in part on derated typical figures.
+The timing views are written from the routed level with sign-off's extraction, and release 1.5 judges them against flat timing (see Release 1.5). The top's views read the lane's views of the same context. They are written without a driving cell on any port, so that each arc contains only the block's own delay. Note that the SRAM views inside are typical-only, so the block's slow and fast views rest in part on derated typical figures.
 
 The kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics. Flat timing of the chip reads the top's netlist and parasitics, and those of the lane once for each of ``u_lane0`` to ``u_lane3`` (``read_spef -path u_lane0`` and so on).
 
-Sign-off counts every port budget from the mean clock arrival at the registers, through a reference register inside the design. The hand-off SDC gives that arrival as a number instead. It is added to every input delay and taken from every output delay, and the first line of the file states it for each clock. The file then reads without the design's registers or the sign-off's procedures, with the netlist or with the Liberty view. Sign-off also derates the clock path of its reference register by 5%, which the number leaves out. In a timing session of the frozen lane at SS with both forms, the hand-off form gave ``rx_data[0]`` 22 ps and ``eq_data[0]`` 11 ps more slack than the sign-off form.
+Sign-off counts every port budget from the mean clock arrival at the level's own registers, through a reference register inside the design. The hand-off SDC gives that arrival as a number instead. It is added to every input delay and taken from every output delay, and the first line of the file states it for each clock. The file then reads without the design's registers or the sign-off's procedures, with the netlist or with the Liberty view. The top's mean counts the top's own registers and not the lanes', as sign-off's does. Sign-off's timer also takes the reference register's clock arrival late, on inputs and on outputs alike, which the number leaves out (see Release 1.5).
 
 In the GDS the SRAM cells ``fakeram7_256x32`` and ``fakeram_256x128`` are empty, because the kit has no layout for them. The chip's memories must replace them by name.
 
@@ -344,12 +346,53 @@ Rules of this change
 - A net that the change joins is routed again on M2 to M4, so every such net had no wiring above M4. The change read each signal from a copy of it that met this, and left every other net, clock nets included, as it was (``make metal-held-nets``).
 - The record of the change, with its failures, is ``runs/metal.rst``.
 
+Release 1.5
+-----------
+
+Release 1.5 changes no layout, netlist or constraint of a released level. It delivers the timing views of every release written again from each level's sign-off extraction, for three contexts, and judges them against flat timing of the layout (``make views-check``). The chip takes release 1.4's block, whose views are those in ``build/handoff/metal``.
+
+Views by context
+~~~~~~~~~~~~~~~~
+
+Each view and its SDC are written in the same context, one corner a session. Every comparison of a view with the layout reads the same SDC on both sides.
+
+===========  =====================================================  ======================  =================================================================
+Context      Constraints                                            ``scan_en``             The Liberty models
+===========  =====================================================  ======================  =================================================================
+``func``     the mode's, at 800 and 1600 ps from release 1.2 on     held at 0               every functional arc at the ports, with the block's clock insertion in each
+``shift``    both clocks at 10 ns, budgets of 4.0 ns at the top    held at 1               the scan paths from ``scan_in`` and to ``scan_out``, and the functional arcs that stay timed
+``scan_en``  ``shift`` with the enable free, budgeted at 4.0 ns    timed against ``clk``   the same, and the setup and hold of ``scan_en`` at the flops and clock gates
+             against ``clk`` and, added, ``axi_clk``                and ``axi_clk``
+===========  =====================================================  ======================  =================================================================
+
+No view models the paths inside the block, and only the ``scan_en`` views have arcs from ``scan_en``. The lane's views use the lane's constraints of the same context (5.5 ns of the 10 ns period for the top in ``shift`` and ``scan_en``). Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``: the earliest early and the latest late latency of every clock sink of the level, its SRAM clock pins included, with the constraints' 5% on-chip variation. The top's bounds include the lanes' registers.
+
+Which mean the budgets count from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC of the top counts its budgets from the mean ``clk`` arrival of the top's own registers, as the top's sign-off does, and not from the mean of every register of the block, which the lanes' registers dominate. The two differ as follows in release 1.4's block (the view check's reference lines, clean run of release 1.5):
+
+======  ================  =====================  ==========
+Corner  Top's own mean    Every register, flat   Difference
+======  ================  =====================  ==========
+SS      395.0 ps          382.9 ps               -12.1 ps
+TT      276.8 ps          273.4 ps               -3.4 ps
+FF      209.8 ps          211.3 ps               +1.5 ps
+======  ================  =====================  ==========
+
+Accuracy
+~~~~~~~~
+
+The view check times each lane view in the top that holds it, port by port, edge by edge and copy by copy, and each view at its own boundary as a single instance, against flat timing of both levels' sign-off netlists and extractions, at SS, TT and FF. In release 1.4's block the lane views read every lane pin within +3.6 and -8.5 ps of flat timing (the extremes on ``scan_en`` in its own context, within +0.5 and -1.1 ps on every other pin), and their clock insertion within 4.1 ps of the mean and 0.1 ps of the bounds. The top's views read every port within +4.9 and -7.5 ps, and the clock bounds within 3.2 ps. Two items miss the check's bars and are open (``signoff/pending``): the midpoint of the top's clock tree bounds lies up to 44.4 ps after the mean register arrival, because a few late sinks set the latest bound, so a tree builder that balances to that midpoint would clock the block late; and the fast grade's view reads the hold of ``s_axi_araddr[7]`` 5.7 ps more than flat timing. That second figure comes from the Liberty pin model itself: the view presents an input as its lumped net capacitance, so a driving cell reaches the pin later than it reaches the routed net, which reads as hold slack on inputs with long nets inside the block. We suggest keeping 6 ps of hold margin at the AXI inputs when timing against the views. The record is ``runs/views.rst``.
+
 Open items
 ----------
 
-Nothing stands on the sign-off's list of open items. These weaknesses remain, each with its record in ``runs/``:
+The sign-off's list of open items holds three rows. Release 1.4's frozen check cannot judge its M1 mask under the change's new V1 vias, and the project's mask comparison stands in (Release 1.4). The view check misses its bars on the midpoint of the tops' clock tree bounds and on one AXI input's hold in the fast grade's view (Release 1.5). These weaknesses remain, each with its record in ``runs/``:
 
 - Two mutants of the top and seven of the lane survive, each shown not to reach a port (design review rows 18 and 19).
 - The lane's own DRC drew 65 of its 88 windows in eight draws; the windows over its SRAM columns were never drawn, and the top's draws covered 50 windows over lane SRAMs without a marker of a judged rule.
 - Hold at FF across the lane boundary rests in part on flat timing, which reads +13.3 ps.
 - The ECO's floor reads "1/64 of full scale" with the unit channel as full scale (design review row 21).
+- The sign-off command's timer reads each output budget against the late arrival of its reference register, with no credit for the common clock path. The layout tool and flat timing read the early arrival with the credit, about 45 ps less slack at SS on the lanes' scan outputs at the top, and pass. The hand-off SDC states the budgets at the clock ports and avoids the question.
+- The lane needs at least 13 ps of minimum delay on ``scan_en`` from the top (fast and spares lanes at FF), which every top gives with at least 151.7 ps to spare; the lane budget does not state it.

@@ -1056,3 +1056,39 @@ Checks
      - in CI, the bench, coverage and mutants of the patched RTL, and the metal level's early sign-off
    * - ``make metal-newcases-fast``
      - the new bench runs on release 1.3's RTL, where they must fail and fail only on the new function
+
+Release 1.5: timing views judged against the layout
+---------------------------------------------------
+
+Release 1.5 makes the timing views a checked deliverable. The chip times the block through the top's Liberty views, and each top's sign-off times its lanes through the lane's, but the sign-off command judges neither against its layout. No RTL, netlist, placement, routing or limit changes, and every released layout rebuilds as before: each layout flow keeps reading the views in ``build/LEVEL/views`` that it was built on.
+
+Contexts
+~~~~~~~~
+
+A view and its layout are comparable only under the same port delays, so both sides of every comparison read one file: the level's constraints of the context with its own mean register arrival added to each input delay and taken from each output delay, as the hand-off SDC is written (``flow/views/constraints.tcl``). Sign-off's reference procedure is never evaluated on a single Liberty instance, where it finds no register and counts from the clock port (design review, row 43). There are three contexts:
+
+- ``func`` and ``shift``, the sign-off modes, with ``scan_en`` held by case analysis;
+- ``scan_en``, the shift constraints with the enable free (``constraints/LEVEL_scan_en.sdc``), budgeted as a shift-mode input against ``clk`` and, with ``-add_delay``, against ``axi_clk`` at the top, so that views, flat timing and the check see its arcs (row 44).
+
+Views
+~~~~~
+
+After a level's sign-off run, ``flow/views.mk`` writes its Liberty view and clock-port constraints for each context and corner into ``build/LEVEL/signoff_views``, one corner a session, from the routed database and sign-off's extraction (``build/signoff/LEVEL/parasitics``), without driving cells (row 48). OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so every session reads the kit's sequential libraries from a run-time copy without that condition on the gate's clock arc. The timing model writes its clock tree bounds at nominal delay, so the writer scales each by the context's early or late derate. A top's view reads its lane's view of the same context in its unscaled form (``.nominal``), so that the lanes' part of the top's bounds is scaled once. The tops' sign-off configurations read the lanes' corrected functional views, and the hand-off takes every view, constraint file and sign-off's parasitics.
+
+The check
+~~~~~~~~~
+
+``make views-check`` runs ``scripts/views_check.py`` on every level, at SS, TT and FF and in every context:
+
+- each lane view in the top that holds it, every lane pin of each of the four copies by edge, against flat timing of both levels' sign-off netlists and extractions; the functional lane view, which the top's sign-off reads in both modes, also in ``shift``;
+- each top's views and each lane's views as a single instance at their own boundary, every port by edge, against the flat top and the routed lane;
+- clock insertion at the clock pin's slew in the top: the midpoint of the view's bounds against the mean register arrival, and each bound against the earliest early and latest late arrival of every clock sink (row 42); clock ports are judged by their insertion alone.
+
+A view may read at most 5 ps more slack than the layout (optimistic), and a view more than 10 ps pessimistic needs its cause in the record. A port that the layout constrains and the view does not fails; one that the view alone constrains is listed. A figure that cannot be read, a missing view or corner, or a session that does not finish fails. A miss whose key stands in ``signoff/pending`` reads OPEN. The reference difference, the top's own mean against the flat mean, is reported per corner (row 41).
+
+In CI the placed lane (``fde_lane``, estimated parasitics, ideal clocks) gets views of all three contexts at SS and is judged at its own boundary, with two bad views that must fail: the late table of the edge that sets an output's worst setup slack made 20 ps faster (row 47), and an input without its setup arcs (``make views-check-placed-cases``). It takes about 30 seconds.
+
+Records
+~~~~~~~
+
+``runs/views.rst`` gives the figures of every level, context and corner, the causes with their paths, and the fixes. ``make signoff`` runs the check after every level's sign-off, and its last line counts the levels' and the checks' verdicts.
