@@ -90,7 +90,7 @@ With the bounds scaled, ``minke_fde`` still read its latest ``clk`` bound 8.4 ps
 Open: the midpoint of the top's bounds
 --------------------------------------
 
-The midpoint of the top's ``clk`` bounds lies after the mean register arrival in every top, by 6.1 to 44.4 ps (``minke_fde_spares`` and ``minke_fde_metal`` at SS: bounds at 335.5 and 506.9 ps against a mean of 382.9 ps), and the ``axi_clk`` midpoint by up to 16.1 ps. The bounds are right; the sinks are not spread evenly about their mean. The top's own registers are balanced to the lanes' mean, and a few sinks arrive far later (in the spares top, top registers about 110 ps after the mean). A bound that moved to pass would misstate the latency to the chip's tree builder, so none was narrowed. Three attempts changed the views (sign-off's extraction, the derated bounds, the lanes' unscaled trees in the top's model), and none moves the midpoint. It stands in ``signoff/pending`` as ``views-top-midpoint``.
+The midpoint of the top's ``clk`` bounds lies after the mean register arrival by more than 5 ps at 16 of the 18 corners of the six tops, and by up to 44.4 ps (``minke_fde_spares`` and ``minke_fde_metal`` at SS: bounds at 335.5 and 506.9 ps against a mean of 382.9 ps), and the ``axi_clk`` midpoint by up to 16.1 ps. The bounds are right; the sinks are not spread evenly about their mean. The top's own registers are balanced to the lanes' mean, and a few sinks arrive far later (in the spares top, top registers about 110 ps after the mean). A bound that moved to pass would misstate the latency to the chip's tree builder, so none was narrowed. Three attempts changed the views (sign-off's extraction, the derated bounds, the lanes' unscaled trees in the top's model), and none moves the midpoint. It stands in ``signoff/pending`` as ``views-top-midpoint``.
 
 Open: an input's lumped capacitance
 -----------------------------------
