@@ -63,4 +63,5 @@ minke_fde_metal, far clusters              signoff    -111.3    -123.5    -8.3  
 minke_fde_metal, from the edit points      signoff    +2.9      0         +7.6      n/a       0      1,815.0       metal.rst
 minke_fde_metal, delay on the phase side   signoff    +7.3      0         +9.4      n/a       0      1,815.0       metal.rst
 clean make signoff 7, commit 6c720a5       signoff    +7.3      0         +9.4      n/a       0      1,815.0       signoff_clean.rst
+minke_fde_spares scratch, scan pad 12 ps   flat       +18.7     n/a       n/a       n/a       n/a    n/a           views.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
