@@ -110,7 +110,7 @@ minke_fde_fast,exceptions,2
 minke_fde_fast,hold_slack_ns,0.01434
 minke_fde_fast,lane_load_mw,46.0535
 minke_fde_fast,period_ns,0.8
-minke_fde_fast,power_mw,208.719
+minke_fde_fast,power_mw,208.718
 minke_fde_fast,setup_slack_ns,0.016103
 minke_fde_fast,synth_cells,6265
 minke_fde_fast,timed_endpoints,7926
@@ -125,7 +125,7 @@ minke_fde_gated,exceptions,2
 minke_fde_gated,hold_slack_ns,0.013177
 minke_fde_gated,lane_load_mw,43.0583
 minke_fde_gated,period_ns,0.888889
-minke_fde_gated,power_mw,196.027
+minke_fde_gated,power_mw,196.026
 minke_fde_gated,setup_slack_ns,0.063061
 minke_fde_gated,synth_cells,5911
 minke_fde_gated,timed_endpoints,7606
@@ -140,7 +140,7 @@ minke_fde_metal,exceptions,2
 minke_fde_metal,hold_slack_ns,0.009394
 minke_fde_metal,lane_load_mw,46.0631
 minke_fde_metal,period_ns,0.8
-minke_fde_metal,power_mw,209.414
+minke_fde_metal,power_mw,209.413
 minke_fde_metal,setup_slack_ns,0.007316
 minke_fde_metal,synth_cells,6342
 minke_fde_metal,timed_endpoints,7934

@@ -8,7 +8,7 @@ Figures are those of the working build at release 1.5 unless a run below names a
 Results
 -------
 
-Every lane view reads every lane pin of every copy within +3.6 and -8.5 ps of flat timing, in every context and at every corner, and within +0.5 and -1.6 ps on every pin but ``scan_en``. Every lane view reads the lane's own ports within +3.6 and -8.0 ps. The tops' views read their ports within +4.9 and -7.5 ps, apart from one port of the fast grade (+5.7 ps, below). The lane views' tree bounds agree with flat timing within 0.2 ps and their midpoints within 4.1 ps of the mean; the tops' bounds agree within 3.7 ps. Two items miss a bar and stand in ``signoff/pending``: the midpoint of the tops' ``clk`` bounds (up to +44.4 ps) and the fast grade's ``s_axi_araddr[7]`` hold (+5.7 ps). No view is more than 10 ps pessimistic anywhere.
+Every lane view reads every lane pin of every copy within +3.6 and -8.5 ps of flat timing, in every context and at every corner, and within +1.2 and -1.6 ps on every pin but ``scan_en``. Every lane view reads the lane's own ports within +3.6 and -8.0 ps. The tops' views read their ports within +4.9 and -7.5 ps, apart from one port of the fast grade (+5.7 ps, below). The lane views' tree bounds agree with flat timing within 0.4 ps and their midpoints lie within 4.2 ps of the mean; the tops' bounds agree within 3.7 ps. Two items miss a bar and stand in ``signoff/pending``: the midpoint of the tops' ``clk`` bounds (up to +44.4 ps) and the fast grade's ``s_axi_araddr[7]`` hold (+5.7 ps). No view is more than 10 ps pessimistic anywhere.
 
 .. include:: views_table.rst
 
@@ -78,7 +78,7 @@ The released views failed the check at 486 pin edges and bounds of this top alon
 Cause 3: the tree bounds carry no on-chip variation
 ---------------------------------------------------
 
-The first corrected lane view of release 1.3 read its clock insertion midpoint within 2 ps of the mean, but its bounds 12.9 ps late (earliest) and 14.5 ps early (latest) against flat timing at SS, in every copy. The timing model writes ``min_clock_tree_path`` and ``max_clock_tree_path`` at nominal delay, while every arc and flat timing carry the constraints' 5% derates: 257.3 ps times 0.95 is the flat 244.4 ps, and 290.3 ps times 1.05 is the flat 304.8 ps. The writer now scales each bound by the context's early or late derate, which it reads from the constraints as they are applied (``flow/views/liberty.tcl``), and the lane bounds agree within 0.2 ps at every corner.
+The first corrected lane view of release 1.3 read its clock insertion midpoint within 2 ps of the mean, but its bounds 12.9 ps late (earliest) and 14.5 ps early (latest) against flat timing at SS, in every copy. The timing model writes ``min_clock_tree_path`` and ``max_clock_tree_path`` at nominal delay, while every arc and flat timing carry the constraints' 5% derates: 257.3 ps times 0.95 is the flat 244.4 ps, and 290.3 ps times 1.05 is the flat 304.8 ps. The writer now scales each bound by the context's early or late derate, which it reads from the constraints as they are applied (``flow/views/liberty.tcl``), and the lane bounds agree within 0.4 ps at every corner.
 
 The top's own model holds its lanes' trees, so a top written on the scaled lane views derated the lanes' part twice: its earliest bound read 9.6 ps early at SS. The top's model now reads each lane view's unscaled model, kept beside it as ``.nominal``, and is scaled once.
 
