@@ -271,3 +271,32 @@ Nets rerouted                120
 ===========================  ================
 
 The own checks of the metal top in the same run: the mask comparison with release 1.3 and its two bad layouts, the held-net check and its case, the paths of the change in both modes at SS and FF and their case, the spare check with the used spares listed and its cases, the SRAM clock check, the floorplan check and scan shift through all 19 chains with 701 flops on chain 16, each with its case at 700, the four-state reset check that reads ``STATUS[5]`` and its case, flat timing in both modes at SS and FF, clock skew within 40 ps, the SLVT share and summed drop, and the new bench runs failing on release 1.3's RTL on the new function alone.
+
+Release 1.5
+-----------
+
+``make signoff`` now also writes each level's timing views after its sign-off run, signs off every top on its lane's corrected views, runs the view check on every level last, and ends with a count of the verdicts. We ran it twice from a fresh clone with ``build/`` linked to an empty folder under /var/cache. Run 8 was at the commit that added the check. Its own failing cases then moved to ``tests/cases/`` (CI's target alone changed), so run 9 is the release run. CI passed beside each, on seven other cores: 21 min 28 s beside run 8 and 18 min 56 s beside run 9.
+
+=======  ==========  ========  =====================================================================================
+Run      Commit      Time      Result
+=======  ==========  ========  =====================================================================================
+8        92ef28d     103:18    10 SIGNOFF PASS, 1 SIGNOFF OPEN (``minke_fde_metal``, its M1 item), 5 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN (the two listed items); every own check passed
+9        268c96b     94:05     the same verdicts and figures as run 8; every own check passed
+=======  ==========  ========  =====================================================================================
+
+Run 9
+~~~~~
+
+Every sign-off figure of the eleven configurations equals run 8's, the run times of the simulations aside, and the final DEF and netlist of every level and every view check report equal the working build's byte for byte, so releases 1.0 to 1.4 rebuilt as they were. Against release 1.4 no timing figure moved: each top's worst setup and hold paths are top paths. The tops' power moved by less than 0.001 mW, since the corrected lane views give the lane pins their sign-off capacitance (``minke_fde_metal`` 209.41410 to 209.41349 mW, ``minke_fde_fast`` 208.71856 to 208.71808 mW, ``minke_fde_gated`` 196.02680 to 196.02641 mW), and ``runs/signoff.csv`` holds the new figures. The record check passed at every level. The lock check reads N/A in the clone and passes on all eleven configurations in the working checkout. The lines below are from its log (``runs/signoff_clean_9.txt`` holds these and others in order):
+
+.. code-block:: text
+
+   SIGNOFF PASS fde_lane_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS minke_fde_spares: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF OPEN minke_fde_metal (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults
+   VIEWS CHECK PASS fde_lane_spares: 0 failures
+   VIEWS CHECK OPEN minke_fde_fast: 0 failures; open on the pending list: views-top-midpoint 6, views-top-slack 12
+   VIEWS CHECK OPEN minke_fde_metal: 0 failures; open on the pending list: views-top-midpoint 18
+   make signoff: 10 SIGNOFF PASS, 1 SIGNOFF OPEN, 5 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN, every own check passed
+
+The figures of the view check are in ``runs/views.rst``.

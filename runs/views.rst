@@ -3,7 +3,7 @@ Timing views against the layout, release 1.5
 
 Release 1.5 writes every level's timing views again from sign-off's extraction and judges them against flat timing of the layout (``make views-check``, ``scripts/views_check.py``). A session of ``scripts/views_timing.tcl`` times one side at one corner under one context's clock-port constraints: flat timing of the top and its four lanes from both levels' sign-off netlists and extractions, the top's netlist with the lane's view, or a view as a single instance. Both sides of each comparison read the same constraints, which carry the level's own mean register arrival as a number on the clock ports, as the hand-off SDC does. The check compares the worst setup and hold slack of every port, and of every lane pin in each of the four copies, edge by edge, at SS, TT and FF, in ``func``, ``shift`` and ``scan_en``. The functional lane view, which the tops' sign-off reads in both modes, is judged in ``func`` and in ``shift``. Clock insertion is judged at the clock pin's slew in the top: the midpoint of the view's tree bounds against the mean register arrival, and each bound against the earliest early and latest late arrival of every clock sink, each within 5 ps.
 
-Figures are those of the working build at release 1.5 unless a run below names another build. The paths of the causes were read in the working build, whose layouts are the clean run's.
+Figures are those of the clean ``make signoff`` of release 1.5 (``runs/signoff_clean.rst``, run 9, commit 268c96b), whose view check reports equal the working build's byte for byte, unless a run below names another build. The paths of the causes were read in the working build, whose layouts are the clean run's.
 
 Results
 -------
@@ -129,7 +129,7 @@ A pad of the reference difference keeps every scan output positive in flat timin
 Sign-off figures on the corrected lane views
 --------------------------------------------
 
-Every top's sign-off now reads its lane's views from ``build/LANE/signoff_views``. No setup or hold figure of any top moved: each worst path is a top path, and the lane views changed the lanes' pin slacks by a few ps only.
+Every top's sign-off now reads its lane's views from ``build/LANE/signoff_views``. No setup or hold figure of any top moved: each worst path is a top path, and the lane views changed the lanes' pin slacks by a few ps only. The tops' power fell by less than 0.001 mW, since the lane pins now carry sign-off's smaller capacitance (``minke_fde_metal`` 209.41410 to 209.41349 mW); ``runs/signoff.csv`` holds the new figures.
 
 What was not checked
 --------------------
