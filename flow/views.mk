@@ -66,17 +66,24 @@ views_session = mkdir -p $(call views_folder,$(1)) && VIEW_CORNER=$(3) VIEW_CELL
     $(call timing_session,$(ROOT)/flow/views/$(4)) > $(call views_folder,$(1))/$(5).log 2>&1 \
     || { tail -20 $(call views_folder,$(1))/$(5).log; exit 1; }
 
+# Each input pin's early capacitance is set to the load that gives the constraints' driving
+# cell its delay on the routed net, in the view and in its unscaled model.
+# $(call views_capacitance,VIEW,CORNER,LOG)
+views_capacitance = python3 $(ROOT)/scripts/view_capacitance.py --drives $(1).drives --libraries $(call views_cells,$(2)) \
+    -- $(1) $(1).nominal > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+
 # $(call views_level,LEVEL,CONTEXT,CORNER)
 define views_level
 $(eval $(call views_key,$(1)_$(2)_$(3),$(call views_db,$(1)) $(call views_spef,$(1),$(3)),$(call views_sdc,$(1),$(2)) \
     $(call views_sdc,$(1),shift) $(ROOT)/flow/views/session.tcl $(ROOT)/flow/views/liberty.tcl \
-    $(ROOT)/flow/views/constraints.tcl \
+    $(ROOT)/flow/views/constraints.tcl $(ROOT)/scripts/view_capacitance.py \
     $(if $(filter minke_fde%,$(1)),$(call views_lib,$(VIEWS_LANE_$(1)),$(2),$(3)))))
 $(call views_lib,$(1),$(2),$(3)) $(call views_port_sdc,$(1),$(2),$(3)) &: $(VIEWS_KEYS)/$(1)_$(2)_$(3).key \
     | $(filter $(VIEWS_LIBERTY)/%,$(call views_cells,$(3)))
 	$$(call views_session,$(1),$(2),$(3),constraints.tcl,constraints_$(2)_$(3),VIEW_PORT_SDC=$(call views_port_sdc,$(1),$(2),$(3)))
 	$$(call views_session,$(1),$(2),$(3),liberty.tcl,liberty_$(2)_$(3),VIEW_LIB=$(call views_lib,$(1),$(2),$(3)) \
 	    VIEW_LIBRARY_NAME=$(basename $(notdir $(call views_lib,$(1),$(2),$(3)))))
+	$$(call views_capacitance,$(call views_lib,$(1),$(2),$(3)),$(3),$(call views_folder,$(1))/capacitance_$(2)_$(3).log)
 endef
 $(foreach level,$(VIEWS_LANES) $(VIEWS_TOPS),$(foreach context,$(VIEWS_CONTEXTS),$(foreach corner,$(VIEWS_CORNERS),\
     $(eval $(call views_level,$(level),$(context),$(corner))))))
@@ -139,10 +146,11 @@ views_placed_session = mkdir -p $(VIEWS_PLACED) && VIEW_CORNER=SS VIEW_CELL_LIBS
 define views_placed
 $(VIEWS_PLACED)/$(notdir $(call views_lib,fde_lane,$(1),SS)) $(VIEWS_PLACED)/fde_lane_$(1)_SS.sdc &: $(VIEWS_PLACED_DB) \
     $(call views_sdc,fde_lane,$(1)) $(call views_sdc,fde_lane,shift) $(ROOT)/flow/views/session.tcl $(ROOT)/flow/views/liberty.tcl \
-    $(ROOT)/flow/views/constraints.tcl | $(filter $(VIEWS_LIBERTY)/%,$(call views_cells,SS))
+    $(ROOT)/flow/views/constraints.tcl $(ROOT)/scripts/view_capacitance.py | $(filter $(VIEWS_LIBERTY)/%,$(call views_cells,SS))
 	$$(call views_placed_session,$(1),constraints.tcl,constraints_$(1),VIEW_PORT_SDC=$(VIEWS_PLACED)/fde_lane_$(1)_SS.sdc)
 	$$(call views_placed_session,$(1),liberty.tcl,liberty_$(1),VIEW_LIB=$(VIEWS_PLACED)/$(notdir $(call views_lib,fde_lane,$(1),SS)) \
 	    VIEW_LIBRARY_NAME=$(basename $(notdir $(call views_lib,fde_lane,$(1),SS))))
+	$$(call views_capacitance,$(VIEWS_PLACED)/$(notdir $(call views_lib,fde_lane,$(1),SS)),SS,$(VIEWS_PLACED)/capacitance_$(1).log)
 endef
 $(foreach context,$(VIEWS_CONTEXTS),$(eval $(call views_placed,$(context))))
 VIEWS_PLACED_FILES = $(foreach context,$(VIEWS_CONTEXTS),$(VIEWS_PLACED)/$(notdir $(call views_lib,fde_lane,$(context),SS)) \

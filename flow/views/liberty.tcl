@@ -4,9 +4,12 @@ source [file join [file dirname [info script]] session.tcl]
 # The context's constraints without the driving cells, which the timing model would count
 # into every arc. The clocks are propagated, so every arc carries the level's own clock
 # insertion delay.
-# The global derates are noted on the way for the clock tree bounds below.
+# The driving cells are kept for the inputs' capacitance, and the global derates for the
+# clock tree bounds, below.
 rename set_driving_cell set_driving_cell_ignored
-proc set_driving_cell {args} {}
+proc set_driving_cell {args} {
+    lappend ::drives $args
+}
 rename set_timing_derate set_timing_derate_applied
 proc set_timing_derate {args} {
     if {[llength $args] == 3} {
@@ -67,3 +70,91 @@ if {$scaled == 0} {
     error "no clock tree table found in $::env(VIEW_LIB)"
 }
 puts "clock tree tables scaled by the derates [dict values $factor]: $scaled"
+
+# EARLY DRIVE OF THE INPUTS
+# A Liberty pin is one lumped capacitance, so the level above times an input's driver
+# against the whole net, although the routed net's resistance shields part of it: hold
+# above the block read up to 5.8 ps optimistic. Now that the model is written, the
+# constraints' driving cells are applied, on the clock ports first so that the difference
+# read at each data input is its own drive, and scripts/view_capacitance.py sets each data
+# input's early capacitance to the lumped load of the same delay. The clock ports keep
+# theirs, since they are judged by their insertion and their nets end at a buffer.
+set clock_ports [get_ports -quiet [lsort -unique [concat {*}[lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]]]
+set clock_names [lmap port $clock_ports {get_full_name $port}]
+set drive_of {}
+foreach drive $::drives {
+    set options [lrange $drive 0 end-1]
+    foreach option {-rise -fall -min -max -multiply_by -dont_scale} {
+        if {$option in $options} {
+            error "set_driving_cell $option is not modelled here: $drive"
+        }
+    }
+    foreach item [lindex $drive end] {
+        set ports [expr {[catch {get_full_name $item}] ? [get_ports $item] : [list $item]}]
+        foreach port $ports {
+            dict set drive_of [get_full_name $port] $options
+        }
+    }
+}
+proc option {options name default} {
+    set at [lsearch -exact $options $name]
+    expr {$at < 0 ? $default : [lindex $options [expr {$at + 1}]]}
+}
+proc early_port_arrivals {ports} {
+    set found {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            set arrival ""
+            foreach path_end [find_timing_paths -path_delay min -${edge}_through $port] {
+                foreach point [$path_end points] {
+                    if {[get_full_name [$point pin]] eq $name} {
+                        set arrival [expr {[$point arrival] * 1e12}]
+                        break
+                    }
+                }
+            }
+            dict set found $name $edge $arrival
+        }
+    }
+    return $found
+}
+foreach port $clock_ports {
+    set name [get_full_name $port]
+    if {[dict exists $drive_of $name]} {
+        set_driving_cell {*}[dict get $drive_of $name] $port
+    }
+}
+set data_ports [lmap port [all_inputs] {
+    if {[get_full_name $port] in $clock_names || ![dict exists $drive_of [get_full_name $port]]} {
+        continue
+    }
+    set port
+}]
+set undriven [early_port_arrivals $data_ports]
+foreach port $data_ports {
+    set_driving_cell {*}[dict get $drive_of [get_full_name $port]] $port
+}
+set driven [early_port_arrivals $data_ports]
+set early [derate early]
+set out [open $::env(VIEW_LIB).drives w]
+puts $out [join {port lib_cell pin from_pin input_transition_rise input_transition_fall drive_rise drive_fall} \t]
+set written 0
+foreach port $data_ports {
+    set name [get_full_name $port]
+    set delays {}
+    foreach edge {rise fall} {
+        set before [dict get $undriven $name $edge]
+        set after [dict get $driven $name $edge]
+        lappend delays [expr {$before eq "" || $after eq "" ? "" : [format %.4f [expr {($after - $before) / $early}]]}]
+    }
+    if {"" in $delays} {
+        continue
+    }
+    set options [dict get $drive_of $name]
+    puts $out [join [list $name [option $options -lib_cell ""] [option $options -pin ""] [option $options -from_pin ""] \
+        [option $options -input_transition_rise 0] [option $options -input_transition_fall 0] {*}$delays] \t]
+    incr written
+}
+close $out
+puts "early drive delays of $written of [llength $data_ports] driven data inputs, undone by the early derate $early"
