@@ -365,7 +365,7 @@ Context      Constraints                                            ``scan_en`` 
              against ``clk`` and, added, ``axi_clk``                and ``axi_clk``
 ===========  =====================================================  ======================  =================================================================
 
-No view models the paths inside the block, and only the ``scan_en`` views have arcs from ``scan_en``. The lane's views use the lane's constraints of the same context (5.5 ns of the 10 ns period for the top in ``shift`` and ``scan_en``). Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``: the earliest early and the latest late latency of every clock sink of the level, its SRAM clock pins included, with the constraints' 5% on-chip variation. The top's bounds include the lanes' registers.
+No view models the paths inside the block, and only the ``scan_en`` views have arcs from ``scan_en``. Each data input's ``capacitance`` and the upper bound of its rise and fall capacitance ranges are the whole routed net. The lower bound, which early timing reads, is the effective load that the hand-off constraints' driving cell (``BUFx4_ASAP7_75t_R``) sees on the routed net, that is, the lumped load that gives that cell its delay on the net: the wire's resistance shields part of a long net, and a lumped pin of the whole net would time the driver late and hold optimistic. The clock pins carry the whole net in both bounds. The lane's views use the lane's constraints of the same context (5.5 ns of the 10 ns period for the top in ``shift`` and ``scan_en``). Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``: the earliest early and the latest late latency of every clock sink of the level, its SRAM clock pins included, with the constraints' 5% on-chip variation. The top's bounds include the lanes' registers.
 
 Which mean the budgets count from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,12 +383,12 @@ FF      209.8 ps          211.3 ps               +1.5 ps
 Accuracy
 ~~~~~~~~
 
-The view check times each lane view in the top that holds it, port by port, edge by edge and copy by copy, and each view at its own boundary as a single instance, against flat timing of both levels' sign-off netlists and extractions, at SS, TT and FF. In release 1.4's block the lane views read every lane pin within +3.6 and -8.5 ps of flat timing (the extremes on ``scan_en`` in its own context, within +0.5 and -1.1 ps on every other pin), and their clock insertion within 4.1 ps of the mean and 0.1 ps of the bounds. The top's views read every port within +4.9 and -7.5 ps, and the clock bounds within 3.2 ps. Two items miss the check's bars and are open (``signoff/pending``): the midpoint of the top's clock tree bounds lies up to 44.4 ps after the mean register arrival, because a few late sinks set the latest bound, so a tree builder that balances to that midpoint would clock the block late; and the fast grade's view reads the hold of ``s_axi_araddr[7]`` 5.7 ps more than flat timing. That second figure comes from the Liberty pin model itself: the view presents an input as its lumped net capacitance, so a driving cell reaches the pin later than it reaches the routed net, which reads as hold slack on inputs with long nets inside the block. We suggest keeping 6 ps of hold margin at the AXI inputs when timing against the views. The record is ``runs/views.rst``.
+The view check times each lane view in the top that holds it, port by port, edge by edge and copy by copy, and each view at its own boundary as a single instance, against flat timing of both levels' sign-off netlists and extractions, at SS, TT and FF. In release 1.4's block the lane views read every lane pin within +1.2 and -8.5 ps of flat timing (the pessimistic extreme on ``scan_en`` in its own context, within +1.2 and -1.6 ps on every other pin), and their clock insertion within 4.1 ps of the mean and 0.1 ps of the bounds. The top's views read every port within +3.1 and -7.5 ps, and the clock bounds within 3.2 ps. One item misses the check's bars and is open (``signoff/pending``): the midpoint of the top's clock tree bounds lies up to 44.4 ps after the mean register arrival, because a few late sinks set the latest bound, so a tree builder that balances to that midpoint would clock the block late. The inputs' early capacitance is exact for the hand-off driving cell only. With ``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` in its place on every input, the fast grade's functional view at SS read every data port within +2.7 and -13.3 ps and within +3.8 and -5.7 ps of flat timing: a weaker driver reads hold pessimistic at the long input nets (``scan_in[16]``), and a stronger one stays within the check's bars. No other driver, grade or corner was timed so. The record is ``runs/views.rst``.
 
 Open items
 ----------
 
-The sign-off's list of open items holds three rows. Release 1.4's frozen check cannot judge its M1 mask under the change's new V1 vias, and the project's mask comparison stands in (Release 1.4). The view check misses its bars on the midpoint of the tops' clock tree bounds and on one AXI input's hold in the fast grade's view (Release 1.5). These weaknesses remain, each with its record in ``runs/``:
+The sign-off's list of open items holds two rows. Release 1.4's frozen check cannot judge its M1 mask under the change's new V1 vias, and the project's mask comparison stands in (Release 1.4). The view check misses its bar on the midpoint of the tops' clock tree bounds (Release 1.5). These weaknesses remain, each with its record in ``runs/``:
 
 - Two mutants of the top and seven of the lane survive, each shown not to reach a port (design review rows 18 and 19).
 - The lane's own DRC drew 65 of its 88 windows in eight draws; the windows over its SRAM columns were never drawn, and the top's draws covered 50 windows over lane SRAMs without a marker of a judged rule.

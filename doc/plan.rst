@@ -1073,7 +1073,7 @@ A view and its layout are comparable only under the same port delays, so both si
 Views
 ~~~~~
 
-After a level's sign-off run, ``flow/views.mk`` writes its Liberty view and clock-port constraints for each context and corner into ``build/LEVEL/signoff_views``, one corner a session, from the routed database and sign-off's extraction (``build/signoff/LEVEL/parasitics``), without driving cells (row 48). OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so every session reads the kit's sequential libraries from a run-time copy without that condition on the gate's clock arc. The timing model writes its clock tree bounds at nominal delay, so the writer scales each by the context's early or late derate. A top's view reads its lane's view of the same context in its unscaled form (``.nominal``), so that the lanes' part of the top's bounds is scaled once. The tops' sign-off configurations read the lanes' corrected functional views, and the hand-off takes every view, constraint file and sign-off's parasitics.
+After a level's sign-off run, ``flow/views.mk`` writes its Liberty view and clock-port constraints for each context and corner into ``build/LEVEL/signoff_views``, one corner a session, from the routed database and sign-off's extraction (``build/signoff/LEVEL/parasitics``), without driving cells (row 48). OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so every session reads the kit's sequential libraries from a run-time copy without that condition on the gate's clock arc. The timing model writes its clock tree bounds at nominal delay, so the writer scales each by the context's early or late derate. A top's view reads its lane's view of the same context in its unscaled form (``.nominal``), so that the lanes' part of the top's bounds is scaled once. A Liberty pin holds one lumped capacitance, which times a driver outside against the whole net although the wire's resistance shields part of it, so the writer also applies the constraints' driving cells once the model is written, reads each data input's early drive delay on its routed net, and sets the lower bound of the pin's capacitance ranges to the lumped load of that delay in the driving cell's tables (``scripts/view_capacitance.py``). Early timing reads that bound and late timing the whole net. The tops' sign-off configurations read the lanes' corrected functional views, and the hand-off takes every view, constraint file and sign-off's parasitics.
 
 The check
 ~~~~~~~~~

@@ -3,14 +3,19 @@ Timing views against the layout, release 1.5
 
 Release 1.5 writes every level's timing views again from sign-off's extraction and judges them against flat timing of the layout (``make views-check``, ``scripts/views_check.py``). A session of ``scripts/views_timing.tcl`` times one side at one corner under one context's clock-port constraints: flat timing of the top and its four lanes from both levels' sign-off netlists and extractions, the top's netlist with the lane's view, or a view as a single instance. Both sides of each comparison read the same constraints, which carry the level's own mean register arrival as a number on the clock ports, as the hand-off SDC does. The check compares the worst setup and hold slack of every port, and of every lane pin in each of the four copies, edge by edge, at SS, TT and FF, in ``func``, ``shift`` and ``scan_en``. The functional lane view, which the tops' sign-off reads in both modes, is judged in ``func`` and in ``shift``. Clock insertion is judged at the clock pin's slew in the top: the midpoint of the view's tree bounds against the mean register arrival, and each bound against the earliest early and latest late arrival of every clock sink, each within 5 ps.
 
-Figures are those of the clean ``make signoff`` of release 1.5 (``runs/signoff_clean.rst``, run 9, commit 268c96b), whose view check reports equal the working build's byte for byte, unless a run below names another build. The paths of the causes were read in the working build, whose layouts are the clean run's.
+Figures are those of the view check in the working build at commit 33f5c00, unless a run below names another build. The clean ``make signoff`` of release 1.5's first writer (``runs/signoff_clean.rst``, run 9, commit 268c96b) checked the views without cause 5's fix, and its reports equalled that working build's byte for byte. The paths of the causes were read in the working build, whose layouts are the clean run's.
 
 Results
 -------
 
-Every lane view reads every lane pin of every copy within +3.6 and -8.5 ps of flat timing, in every context and at every corner, and within +1.2 and -1.6 ps on every pin but ``scan_en``. Every lane view reads the lane's own ports within +3.6 and -8.0 ps. The tops' views read their ports within +4.9 and -7.5 ps, apart from one port of the fast grade (+5.7 ps, below). The lane views' tree bounds agree with flat timing within 0.4 ps and their midpoints lie within 4.2 ps of the mean; the tops' bounds agree within 3.7 ps. Two items miss a bar and stand in ``signoff/pending``: the midpoint of the tops' ``clk`` bounds (up to +44.4 ps) and the fast grade's ``s_axi_araddr[7]`` hold (+5.7 ps). No view is more than 10 ps pessimistic anywhere.
+Every lane view reads every lane pin of every copy within +1.2 and -8.5 ps of flat timing, in every context and at every corner, and within +1.2 and -1.6 ps on every pin but ``scan_en``. Every lane view reads the lane's own ports within +0.3 and -8.0 ps. The tops' views read their ports within +3.1 and -7.5 ps. The lane views' tree bounds agree with flat timing within 0.4 ps and their midpoints lie within 4.2 ps of the mean; the tops' bounds agree within 3.7 ps. One item misses a bar and stands in ``signoff/pending``: the midpoint of the tops' ``clk`` bounds (up to +44.4 ps). The fast grade's ``s_axi_araddr[7]``, whose hold read 5.7 ps optimistic on the first corrected writer, reads within bars since the writer gives each input its effective capacitance (cause 5). No view is more than 10 ps pessimistic anywhere.
 
 .. include:: views_table.rst
+
+One corner a session
+--------------------
+
+Every view is written in a timing session that loads one corner's libraries, since with several loaded the fast view takes the slow corner's delays and hides hold at the level above. The released flows' views are written the same way (``flow/fde_lane/views.tcl``). In both, the spares lane's clock-to-output arc to ``eq_valid`` at the smallest load and slew reads 387.9 ps in the SS view and 205.3 ps in the FF view of the corrected writer, and 391.1 and 206.1 ps in the released flow's, so no fast view carries slow delays.
 
 The reference
 -------------
@@ -61,17 +66,17 @@ Before and after
 
 The released views of the fast grade (``build/fde_lane_fast/views`` and the top's view that release 1.4's hand-off wrote, both from the flow's extraction) and the corrected ones, checked the same way in ``func`` at SS:
 
-=========================================  ======================================  ======================================
-Figure, fast grade, ``func``, SS           Released views                          Corrected views
-=========================================  ======================================  ======================================
-Lane view in the top, most optimistic      +9.7 ps, ``scan_out[0]`` hold           +0.5 ps, ``err_sq[11]`` hold
-Lane view in the top, most pessimistic     -11.1 ps, ``scan_out[0]`` setup         -1.3 ps, ``err_sq[14]`` setup
-Lane tree bounds, earliest and latest      +15.2 and -13.7 ps                      +0.1 and +0.2 ps
-Top's view, most optimistic                +15.8 ps, ``s_axi_araddr[13]`` hold     +5.7 ps, ``s_axi_araddr[7]`` hold
-Top's view, most pessimistic               -17.4 ps, ``scan_out[0]`` setup         -6.5 ps, ``s_axi_araddr[7]`` setup
-Top's ``clk`` bounds, earliest and latest  +18.1 and -15.0 ps                      +3.0 and +3.7 ps
-Top's ``clk`` midpoint                     +1.6 ps                                 +3.4 ps
-=========================================  ======================================  ======================================
+=========================================  ======================================  ======================================  ======================================
+Figure, fast grade, ``func``, SS           Released views                          Corrected views, run 9                  Effective input capacitance, 33f5c00
+=========================================  ======================================  ======================================  ======================================
+Lane view in the top, most optimistic      +9.7 ps, ``scan_out[0]`` hold           +0.5 ps, ``err_sq[11]`` hold            +0.5 ps, ``err_sq[11]`` hold
+Lane view in the top, most pessimistic     -11.1 ps, ``scan_out[0]`` setup         -1.3 ps, ``err_sq[14]`` setup           -1.3 ps, ``err_sq[14]`` setup
+Lane tree bounds, earliest and latest      +15.2 and -13.7 ps                      +0.1 and +0.2 ps                        +0.1 and +0.2 ps
+Top's view, most optimistic                +15.8 ps, ``s_axi_araddr[13]`` hold     +5.7 ps, ``s_axi_araddr[7]`` hold       +3.0 ps, ``dec_data[9]`` setup
+Top's view, most pessimistic               -17.4 ps, ``scan_out[0]`` setup         -6.5 ps, ``s_axi_araddr[7]`` setup      -6.5 ps, ``s_axi_araddr[7]`` setup
+Top's ``clk`` bounds, earliest and latest  +18.1 and -15.0 ps                      +3.0 and +3.7 ps                        +3.0 and +3.7 ps
+Top's ``clk`` midpoint                     +1.6 ps                                 +3.4 ps                                 +3.4 ps
+=========================================  ======================================  ======================================  ======================================
 
 The released views failed the check at 486 pin edges and bounds of this top alone. Their arcs were slow (setup pessimistic, hold optimistic) by the flow's extraction, and their bounds narrow by the missing derates, which left their midpoints near the mean.
 
@@ -92,10 +97,26 @@ Open: the midpoint of the top's bounds
 
 The midpoint of the top's ``clk`` bounds lies after the mean register arrival by more than 5 ps at 16 of the 18 corners of the six tops, and by up to 44.4 ps (``minke_fde_spares`` and ``minke_fde_metal`` at SS: bounds at 335.5 and 506.9 ps against a mean of 382.9 ps), and the ``axi_clk`` midpoint by up to 16.1 ps. The bounds are right; the sinks are not spread evenly about their mean. The top's own registers are balanced to the lanes' mean, and a few sinks arrive far later (in the spares top, top registers about 110 ps after the mean). A bound that moved to pass would misstate the latency to the chip's tree builder, so none was narrowed. Three attempts changed the views (sign-off's extraction, the derated bounds, the lanes' unscaled trees in the top's model), and none moves the midpoint. It stands in ``signoff/pending`` as ``views-top-midpoint``.
 
-Open: an input's lumped capacitance
------------------------------------
+Cause 5: an input's lumped capacitance
+--------------------------------------
 
-The fast grade's top view reads the hold of ``s_axi_araddr[7]`` 5.7 ps more than flat timing at SS and 5.4 ps at TT. The port's net runs 12.9 ps of wire to its first buffer. The view presents it as a pin of 13.7 fF, so the hand-off constraints' driving cell is timed against a lumped load: 21.7 ps to the pin, against 15.9 ps to the port node of the routed net in flat timing, and its arrival in the block is later by about the difference. The other tops' AXI inputs read up to +4.9 ps for the same reason. Only sign-off's extraction was tried; a view that carried the driving cell in its arcs would count it twice wherever the chip's own driver is timed. It stands in ``signoff/pending`` as ``views-top-slack``.
+With causes 1 to 4 fixed, the fast grade's top view read the hold of ``s_axi_araddr[7]`` 5.7 ps more than flat timing at SS and 5.4 ps at TT, and the other tops' AXI inputs up to +4.9 ps. The port's net runs 12.9 ps of wire to its first buffer. The view presents it as a pin of 13.7 fF, so the hand-off constraints' driving cell (``BUFx4_ASAP7_75t_R``) is timed against a lumped load, while on the routed net the wire's resistance shields part of it. The early fall at SS, flat timing and the view side by side::
+
+                   396.84  396.84 v input external delay
+    13.65   54.41   15.91  412.75 v s_axi_araddr[7] (in)
+            67.13   12.88  425.63 v load_slew17942/A (BUFx3_ASAP7_75t_R)
+
+                   396.84  396.84 v input external delay
+    13.65   46.72   21.72  418.56 v s_axi_araddr[7] (in)
+            46.72    0.00  418.56 v u_block/s_axi_araddr[7] (minke_fde)
+
+The first attempt, sign-off's extraction, left the figure as it was, since both sides already read the same wires. The second is the effective capacitance of each input. The writer applies the constraints' driving cells once the model is written and reads the early drive delay of every data input on its routed net, without the derate (``flow/views/liberty.tcl``). ``scripts/view_capacitance.py`` then finds the lumped load at which the driving cell's own tables give that delay and writes it as the lower bound of the pin's rise and fall capacitance ranges, in the view and in its unscaled model. The upper bounds and ``capacitance`` stay the whole net. The timers read the lower bound in early timing and the upper in late timing, so hold sees the routed drive and setup keeps the lumped one. For this port the lower bounds are 9.41 fF (fall) and 10.01 fF (rise). The script's table lookup gives the timer's lumped drive delays to 0.01 ps (21.72 ps at 13.65 fF), and the view now reads the flat drive delay at the pin::
+
+     9.41   36.62   15.91  412.75 v s_axi_araddr[7] (in)
+
+The port's hold now reads 282.3 ps against 284.7 ps flat on the fall and 305.2 against 308.4 ps on the rise (-2.4 and -3.2 ps), because the pin's slew at the lower load is faster than on the routed net (36.6 against 54.4 ps). Every top's view reads its ports within +3.1 and -7.5 ps, and the lane views' ``scan_en`` hold, which read up to +3.6 ps for the same reason, within +1.2 ps in the tops and +0.3 ps at the lane's own boundary. Setup did not move, and nor did any clock figure, since the clock ports keep their whole capacitance: they are judged by their insertion, and their nets end at a buffer beside the pin. ``views-top-slack`` is closed and its row is removed from ``signoff/pending``.
+
+The lower bound is exact for the hand-off constraints' driving cell only. We timed the fast grade's functional view at SS again with every input driven by ``BUFx2_ASAP7_75t_R`` and by ``BUFx12f_ASAP7_75t_R`` in place of ``BUFx4_ASAP7_75t_R``, in the working build with the views of commit 33f5c00, on both sides. The weaker driver read the data ports within +2.7 and -13.3 ps (hold of ``scan_in[16]``, pessimistic, since the weaker driver is shielded less), and the stronger within +3.8 and -5.7 ps. The integration notes give both figures.
 
 The spares top's scan enable paths
 ----------------------------------
@@ -136,4 +157,5 @@ What was not checked
 
 - The check compares pins and edges under the budgets' constraints; paths inside a level are not in its view and are not compared.
 - A ``views-*`` row of ``signoff/pending`` under which nothing fails is not found by the check, which reads one level at a time.
+- The effective capacitance was found for the hand-off constraints' driving cell only. Two other drivers were timed on the fast grade's functional view at SS alone.
 - The scratch top with the 12 ps pad was timed flat from its flow's extraction at SS in ``func`` only. It was not signed off, and its hold and other corners were not read.
