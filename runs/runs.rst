@@ -66,4 +66,5 @@ clean make signoff 7, commit 6c720a5       signoff    +7.3      0         +9.4  
 minke_fde_spares scratch, scan pad 12 ps   flat       +18.7     n/a       n/a       n/a       n/a    n/a           views.rst
 clean make signoff 8, commit 92ef28d       signoff    +7.3      0         +9.4      n/a       0      1,815.0       signoff_clean.rst
 clean make signoff 9, commit 268c96b       signoff    +7.3      0         +9.4      n/a       0      1,815.0       signoff_clean.rst
+clean make signoff 10, commit 6834e62      signoff    +7.3      0         +9.4      n/a       0      1,815.0       signoff_clean.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

@@ -275,13 +275,14 @@ The own checks of the metal top in the same run: the mask comparison with releas
 Release 1.5
 -----------
 
-``make signoff`` now also writes each level's timing views after its sign-off run, signs off every top on its lane's corrected views, runs the view check on every level last, and ends with a count of the verdicts. We ran it twice from a fresh clone with ``build/`` linked to an empty folder under /var/cache. Run 8 was at the commit that added the check. Its own failing cases then moved to ``tests/cases/`` (CI's target alone changed), so run 9 is the release run. CI passed beside each, on seven other cores: 21 min 28 s beside run 8 and 18 min 56 s beside run 9.
+``make signoff`` now also writes each level's timing views after its sign-off run, signs off every top on its lane's corrected views, runs the view check on every level last, and ends with a count of the verdicts. We ran it three times from a fresh clone with ``build/`` linked to an empty folder under /var/cache. Run 8 was at the commit that added the check. Its own failing cases then moved to ``tests/cases/`` (CI's target alone changed), so run 9 became the release run of the first corrected writer. The writer then gave each input its effective capacitance (``runs/views.rst``, cause 5), and run 10 is the release run. CI passed beside each, on seven other cores: 21 min 28 s beside run 8, 18 min 56 s beside run 9 and 18 min 27 s beside run 10.
 
 =======  ==========  ========  =====================================================================================
 Run      Commit      Time      Result
 =======  ==========  ========  =====================================================================================
 8        92ef28d     103:18    10 SIGNOFF PASS, 1 SIGNOFF OPEN (``minke_fde_metal``, its M1 item), 5 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN (the two listed items); every own check passed
 9        268c96b     94:05     the same verdicts and figures as run 8; every own check passed
+10       6834e62     100:06    the same sign-off verdicts and figures as run 9; 5 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN (``views-top-midpoint`` alone); every own check passed
 =======  ==========  ========  =====================================================================================
 
 Run 9
@@ -296,6 +297,22 @@ Every sign-off figure of the eleven configurations equals run 8's, the run times
    SIGNOFF OPEN minke_fde_metal (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults
    VIEWS CHECK PASS fde_lane_spares: 0 failures
    VIEWS CHECK OPEN minke_fde_fast: 0 failures; open on the pending list: views-top-midpoint 6, views-top-slack 12
+   VIEWS CHECK OPEN minke_fde_metal: 0 failures; open on the pending list: views-top-midpoint 18
+   make signoff: 10 SIGNOFF PASS, 1 SIGNOFF OPEN, 5 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN, every own check passed
+
+The figures of the view check are in ``runs/views.rst``.
+
+Run 10
+~~~~~~
+
+Every sign-off figure of the eleven configurations equals run 9's, the run times of the simulations aside, so the lane views with the inputs' effective capacitance moved no setup, hold, power or drop figure of any top at the precision of ``runs/signoff.csv``; the record check passed at every level. The final DEF and netlist of every level, every view and clock-port file in ``build/LEVEL/signoff_views`` and every view check report equal the working build's byte for byte. The view check now reads OPEN at the six tops on ``views-top-midpoint`` alone, and the fast top's ``s_axi_araddr[7]`` reads within the bars. ``minke_fde_metal`` stays OPEN on its frozen M1 item, which the command reads as before (118 changes on M1, each a new V1 via; the check alone gave the same in the working build first). The lock check reads N/A in the clone and passes on all eleven configurations in the working checkout. The lines below are from its log (``runs/signoff_clean_10.txt`` holds these and others in order):
+
+.. code-block:: text
+
+   SIGNOFF PASS minke_fde_fast: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF OPEN minke_fde_metal (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults
+   VIEWS CHECK PASS fde_lane_spares: 0 failures
+   VIEWS CHECK OPEN minke_fde_fast: 0 failures; open on the pending list: views-top-midpoint 6
    VIEWS CHECK OPEN minke_fde_metal: 0 failures; open on the pending list: views-top-midpoint 18
    make signoff: 10 SIGNOFF PASS, 1 SIGNOFF OPEN, 5 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN, every own check passed
 

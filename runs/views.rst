@@ -3,7 +3,7 @@ Timing views against the layout, release 1.5
 
 Release 1.5 writes every level's timing views again from sign-off's extraction and judges them against flat timing of the layout (``make views-check``, ``scripts/views_check.py``). A session of ``scripts/views_timing.tcl`` times one side at one corner under one context's clock-port constraints: flat timing of the top and its four lanes from both levels' sign-off netlists and extractions, the top's netlist with the lane's view, or a view as a single instance. Both sides of each comparison read the same constraints, which carry the level's own mean register arrival as a number on the clock ports, as the hand-off SDC does. The check compares the worst setup and hold slack of every port, and of every lane pin in each of the four copies, edge by edge, at SS, TT and FF, in ``func``, ``shift`` and ``scan_en``. The functional lane view, which the tops' sign-off reads in both modes, is judged in ``func`` and in ``shift``. Clock insertion is judged at the clock pin's slew in the top: the midpoint of the view's tree bounds against the mean register arrival, and each bound against the earliest early and latest late arrival of every clock sink, each within 5 ps.
 
-Figures are those of the view check in the working build at commit 33f5c00, unless a run below names another build. The clean ``make signoff`` of release 1.5's first writer (``runs/signoff_clean.rst``, run 9, commit 268c96b) checked the views without cause 5's fix, and its reports equalled that working build's byte for byte. The paths of the causes were read in the working build, whose layouts are the clean run's.
+Figures are those of the clean ``make signoff`` of release 1.5 (``runs/signoff_clean.rst``, run 10, commit 6834e62), whose views and view check reports equal the working build's byte for byte, unless a run below names another build. Run 9 (commit 268c96b) checked the first corrected writer, without cause 5's fix. The paths of the causes were read in the working build, whose layouts are the clean run's.
 
 Results
 -------
@@ -67,7 +67,7 @@ Before and after
 The released views of the fast grade (``build/fde_lane_fast/views`` and the top's view that release 1.4's hand-off wrote, both from the flow's extraction) and the corrected ones, checked the same way in ``func`` at SS:
 
 =========================================  ======================================  ======================================  ======================================
-Figure, fast grade, ``func``, SS           Released views                          Corrected views, run 9                  Effective input capacitance, 33f5c00
+Figure, fast grade, ``func``, SS           Released views                          Corrected views, run 9                  Effective input capacitance, run 10
 =========================================  ======================================  ======================================  ======================================
 Lane view in the top, most optimistic      +9.7 ps, ``scan_out[0]`` hold           +0.5 ps, ``err_sq[11]`` hold            +0.5 ps, ``err_sq[11]`` hold
 Lane view in the top, most pessimistic     -11.1 ps, ``scan_out[0]`` setup         -1.3 ps, ``err_sq[14]`` setup           -1.3 ps, ``err_sq[14]`` setup
