@@ -22,16 +22,16 @@ The reference
 
 The top's budgets count from the mean arrival of the top's own registers, as its sign-off counts them. Flat timing over every register of the block, the lanes' included, gives another mean, and the difference is the reference difference that made a 5 ps bar meaningless before the clock-port constraints (design review, row 41):
 
-==================  ================  ================  ================
-Top                 SS                TT                FF
-==================  ================  ================  ================
-``minke_fde``       -6.8 ps           -4.1 ps           -1.8 ps
-``minke_fde_eco``   -6.9 ps           -4.1 ps           -1.8 ps
-``minke_fde_gated`` -6.9 ps           -3.5 ps           -1.6 ps
-``minke_fde_fast``  +3.5 ps           -0.3 ps           -1.8 ps
-``minke_fde_spares`` -12.1 ps         -3.4 ps           +1.5 ps
-``minke_fde_metal`` -12.1 ps          -3.4 ps           +1.5 ps
-==================  ================  ================  ================
+====================  ================  ================  ================
+Top                   SS                TT                FF
+====================  ================  ================  ================
+``minke_fde``         -6.8 ps           -4.1 ps           -1.8 ps
+``minke_fde_eco``     -6.9 ps           -4.1 ps           -1.8 ps
+``minke_fde_gated``   -6.9 ps           -3.5 ps           -1.6 ps
+``minke_fde_fast``    +3.5 ps           -0.3 ps           -1.8 ps
+``minke_fde_spares``  -12.1 ps          -3.4 ps           +1.5 ps
+``minke_fde_metal``   -12.1 ps          -3.4 ps           +1.5 ps
+====================  ================  ================  ================
 
 Cause 1: the scan output gap was the timers' reading of the reference
 ---------------------------------------------------------------------
@@ -95,7 +95,26 @@ With the bounds scaled, ``minke_fde`` still read its latest ``clk`` bound 8.4 ps
 Open: the midpoint of the top's bounds
 --------------------------------------
 
-The midpoint of the top's ``clk`` bounds lies after the mean register arrival by more than 5 ps at 16 of the 18 corners of the six tops, and by up to 44.4 ps (``minke_fde_spares`` and ``minke_fde_metal`` at SS: bounds at 335.5 and 506.9 ps against a mean of 382.9 ps), and the ``axi_clk`` midpoint by up to 16.1 ps. The bounds are right; the sinks are not spread evenly about their mean. The top's own registers are balanced to the lanes' mean, and a few sinks arrive far later (in the spares top, top registers about 110 ps after the mean). A bound that moved to pass would misstate the latency to the chip's tree builder, so none was narrowed. Three attempts changed the views (sign-off's extraction, the derated bounds, the lanes' unscaled trees in the top's model), and none moves the midpoint. It stands in ``signoff/pending`` as ``views-top-midpoint``.
+The midpoint of the top's ``clk`` bounds lies after the mean register arrival by more than 5 ps at 16 of the 18 corners of the six tops, and by up to 44.4 ps (``minke_fde_spares`` and ``minke_fde_metal`` at SS: bounds at 347.7 and 506.9 ps against a mean of 382.9 ps), and the ``axi_clk`` midpoint by up to 16.1 ps. The bounds agree with flat timing, but the sinks are not spread evenly about the mean. We listed every clock sink of the spares, gated and fast tops at SS, TT and FF in a flat session loaded as the check's (registers, spare flops, clock gates and SRAM pins, the lanes' included), which gives the check's mean and bounds to 0.1 ps, and traced the clock path of each top sink outside the lanes' band (from the lanes' earliest early to their latest late register arrival). The sinks that set the bounds, at each top's largest midpoint:
+
+====================  ======  ========================================================  ==============  ==============
+Top                   Corner  Sink                                                      Early / late    Lanes' band
+====================  ======  ========================================================  ==============  ==============
+``minke_fde_spares``  SS      ``spare_22_clk_flop_0`` and ``_1``, spare flops (latest)  439.6 / 503.8   345.1 to 420.7
+``minke_fde_spares``  SS      ``u_gi_ram.u_macro/clk``, reference SRAM                  397.3 / 451.6   345.1 to 420.7
+``minke_fde_spares``  SS      ``u_bin_dist.ref_rd_data[18]``, latest register           380.8 / 435.7   345.1 to 420.7
+``minke_fde_spares``  SS      ``spare_17_axi_clk_flop_0`` and ``_1`` on ``axi_clk``     384.4 / 445.0   none
+``minke_fde_gated``   SS      ``u_cef_ram.u_macro/clk``, reference SRAM (latest)        383.1 / 436.6   338.5 to 411.8
+``minke_fde_gated``   SS      ``u_bin_dist.ref_rd_data[15]``, latest register           374.5 / 428.2   338.5 to 411.8
+``minke_fde_fast``    FF      ``u_bin_dist.rx_valid_q`` (latest)                        217.7 / 250.6   193.2 to 239.0
+``minke_fde_fast``    FF      ``u_nvar_est.queue_sum[0][25]`` (earliest)                191.9 / 219.6   193.2 to 239.0
+====================  ======  ========================================================  ==============  ==============
+
+- ``flow/spares/flops_on_tree.tcl`` joins each spare cluster to its clock after the tree, through a new buffer beside the nearest leaf buffer, so each spare flop is clocked one buffer after that leaf's registers, at the end of a wire as long as the cluster's distance from the leaf. Cluster ``spare_22`` lies 115.8 um from ``clkbuf_leaf_5_clk``, whose output reaches 427.2 ps at SS. Every one of the 72 ``clk`` spare flops of the top lies after the lanes' latest register at SS and TT, and 58 at FF. The 18 ``axi_clk`` spare flops set that clock's latest bound in the same way (``spare_17`` lies 72.3 um from its leaf). The latest spare flops lie 120.9 ps (``clk``) and 66.5 ps (``axi_clk``) after their clock's mean.
+- ``flow/minke_fde_gated/clock_repair.tcl`` joins each reference SRAM's gate in the place of the tree buffer above the nearest register's leaf, and drives the macro through a copy of that register's leaf buffer. The copy drives a pin some forty times a flop's, so the macro is clocked 15.6 ps after that register (``u_bin_dist.gap_count[4]``, 421.0 ps) in the gated top at SS.
+- The tree builder balances the top's own registers against the lane clock pins and the lane view's insertion within 30 ps of skew, and no later step holds them to the lanes' band. After routing their mean lies 7.9 ps (gated) and 11.6 ps (spares) after the lanes' mean at SS, so the latest reach 15 to 16 ps past the lanes' latest. The two trees also scale differently between corners: the fast top's registers spread over 80.6 ps at SS and 58.7 ps at FF, the lanes' over 79.0 and 45.8 ps, which sets both of that top's bounds at FF.
+
+Without the spare flops and the SRAM pins the spares top's flat midpoint at SS would be +7.9 ps, and its ``axi_clk`` midpoint +0.5 ps. With every top sink inside the lanes' band the flat midpoint is the band's centre less the mean, within 2.6 ps for the gated and fast lanes and up to +4.3 ps (FF) for the spares lane, and the view adds 2 to 3 ps to it. A bound that moved to pass would misstate the latency to the chip's tree builder, so none was narrowed. Three attempts changed the views (sign-off's extraction, the derated bounds, the lanes' unscaled trees in the top's model), and none moves the midpoint. It stands in ``signoff/pending`` as ``views-top-midpoint``.
 
 Cause 5: an input's lumped capacitance
 --------------------------------------
@@ -133,7 +152,7 @@ The enable's budget counts from a ``clk`` register (400 ps after about 420 ps of
 At the lane's own boundary the ``scan_en`` context shows a hold miss: with the lane budgets' minimum input delay of 0, flat timing reads ``scan_en`` hold at -12.9 ps (fast lane) and -10.9 ps (spares lane) at FF. In the tops the enable reaches the lanes through the top's enable tree and reads at least +151.7 ps of hold at the lane pins in flat timing, so the lane needs at least 13 ps from the top, which every top gives.
 
 A scratch build of the spares top with a smaller pad
----------------------------------------------------
+-----------------------------------------------------
 
 Release 1.3's flow gives the spares top's lane scan outputs 60 ps more output delay after the tree, sized on the gap between sign-off and flat timing. The flow's own timer reads output budgets as flat timing does, so the only offset between them is the reference difference, 12.1 ps at SS. We built the spares top again in a scratch folder with a pad of 12 ps (``make minke_fde_spares-final MINKE_FDE_SPARES_BUILD=... TOP_SCAN_OUT_MARGIN=12``, eight threads as the release), and timed both tops flat at SS in ``func`` with the committed constraints, each top from its flow's extraction and the spares lane from its sign-off run:
 
