@@ -177,3 +177,5 @@ include $(ROOT)/flow/spares.mk
 include $(ROOT)/flow/metal.mk
 include $(ROOT)/tests/metal/metal.mk
 include $(ROOT)/flow/metal_checks.mk
+include $(ROOT)/flow/compact.mk
+include $(ROOT)/flow/bumps_case.mk

@@ -44,6 +44,15 @@ namespace eval ::floorplan {
     set limit [dbu $::env(TOP_CHANNEL_LIMIT)]
     set channel_x [expr {($limit / $step_x) * $step_x}]
     set channel_y [expr {($limit / $step_y) * $step_y}]
+    # A derivative may set narrower channels, each on its own grid.
+    if {[info exists ::env(TOP_CHANNELS)] && $::env(TOP_CHANNELS) ne ""} {
+        lassign $::env(TOP_CHANNELS) channel_x channel_y
+        set channel_x [dbu $channel_x]
+        set channel_y [dbu $channel_y]
+        if {$channel_x % $step_x || $channel_y % $step_y || $channel_x > $limit || $channel_y > $limit} {
+            utl::error FLW 905 "channels $::env(TOP_CHANNELS) um are off the lane grid or over the limit"
+        }
+    }
 
     # CLUSTER
     set lane_width [$lane_master getWidth]
@@ -66,6 +75,11 @@ namespace eval ::floorplan {
     set east [dbu $::env(TOP_EAST_MARGIN)]
     set die_height [expr {$south + $cluster_height + $north}]
     set die_width [expr {round(ceil($::env(TOP_ASPECT) * $die_height / double($step_x) - 1e-9)) * $step_x}]
+    # Rounding up can leave the ratio more than 0.1% off, so a derivative takes the grid
+    # width nearest the aspect ratio instead. Released tops keep their rounding.
+    if {[info exists ::env(TOP_WIDTH_NEAREST)] && $::env(TOP_WIDTH_NEAREST)} {
+        set die_width [expr {round($::env(TOP_ASPECT) * $die_height / double($step_x)) * $step_x}]
+    }
     set west [expr {$die_width - $east - $cluster_width}]
 
     # LANES
@@ -91,6 +105,15 @@ namespace eval ::floorplan {
     set m4_pitch [dbu 0.048]
     set guard_y [expr {max(0, (($south + $lane_height - $reference_height) / $m4_pitch) * $m4_pitch)}]
     set cef_y $north_y
+    # With lanes of 79.92 um or less, the north lanes' origin leaves no room for the rx
+    # pins between the SRAMs. A derivative stands the CEF SRAM a fixed gap above the
+    # guard-interval SRAM instead, so the pins keep their M4 gap whatever the lane height.
+    if {[info exists ::env(TOP_CEF_GAP)] && $::env(TOP_CEF_GAP) ne ""} {
+        set cef_y [expr {$guard_y + $reference_height + [dbu $::env(TOP_CEF_GAP)]}]
+        if {$cef_y + $reference_height > $die_height} {
+            utl::error FLW 906 "the CEF SRAM's top at [um [expr {$cef_y + $reference_height}]] um does not fit the die"
+        }
+    }
     set pin_channel [expr {$west - $reference_width}]
     if {$pin_channel < [dbu $::env(TOP_WEST_CHANNEL)]} {
         utl::error FLW 903 "the west strip leaves [um $pin_channel] um for the SRAM pin channel"

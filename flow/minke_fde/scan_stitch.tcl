@@ -8,6 +8,11 @@
 
 set block [ord::get_db_block]
 set chain_limit 700
+# A level whose RTL has one more clk flop than two chains of 700 hold gives one chain
+# its own limit, since its ports allow no further chain.
+if {[info exists ::env(TOP_SCAN_CHAIN_LIMIT)] && $::env(TOP_SCAN_CHAIN_LIMIT) ne ""} {
+    set chain_limit $::env(TOP_SCAN_CHAIN_LIMIT)
+}
 
 # CLOCK OF A FLOP
 # The clock net is traced back through clock gates and buffers to its port.
