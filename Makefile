@@ -179,3 +179,4 @@ include $(ROOT)/tests/metal/metal.mk
 include $(ROOT)/flow/metal_checks.mk
 include $(ROOT)/flow/compact.mk
 include $(ROOT)/flow/bumps_case.mk
+include $(ROOT)/flow/compact_checks.mk

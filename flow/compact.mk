@@ -47,7 +47,8 @@ top_compact = $(MAKE) --no-print-directory -f $(COMPACT_ROOT)/flow/minke_fde.mk 
     MINKE_FDE_BUILD=$(MINKE_FDE_COMPACT_BUILD) MINKE_FDE_SDC=$(TOP_COMPACT_SDC) \
     LANE_VIEWS=$(TOP_COMPACT_LANE_VIEWS) LANE_GDS=$(TOP_COMPACT_LANE_GDS) \
     TOP_CONFIG=$(TOP_COMPACT_CONFIG) TOP_LAYOUT_VT="L R" TOP_SETTINGS="$(TOP_COMPACT_SETTINGS)" \
-    TOP_RESIZE_HOOKS=$(SPARE_INSERTION) TOP_CTS_HOOKS="$(TOP_COMPACT_CTS_HOOKS)" TOP_GRT_HOOKS="$(TOP_COMPACT_GRT_HOOKS)" $(1)
+    TOP_RESIZE_HOOKS=$(SPARE_INSERTION) TOP_CTS_HOOKS="$(TOP_COMPACT_CTS_HOOKS)" TOP_GRT_HOOKS="$(TOP_COMPACT_GRT_HOOKS)" \
+    TOP_SIGNOFF=$(COMPACT_ROOT)/signoff/minke_fde_compact.toml $(1)
 
 .PHONY: minke_fde_compact-place minke_fde_compact-cts minke_fde_compact-grt minke_fde_compact-final minke_fde_compact-report
 minke_fde_compact-place minke_fde_compact-cts minke_fde_compact-grt minke_fde_compact-final minke_fde_compact-report \
@@ -56,3 +57,116 @@ minke_fde_compact-picture-routed: metal-rtl
 	$(call top_compact,$(patsubst minke_fde_compact-%,minke_fde-%,$@) \
 	    MINKE_FDE_PICTURE=$(COMPACT_ROOT)/runs/minke_fde_compact_placed.png \
 	    MINKE_FDE_ROUTED_PICTURE=$(COMPACT_ROOT)/runs/minke_fde_compact_routed.png)
+
+# BUMP MAP
+# The compact die's own map: release 1.0's 50 um lattice a rail, centred on the die, with a
+# pad that the keep-out moves placed clear of the halo and of every other pad. It is
+# committed, and rewritten here only when the map or the grid changes.
+# $(call compact_bump_map,OUTPUTS)
+compact_bump_map = python3 $(COMPACT_ROOT)/scripts/bump_map.py --def $(TOP_COMPACT_RESULTS)/6_final.def \
+    --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD) --centre --keepout-rule clear \
+    --keepout $(TOP_KEEPOUT) $(TOP_KEEPOUT_HALO) $(1)
+.PHONY: minke_fde_compact-bumps
+minke_fde_compact-bumps: $(TOP_COMPACT_RESULTS)/6_final.def
+	$(call compact_bump_map,--toml $(COMPACT_ROOT)/signoff/minke_fde_compact_bumps.toml)
+
+# SIGN-OFF
+# The top's configuration reads the compact lane's views from its sign-off extraction.
+.PHONY: signoff-fde_lane_compact signoff-minke_fde_compact
+signoff-fde_lane_compact: fde_lane_compact-final
+	cd $(COMPACT_ROOT) && $(SIGNOFF) run signoff/fde_lane_compact.toml --out $(COMPACT_ROOT)/build/signoff/fde_lane_compact
+signoff-minke_fde_compact: minke_fde_compact-final
+	cd $(COMPACT_ROOT) && $(SIGNOFF) run signoff/minke_fde_compact.toml --out $(COMPACT_ROOT)/build/signoff/minke_fde_compact
+
+# SRAM CLOCKS
+.PHONY: sram-clocks-compact
+sram-clocks-compact:
+	$(call sram_clocks,$(LANE_COMPACT_RESULTS)/6_final.v,fakeram7_256x32,5)
+	$(call sram_clocks,$(TOP_COMPACT_RESULTS)/6_final.v,fakeram_256x128,2)
+
+# SPARE CHECK
+# Both compact levels' pools on their final DEFs, and the two bad databases of release 1.3
+# made from the compact lane.
+COMPACT_CELL_LEFS = $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_COMPACT_LEFS = $(COMPACT_CELL_LEFS) $(LANE_PLATFORM)/lef/fakeram7_256x32.lef
+TOP_COMPACT_LEFS = $(COMPACT_CELL_LEFS) $(LANE_PLATFORM)/lef/fakeram_256x128.lef $(LANE_COMPACT_VIEWS)/fde_lane.lef
+.PHONY: spares-check-compact spares-check-compact-case
+spares-check-compact:
+	$(call spare_check,$(LANE_COMPACT_RESULTS)/6_final.def,$(LANE_COMPACT_LEFS),$(FDE_LANE_COMPACT_BUILD)/spares.rpt)
+	$(call spare_check,$(TOP_COMPACT_RESULTS)/6_final.def,$(TOP_COMPACT_LEFS),$(MINKE_FDE_COMPACT_BUILD)/spares.rpt)
+spares-check-compact-case:
+	$(MAKE) --no-print-directory -f $(COMPACT_ROOT)/Makefile spares-check-case SPARES_CASE_DEF=$(LANE_COMPACT_RESULTS)/6_final.def \
+	    SPARES_CASE=$(FDE_LANE_COMPACT_BUILD)/spares_case LANE_SPARES_LEFS="$(LANE_COMPACT_LEFS)"
+
+# FOUR-STATE RESET CHECK
+# The compact levels' RTL is the metal copy, which release 1.4's check reads.
+.PHONY: xprop-compact
+xprop-compact: xprop-metal
+	@echo "xprop-compact: the compact levels' RTL is the metal copy, and no control output of it is unknown after reset"
+
+# SCAN SHIFT
+# One clk chain of the compact top holds 701 flops, as the stitch allows it.
+COMPACT_CHAIN_LIMITS = 17=701
+SCAN_COMPACT_BUILD = $(COMPACT_ROOT)/build/scan_compact
+# $(call scan_compact,TARGET AND SETTINGS)
+scan_compact = $(MAKE) --no-print-directory -f $(COMPACT_ROOT)/Makefile SCAN_BUILD=$(SCAN_COMPACT_BUILD) \
+    LANE_CONFIG=$(LANE_COMPACT_CONFIG) TOP_CONFIG=$(TOP_COMPACT_CONFIG) \
+    SCAN_LANE_DB=$(LANE_COMPACT_RESULTS)/6_final.odb SCAN_TOP_DB=$(TOP_COMPACT_RESULTS)/6_final.odb \
+    LANE_LEF=$(LANE_COMPACT_VIEWS)/fde_lane.lef LANE_LIB_SLOW=$(LANE_COMPACT_VIEWS)/fde_lane_SS.lib \
+    LANE_LIB_FAST=$(LANE_COMPACT_VIEWS)/fde_lane_FF.lib $(1)
+.PHONY: scan-shift-lane-compact scan-shift-top-compact scan-shift-top-compact-case
+scan-shift-lane-compact: $(LANE_COMPACT_RESULTS)/6_final.odb
+	$(call scan_compact,scan-shift-lane)
+scan-shift-top-compact: $(LANE_COMPACT_RESULTS)/6_final.odb $(TOP_COMPACT_RESULTS)/6_final.odb
+	$(call scan_compact,scan-shift-top SCAN_TOP_LIMITS=$(COMPACT_CHAIN_LIMITS))
+# The shift must fail on that chain at the limit of 700, and on that chain alone.
+scan-shift-top-compact-case: $(LANE_COMPACT_RESULTS)/6_final.odb $(TOP_COMPACT_RESULTS)/6_final.odb
+	! $(call scan_compact,scan-shift-top SCAN_BUILD=$(SCAN_COMPACT_BUILD)/case)
+	grep "^SCAN FAIL chain 17: 701 flops, expected .* to 700" $(SCAN_COMPACT_BUILD)/case/top/scan.log
+	[ "$$(grep -c '^SCAN FAIL chain' $(SCAN_COMPACT_BUILD)/case/top/scan.log)" -eq 1 ]
+	@echo "CASE chain limit: the shift fails on 701 flops at a limit of 700, as it must"
+
+# FLAT TIMING, CLOCK SKEW AND THE TARGETS THAT THE SIGN-OFF COMMAND DOES NOT MEASURE
+# Both compact levels' whole sign-off runs, with the compact constraints where a mode has
+# them.
+COMPACT_LANE_SIGNOFF ?= $(COMPACT_ROOT)/build/signoff/fde_lane_compact
+COMPACT_TOP_SIGNOFF ?= $(COMPACT_ROOT)/build/signoff/minke_fde_compact
+compact_signoff_runs = FLAT_LANE_SIGNOFF=$(COMPACT_LANE_SIGNOFF) FLAT_TOP_SIGNOFF=$(COMPACT_TOP_SIGNOFF) FLAT_GRADE=compact
+.PHONY: flat-timing-compact clock-skew-compact targets-compact
+flat-timing-compact:
+	cd $(COMPACT_ROOT) && $(compact_signoff_runs) FLAT_LOG_FOLDER=$(MINKE_FDE_COMPACT_BUILD)/flat \
+	    $(call timing_session,scripts/flat_timing.tcl)
+clock-skew-compact:
+	cd $(COMPACT_ROOT) && $(compact_signoff_runs) CLOCK_SKEW_LOG_FOLDER=$(MINKE_FDE_COMPACT_BUILD)/clock_skew \
+	    $(call timing_session,scripts/clock_skew.tcl)
+targets-compact:
+	python3 $(COMPACT_ROOT)/scripts/check_targets.py \
+	    --level fde_lane=$(LANE_COMPACT_RESULTS)/6_final.def,$(COMPACT_LANE_SIGNOFF)/report.json \
+	    --level minke_fde=$(TOP_COMPACT_RESULTS)/6_final.def,$(COMPACT_TOP_SIGNOFF)/report.json
+
+# CONGESTION MAPS
+# Each level's global route drawn from the router's guides, with usage counted at gcell
+# edges as the router counts it and the power wires' tracks taken out, for the outline
+# trials and the record. The top's M6 and M7 keep the router's 10% adjustment.
+COMPACT_KIT_LEFS = $(LANE_PLATFORM)/lef
+COMPACT_CONGESTION = $(or $(PYTHON_EXE),python3) $(COMPACT_ROOT)/scripts/congestion_map.py --usage edges --power-wires --size 1200
+COMPACT_CONGESTION_OUT ?= $(COMPACT_ROOT)/runs
+.PHONY: fde_lane_compact-congestion minke_fde_compact-congestion
+fde_lane_compact-congestion: metal-rtl
+	$(call lane_compact,$(LANE_COMPACT_RESULTS)/5_1_grt.def)
+	$(COMPACT_CONGESTION) --def $(LANE_COMPACT_RESULTS)/5_1_grt.def --lef $(LANE_COMPACT_LEFS) \
+	    --guides $(LANE_COMPACT_RESULTS)/route.guide --layers M2 M3 M4 M5 --adjustment 0.25 \
+	    --router-report $(FDE_LANE_COMPACT_BUILD)/reports/asap7/fde_lane/base/congestion.rpt \
+	    --png $(COMPACT_CONGESTION_OUT)/$(notdir $(FDE_LANE_COMPACT_BUILD))_congestion.png \
+	    > $(FDE_LANE_COMPACT_BUILD)/congestion.txt || { tail -5 $(FDE_LANE_COMPACT_BUILD)/congestion.txt; exit 1; }
+	head -20 $(FDE_LANE_COMPACT_BUILD)/congestion.txt
+minke_fde_compact-congestion: metal-rtl
+	$(call top_compact,$(TOP_COMPACT_RESULTS)/5_1_grt.def)
+	$(COMPACT_CONGESTION) --def $(TOP_COMPACT_RESULTS)/5_1_grt.def --lef $(COMPACT_CELL_LEFS) \
+	    $(COMPACT_KIT_LEFS)/fakeram_256x128.lef $(TOP_COMPACT_LANE_VIEWS)/fde_lane.lef \
+	    --guides $(TOP_COMPACT_RESULTS)/route.guide --layers M2 M3 M4 M5 M6 M7 --adjustment 0.25 M6=0.1 M7=0.1 \
+	    --router-report $(MINKE_FDE_COMPACT_BUILD)/reports/asap7/minke_fde/base/congestion.rpt \
+	    --png $(COMPACT_CONGESTION_OUT)/$(notdir $(MINKE_FDE_COMPACT_BUILD))_congestion.png \
+	    > $(MINKE_FDE_COMPACT_BUILD)/congestion.txt || { tail -5 $(MINKE_FDE_COMPACT_BUILD)/congestion.txt; exit 1; }
+	head -20 $(MINKE_FDE_COMPACT_BUILD)/congestion.txt

@@ -173,9 +173,11 @@ minke_fde-route: $(TOP_RESULTS)/5_3_fillcell.odb
 minke_fde-final: $(TOP_RESULTS)/6_final.gds
 
 # The placed design held to the floorplan and scan targets.
+# TOP_SIGNOFF names the configuration whose bump map the check reads.
+TOP_SIGNOFF ?= $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
 minke_fde-check: $(TOP_RESULTS)/3_5_place_dp.def
 	python3 $(MINKE_FDE_ROOT)/scripts/check_floorplan.py --def $< $(addprefix --config ,$(TOP_SETTINGS)) \
-	    --lef $(TOP_CHECK_LEFS) --signoff $(MINKE_FDE_ROOT)/signoff/minke_fde.toml
+	    --lef $(TOP_CHECK_LEFS) --signoff $(TOP_SIGNOFF)
 
 # The check must fail on a top with a mirrored lane turned, a keep-out left open on M7, a
 # pin off the die edge, and no grid over the lanes or under the bumps.

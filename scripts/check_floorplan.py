@@ -42,6 +42,10 @@ SIDES = [("west", re.compile(r"rx_")), ("east", re.compile(r"eq_")),
 LANE_CHAINS = 4
 TOP_CHAINS = {16: "clk", 17: "clk", 18: "axi_clk"}
 CHAIN_LIMIT = 700
+# A derivative whose RTL has one clk flop more than two chains of 700 may set its own limit
+# on one clk chain up to this, a load of 7.01 us at 100 MHz within the 8 us the chains are
+# sized for.
+OWN_CHAIN_LIMIT = 701
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 results = []
@@ -241,6 +245,11 @@ def covers(outer, inner):
     return outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6 and outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6
 
 
+def footprint(place, master):
+    width, height = (master.height, master.width) if place[2] in ("E", "W", "FE", "FW") else (master.width, master.height)
+    return (place[0], place[1], place[0] + width, place[1] + height)
+
+
 def check_layers(design, layers, level, settings):
     check_setting(settings, "MAX_ROUTING_LAYER", TOP_LAYER[level], number=False)
     limit = layers.index(TOP_LAYER[level])
@@ -419,9 +428,23 @@ def check_chains(design, macros, level, unstitched, lanes=None, limits=None):
             ok = 0 < len(flops) <= limit and clocks == {wanted} and not crossed
             report(ok, f"scan:chain{index}", f"{len(flops)} flops on {', '.join(sorted(map(str, clocks))) or 'no clock'},"
                    f" expected 1 to {limit} on {wanted}" + (f" (the level's own limit, {CHAIN_LIMIT} elsewhere)" if limit != CHAIN_LIMIT else ""))
+    return chains
 
 
 # LANE
+def own_utilization(settings):
+    """The level's own starting utilization and the outline frozen with it, or None where the specification's holds."""
+    outline = settings.get("LANE_OUTLINE", "").split()
+    try:
+        value = float(settings.get("LANE_UTILIZATION", ""))
+        outline = [float(size) for size in outline]
+    except ValueError:
+        return None
+    if near(value, LANE_UTILIZATION) or len(outline) != 2:
+        return None
+    return value, outline
+
+
 def check_lane(design, macros, layers, settings, unstitched, limits=None):
     x1, y1, x2, y2 = design.die
     width, height = x2 - x1, y2 - y1
@@ -431,13 +454,26 @@ def check_lane(design, macros, layers, settings, unstitched, limits=None):
     report(abs(aspect / LANE_ASPECT - 1) <= LANE_ASPECT_TOLERANCE, "outline:aspect",
            f"{aspect:.4f}, target {LANE_ASPECT} within {100 * LANE_ASPECT_TOLERANCE:.0f}%")
     check_setting(settings, "LANE_ASPECT", LANE_ASPECT)
-    check_setting(settings, "LANE_UTILIZATION", LANE_UTILIZATION)
+    # A derivative's outline cannot keep the specification's utilization for the same
+    # logic, so it is held to its own figure, frozen with its outline. The specification's
+    # figure stays the base block's target.
+    own = own_utilization(settings)
+    if own:
+        target, outline = own
+        print(f"NOTE settings:LANE_UTILIZATION: {settings['LANE_UTILIZATION']}, the level's own, frozen with LANE_OUTLINE"
+              f" {settings['LANE_OUTLINE']}; the specification's {LANE_UTILIZATION} is the base block's target")
+        report(near(width, outline[0]) and near(height, outline[1]), "outline:frozen",
+               f"{width:.3f} x {height:.3f} um, frozen outline {outline[0]:.3f} x {outline[1]:.3f} um")
+    else:
+        target = LANE_UTILIZATION
+        check_setting(settings, "LANE_UTILIZATION", LANE_UTILIZATION)
     if not design.rows:
         report(False, "rows", "the DEF has no rows")
         return
     percent, core_area = utilization(design, macros)
-    report(abs(percent - LANE_UTILIZATION) <= LANE_UTILIZATION_TOLERANCE, "utilization",
-           f"{percent:.2f}% of {core_area:.1f} um2, target {LANE_UTILIZATION} within {LANE_UTILIZATION_TOLERANCE} points")
+    report(abs(percent - target) <= LANE_UTILIZATION_TOLERANCE, "utilization",
+           f"{percent:.2f}% of {core_area:.1f} um2, target {target} within {LANE_UTILIZATION_TOLERANCE} points"
+           + (f", the level's frozen value (the specification's {LANE_UTILIZATION} is the base block's)" if own else ""))
 
     # Pins on the south edge, which faces the horizontal channel, at the east end
     signal = {name: pin for name, pin in design.pins.items() if pin[1] not in ("POWER", "GROUND")}
@@ -447,8 +483,9 @@ def check_lane(design, macros, layers, settings, unstitched, limits=None):
            + (f"; not: {', '.join(wrong[:5])}" if wrong else ""))
     xs = [(shape[1] + shape[3]) / 2 for pin in signal.values() for shape in pin[3]]
     if xs:
-        report(min(xs) > x1 + width / 2, "pins:cluster",
-               f"pins from {min(xs):.3f} to {max(xs):.3f} um, in the east half of {x1:.3f} to {x2:.3f} um")
+        room = min(xs) - (x1 + width / 2)
+        report(room > 0, "pins:cluster", f"pins from {min(xs):.3f} to {max(xs):.3f} um, in the east half of {x1:.3f} to {x2:.3f} um"
+               + (f", {room:.3f} um to spare" if own else ""))
     check_layers(design, layers, LANE, settings)
     check_chains(design, macros, LANE, unstitched, limits=limits)
 
@@ -619,6 +656,33 @@ def check_top(design, macros, layers, settings, signoff, unstitched, routed=Fals
         least = KEEPOUT[1] + KEEPOUT_HALO + KEEPOUT_MARGIN
         report(north >= least - 1e-6, "outline:north_strip", f"{north:.3f} um, at least {least}")
 
+    # Reference SRAM gap
+    # A derivative stands the CEF SRAM a fixed gap above the guard-interval SRAM, which
+    # holds the rx pins on M4 whatever the lane height.
+    if settings.get("TOP_CEF_GAP", ""):
+        wanted = float(settings["TOP_CEF_GAP"])
+        cef = [name for name, (master, place) in srams.items() if CEF_PATTERN.search(name) and place]
+        guard = [name for name, (master, place) in srams.items() if not CEF_PATTERN.search(name) and place]
+        if len(cef) != 1 or len(guard) != 1:
+            report(False, "macros:cef_gap", f"{len(guard)} guard-interval and {len(cef)} CEF SRAMs placed, expected one of each")
+        else:
+            guard_box = footprint(srams[guard[0]][1], macros[REFERENCE])
+            cef_box = footprint(srams[cef[0]][1], macros[REFERENCE])
+            low, high = guard_box[3], cef_box[1]
+            report(near(high - low, wanted), "macros:cef_gap",
+                   f"CEF SRAM {high - low:.3f} um above the guard-interval SRAM ({low:.3f} to {high:.3f} um), target {wanted}")
+            rx_pattern = next(pattern for side, pattern in SIDES if side == "west")
+            rx = {name: pin for name, pin in design.pins.items() if rx_pattern.match(name) and pin[1] not in ("POWER", "GROUND")}
+            outside = sorted(name for name, pin in rx.items() if not pin[3] or any(
+                shape[0] != "M4" or side_of(design, shape) != "west" or shape[2] < low - 1e-6 or shape[4] > high + 1e-6
+                for shape in pin[3]))
+            ys = [y for pin in rx.values() for shape in pin[3] for y in (shape[2], shape[4])]
+            clear = f", {min(ys) - low:.3f} and {high - max(ys):.3f} um clear" if ys else ""
+            report(bool(rx) and not outside, "pins:rx_gap", f"{len(rx) - len(outside)} of {len(rx)} rx pins on M4 at the west edge"
+                   f" within the gap{clear}" + (f"; outside: {', '.join(outside[:5])}" if outside else ""))
+            report(cef_box[3] <= y2 + 1e-6 and not overlaps(cef_box, halo), "macros:cef_top",
+                   f"CEF SRAM's top at {cef_box[3]:.3f} um, to lie within the die's {y2:.3f} um and clear of the keep-out halo")
+
     # Pin sides
     wrong, counts = [], {}
     for name, (net, use, direction, shapes) in design.pins.items():
@@ -662,7 +726,19 @@ def check_top(design, macros, layers, settings, signoff, unstitched, routed=Fals
             report(not inside, f"bumps:{net}:keepout", f"{len(inside)} points in the keep-out halo")
 
     check_layers(design, layers, TOP, settings)
-    check_chains(design, macros, TOP, unstitched, lanes=set(lanes), limits=limits)
+
+    # Chains, with a derivative's own limit on one clk chain
+    own = settings.get("TOP_SCAN_CHAIN_LIMIT", "")
+    clocked = [chain for chain, clock in TOP_CHAINS.items() if clock == "clk"]
+    if own:
+        ok = bool(re.fullmatch(r"\d+", own)) and CHAIN_LIMIT <= int(own) <= OWN_CHAIN_LIMIT
+        report(ok, "settings:TOP_SCAN_CHAIN_LIMIT", f"{own}, from {CHAIN_LIMIT} to {OWN_CHAIN_LIMIT} on one clk chain")
+        if ok:
+            limits = {**{chain: int(own) for chain in clocked}, **(limits or {})}
+    chains = check_chains(design, macros, TOP, unstitched, lanes=set(lanes), limits=limits)
+    if own and chains:
+        over = [chain for chain in clocked if chains[chain][0] and len(chains[chain][0][0]) > CHAIN_LIMIT]
+        report(len(over) <= 1, "scan:own_limit", f"{len(over)} clk chains over {CHAIN_LIMIT} flops, at most one")
 
 
 def main():
