@@ -121,9 +121,10 @@ flat-timing:
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each, then the
 # project's own checks, first on the frozen design, then on the ECO'd one, then on the
-# gated one of release 1.1, the fast grade of release 1.2 and last on release 1.3, the
-# fast grade with spare cells. Each step runs whatever failed before it, and the target
-# fails at the end if any did.
+# gated one of release 1.1, the fast grade of release 1.2, release 1.3, the fast grade with
+# spare cells, release 1.4's metal change and release 1.6, the compact derivative, and
+# last the view check of every level. Each step runs whatever failed before it, and the
+# target fails at the end if any did.
 SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-top xprop flat-timing clock-skew targets \
     eco-rtl eco-deepfade-frozen fde_lane-eco-equivalence fde_lane-eco-equivalence-case signoff-fde_lane_eco signoff-minke_fde_eco scan-shift-lane-eco scan-shift-top-eco \
     xprop-eco flat-timing-eco clock-skew-eco targets-eco \
@@ -138,6 +139,10 @@ SIGNOFF_STEPS = signoff-fde_lane signoff-minke_fde scan-shift-lane scan-shift-to
     spares-check-metal spares-check-metal-case sram-clocks-metal minke_fde_metal-check minke_fde_metal-check-case \
     scan-shift-top-metal scan-shift-top-metal-case xprop-metal xprop-metal-case flat-timing-metal clock-skew-metal \
     targets-metal metal-newcases-fast \
+    signoff-fde_lane_compact signoff-minke_fde_compact spares-check-compact spares-check-compact-case sram-clocks-compact \
+    fde_lane_compact-check fde_lane_compact-check-case minke_fde_compact-check minke_fde_compact-check-case bump-map-case \
+    scan-shift-lane-compact scan-shift-top-compact scan-shift-top-compact-case xprop-compact flat-timing-compact \
+    clock-skew-compact targets-compact power-compact \
     $(addprefix views-check-,$(VIEWS_LANES) $(VIEWS_TOPS))
 .PHONY: signoff signoff-fde_lane signoff-minke_fde
 signoff-fde_lane: fde_lane-final
@@ -146,7 +151,7 @@ signoff-minke_fde: minke_fde-final
 	cd $(ROOT) && $(SIGNOFF) run signoff/minke_fde.toml --out $(BUILD)/signoff/minke_fde
 # The last line counts the levels' verdicts, since SIGNOFF OPEN passes a step as PASS does.
 SIGNOFF_LEVELS = fde_lane minke_fde fde_lane_eco minke_fde_eco fde_lane_gated minke_fde_gated fde_lane_fast minke_fde_fast \
-    fde_lane_spares minke_fde_spares minke_fde_metal
+    fde_lane_spares minke_fde_spares minke_fde_metal fde_lane_compact minke_fde_compact
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory -f $(ROOT)/Makefile $$step || failed="$$failed $$step"; \

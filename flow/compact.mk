@@ -170,3 +170,46 @@ minke_fde_compact-congestion: metal-rtl
 	    --png $(COMPACT_CONGESTION_OUT)/$(notdir $(MINKE_FDE_COMPACT_BUILD))_congestion.png \
 	    > $(MINKE_FDE_COMPACT_BUILD)/congestion.txt || { tail -5 $(MINKE_FDE_COMPACT_BUILD)/congestion.txt; exit 1; }
 	head -20 $(MINKE_FDE_COMPACT_BUILD)/congestion.txt
+
+# POWER
+# Both compact levels' power over the frame beside release 1.1's, the other grade at
+# 888.9 ps, by group, with the spares' own share.
+GATED_LANE_SIGNOFF_RUN ?= $(COMPACT_ROOT)/build/signoff/fde_lane_gated
+GATED_TOP_SIGNOFF_RUN ?= $(COMPACT_ROOT)/build/signoff/minke_fde_gated
+.PHONY: power-compact
+power-compact:
+	mkdir -p $(MINKE_FDE_COMPACT_BUILD)
+	python3 $(COMPACT_ROOT)/scripts/power_table.py --fixed-mw 4.0 \
+	    --run "1.1 lane=$(GATED_LANE_SIGNOFF_RUN)" --run "1.6 lane=$(COMPACT_LANE_SIGNOFF)" \
+	    > $(FDE_LANE_COMPACT_BUILD)/power.rst || { cat $(FDE_LANE_COMPACT_BUILD)/power.rst; exit 1; }
+	python3 $(COMPACT_ROOT)/scripts/power_table.py --fixed-mw 9.0 \
+	    --run "1.1 top=$(GATED_TOP_SIGNOFF_RUN)" --run "1.6 top=$(COMPACT_TOP_SIGNOFF)" \
+	    > $(MINKE_FDE_COMPACT_BUILD)/power.rst || { cat $(MINKE_FDE_COMPACT_BUILD)/power.rst; exit 1; }
+	cat $(FDE_LANE_COMPACT_BUILD)/power.rst $(MINKE_FDE_COMPACT_BUILD)/power.rst
+
+# THE PLACED COMPACT LEVELS AND THEIR EARLY SIGN-OFF, IN CI
+# The compact lane is placed through its spare insertion: the floorplan check reads its
+# first placement, before the spares, and the spare check its pool. Its placed views carry
+# the compact outline to the top, which is synthesized and placed on them in a build folder
+# of its own for the top's floorplan check. Each level's constraints at every mode and
+# corner are then judged on the lane's placed DEF and on the top's synthesized netlist.
+EARLY_COMPACT_TOP_BUILD = $(BUILD)/ci/minke_fde_compact
+LANE_COMPACT_PLACED_VIEWS = $(FDE_LANE_COMPACT_BUILD)/placed_views
+.PHONY: compact-placed-check early-compact
+compact-placed-check: TOP_COMPACT_LANE_VIEWS = $(LANE_COMPACT_PLACED_VIEWS)
+compact-placed-check: MINKE_FDE_COMPACT_BUILD = $(EARLY_COMPACT_TOP_BUILD)
+compact-placed-check: metal-rtl
+	$(call lane_compact,fde_lane-check)
+	$(call lane_compact,$(LANE_COMPACT_RESULTS)/3_4_place_resized.def)
+	$(call spare_check,$(LANE_COMPACT_RESULTS)/3_4_place_resized.def,$(LANE_COMPACT_LEFS),$(FDE_LANE_COMPACT_BUILD)/spares_placed.rpt)
+	$(MAKE) --no-print-directory -f $(COMPACT_ROOT)/Makefile spares-check-case SPARES_CASE_DEF=$(LANE_COMPACT_RESULTS)/3_4_place_resized.def \
+	    SPARES_CASE=$(FDE_LANE_COMPACT_BUILD)/spares_case LANE_SPARES_LEFS="$(LANE_COMPACT_LEFS)"
+	$(call lane_compact,$(LANE_COMPACT_PLACED_VIEWS)/fde_lane.lef)
+	$(call top_compact,minke_fde-check)
+	$(MAKE) --no-print-directory -f $(COMPACT_ROOT)/Makefile fde_lane_compact-check-case minke_fde_compact-check-case bump-map-case \
+	    MINKE_FDE_COMPACT_BUILD=$(EARLY_COMPACT_TOP_BUILD)
+early-compact: compact-placed-check
+	cd $(COMPACT_ROOT) && $(SIGNOFF) run signoff/fde_lane_compact.toml --early $(LANE_COMPACT_RESULTS)/3_4_place_resized.def \
+	    --out $(BUILD)/ci/early_fde_lane_compact
+	cd $(COMPACT_ROOT) && $(SIGNOFF) run signoff/minke_fde_compact.toml --early $(EARLY_COMPACT_TOP_BUILD)/synth/minke_fde.v \
+	    --out $(BUILD)/ci/early_minke_fde_compact

@@ -4,7 +4,7 @@
 # hand-off needs make signoff first.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SCRIPTS = $(ROOT)/flow/handoff
-HANDOFF_STATES = frozen eco gated fast spares metal
+HANDOFF_STATES = frozen eco gated fast spares metal compact
 HANDOFF_LEVELS = fde_lane minke_fde
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_CONTEXTS = func shift scan_en
@@ -24,14 +24,19 @@ HANDOFF_spares_fde_lane = fde_lane_spares
 HANDOFF_spares_minke_fde = minke_fde_spares
 HANDOFF_metal_fde_lane = fde_lane_spares
 HANDOFF_metal_minke_fde = minke_fde_metal
+HANDOFF_compact_fde_lane = fde_lane_compact
+HANDOFF_compact_minke_fde = minke_fde_compact
 # SESSIONS
 # The top's own flow settings, with WORK_HOME moved to build/handoff/work, so that the
 # sessions write nothing into the level's build folder. The fast levels' settings also
-# load the SLVT cells.
+# load the SLVT cells, and the compact top's settings and lane set its geometry.
 HANDOFF_FLOW = $(TOP_FLOW)
 HANDOFF_FLOW_fast = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_fast/config.mk
 HANDOFF_FLOW_spares = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_spares/config.mk
 HANDOFF_FLOW_metal = $(HANDOFF_FLOW_spares)
+HANDOFF_FLOW_compact = $(TOP_FLOW) DESIGN_CONFIG=$(ROOT)/flow/minke_fde_compact/config.mk \
+    LANE_LEF=$(BUILD)/fde_lane_compact/views/fde_lane.lef LANE_LIB_SLOW=$(BUILD)/fde_lane_compact/views/fde_lane_SS.lib \
+    LANE_LIB_FAST=$(BUILD)/fde_lane_compact/views/fde_lane_FF.lib
 
 # $(call handoff_results,STATE,LEVEL)
 handoff_results = $(BUILD)/$(HANDOFF_$(1)_$(2))/results/asap7/$(2)/base

@@ -6,8 +6,8 @@
 VIEWS_KIT = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEWS_CONTEXTS = func shift scan_en
 VIEWS_CORNERS = SS TT FF
-VIEWS_LANES = fde_lane fde_lane_eco fde_lane_gated fde_lane_fast fde_lane_spares
-VIEWS_TOPS = minke_fde minke_fde_eco minke_fde_gated minke_fde_fast minke_fde_spares minke_fde_metal
+VIEWS_LANES = fde_lane fde_lane_eco fde_lane_gated fde_lane_fast fde_lane_spares fde_lane_compact
+VIEWS_TOPS = minke_fde minke_fde_eco minke_fde_gated minke_fde_fast minke_fde_spares minke_fde_metal minke_fde_compact
 VIEWS_KEYS = $(BUILD)/views_keys
 
 # The lane that each top holds, and the levels whose functional constraints are the fast
@@ -18,11 +18,13 @@ VIEWS_LANE_minke_fde_gated = fde_lane_gated
 VIEWS_LANE_minke_fde_fast = fde_lane_fast
 VIEWS_LANE_minke_fde_spares = fde_lane_spares
 VIEWS_LANE_minke_fde_metal = fde_lane_spares
+VIEWS_LANE_minke_fde_compact = fde_lane_compact
 VIEWS_FAST = fde_lane_fast fde_lane_spares minke_fde_fast minke_fde_spares minke_fde_metal
 
+# A level may name its own constraints for a context (VIEWS_SDC_LEVEL_CONTEXT).
 # $(call views_module,LEVEL), $(call views_sdc,LEVEL,CONTEXT)
 views_module = $(if $(filter fde_lane%,$(1)),fde_lane,minke_fde)
-views_sdc = $(ROOT)/constraints/$(call views_module,$(1))_$(if $(and $(filter func,$(2)),$(filter $(1),$(VIEWS_FAST))),fast_)$(2).sdc
+views_sdc = $(or $(VIEWS_SDC_$(1)_$(2)),$(ROOT)/constraints/$(call views_module,$(1))_$(if $(and $(filter func,$(2)),$(filter $(1),$(VIEWS_FAST))),fast_)$(2).sdc)
 views_folder = $(BUILD)/$(1)/signoff_views
 views_db = $(BUILD)/$(1)/results/asap7/$(call views_module,$(1))/base/6_final.odb
 views_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
@@ -101,6 +103,7 @@ signoff-minke_fde_eco: $(call views_files,fde_lane_eco)
 signoff-minke_fde_gated: $(call views_files,fde_lane_gated)
 signoff-minke_fde_fast: $(call views_files,fde_lane_fast)
 signoff-minke_fde_spares signoff-minke_fde_metal: $(call views_files,fde_lane_spares)
+signoff-minke_fde_compact: $(call views_files,fde_lane_compact)
 
 # VIEW CHECK
 # Each lane's views in the top that holds it and at its own boundary, and each top's views
