@@ -1,7 +1,7 @@
 Minke-FDE design review
 =======================
 
-The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis. Rows 33 to 35 are the findings of the review of release 1.3, in which the plan of release 1.3 was read against the requirements, the plan, the locked limits of the spares levels and the project as built at release 1.2. Rows 36 to 40 are the findings of the review of release 1.4, in which the plan of the metal-only change was read against the requirements, the plan, the locked limits of the metal level and the project as built at release 1.3. Rows 41 to 48 are the findings of the review of release 1.5, in which the plan to judge the timing views against the layout was read against the requirements, the plan and the project as built at release 1.4, with release 1.0's lane views, parasitics and sign-off report read from a build of it.
+The plan was reviewed before any design work by reading it against the requirements alone. Each pass worked concrete cases through the plan step by step, first in normal operation, then at limits, errors and mode changes, and then through the budgets, which were recomputed. Only faults that could be shown with a failing case were kept. Each was checked against the plan and the plan was then fixed. A second reading of the plan added row 16. Rows 17 and 18 record what the top's coverage and mutant analysis leave unreached, and why no test can reach it. Row 19 does the same for the lane's mutant analysis, and row 20 records a gap in the testbench that a lane mutant showed, and the check that closes it. Rows 21 to 24 are the findings of the review of the ECO. Row 28 records two survivors of the gated lane's mutant analysis. Rows 25 to 27 are the findings of the review of release 1.1, in which the plan of release 1.1 was read against the requirements, the plan and the project as built at release 1.0. Rows 29 to 31 are the findings of the review of release 1.2, in which the plan of release 1.2 was read against the requirements, the plan, the locked limits of the fast levels and the project as built at release 1.1, with release 1.1's sign-off slacks from a clean rebuild. Row 32 records a survivor of the fast levels' mutant analysis. Rows 33 to 35 are the findings of the review of release 1.3, in which the plan of release 1.3 was read against the requirements, the plan, the locked limits of the spares levels and the project as built at release 1.2. Rows 36 to 40 are the findings of the review of release 1.4, in which the plan of the metal-only change was read against the requirements, the plan, the locked limits of the metal level and the project as built at release 1.3. Rows 41 to 48 are the findings of the review of release 1.5, in which the plan to judge the timing views against the layout was read against the requirements, the plan and the project as built at release 1.4, with release 1.0's lane views, parasitics and sign-off report read from a build of it. Rows 49 to 53 are the findings of the review of release 1.6, in which the plan of the compact derivative was read against the requirements, the plan, the locked limits of the two compact levels and the project as built at release 1.5, with the floorplan, pin and bump scripts read and the outline arithmetic redone.
 
 A serious fault gives wrong output, a hang or a result that passes sign-off while the silicon would fail. A moderate fault gives wrong results in some cases, and a minor one loses margin. Testbench runs of ``tb/minke_fde_tb.sv`` are named by their plusargs. ``make xprop`` is the four-state reset simulation, ``make scan-shift-lane`` and ``make scan-shift-top`` shift every chain through the netlists, and ``scripts/check_floorplan.py`` is the floorplan check in CI. Timing, grid, ir and goals are sign-off checks, which ``make signoff`` runs on every level.
 
@@ -255,6 +255,31 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
      - moderate
      - The corrected views and the hand-off SPEF are written from sign-off's extraction, and the extraction that each side reads is a named candidate of the causes.
      - ``make views-check``; the causes in ``runs/views.rst``
+   * - 49
+     - The requirements ask for 54% starting utilization in each partition, and the floorplan check holds every lane to 54% within half a point. On the 0.432 x 2.16 um grid at 1.4:1 only release 1.0's lane of 106.704 x 75.6 um lies in that window, so a compact lane of 96.768 x 69.12 um (65.5%) or 99.792 x 71.28 um (61.5%) fails the check. The plan's list of the targets that stay left utilization out without saying why. Held at 54%, the derivative could shrink only its channels, about 4% of the die.
+     - serious
+     - The plan states that the starting utilization is the one figure that a smaller outline cannot keep for the same logic. The requirements' 54% stays the target of the base block, which releases 1.0 to 1.5 meet. The compact lane's figure is its own, chosen by the trials and frozen with its outline, and the README gives both.
+     - the compact lane's floorplan check against its frozen starting utilization (``make fde_lane_compact-check``), with its case (``make fde_lane_compact-check-case``); the README's targets table
+   * - 50
+     - The 99 rx pins on M4 need 6.704 um with their clearance. They enter in the gap between the guard-interval SRAM at the die's south edge and the CEF SRAM at the north lanes' origin, 84.0 to 90.72 um in release 1.0. With 69.12 um lanes and a 10.8 um channel the gap is 0.24 um and the pin script stops, and with 71.28 um lanes and a 6.48 um channel the two SRAMs overlap and the geometry stops. Every candidate outline has a lane height and channel of 79.92 um or less, against the 86.38 um that the gap needs.
+     - serious
+     - The CEF SRAM stands 6.72 um above the guard-interval SRAM whatever the lane height, with its top at 174.72 um of a 192.24 um die. The rx pins keep their gap and the rx registers turn into the horizontal channel. The geometry stops when the gap or the SRAM's top does not fit, and the trials read the congestion at the guard SRAM's pin face.
+     - the compact top's floorplan check (``make minke_fde_compact-check``, items ``macros:cef_gap``, ``pins:rx_gap`` and ``macros:cef_top``) with its case (``make minke_fde_compact-check-case``); the geometry stops, FLW 906 in the floorplan and FLW 924 in the pin script; the global route and congestion maps of the outline trials (``runs/compact.rst``)
+   * - 51
+     - The fast top has 1,400 ``clk`` flops on two chains of 700, and release 1.4's RTL adds the ``DEC_PARTIAL`` flag, so a top synthesized from it has 1,401. The stitch splits them into 700 and 701 and stops at its limit of 700, and the scan bench and the floorplan check fail with it. The ports are release 1.4's, so no chain can be added.
+     - serious
+     - The compact top allows 701 flops on one ``clk`` chain in the stitch, the scan bench and the floorplan check, for the reason of row 38. A load then takes 7.01 us at 100 MHz, within 8 us.
+     - scan shift through every chain of the compact top (``make scan-shift-top-compact``) with its case (``make scan-shift-top-compact-case``); the item ``scan:own_limit`` of the compact top's floorplan check, with its cases
+   * - 52
+     - Release 1.0's feed-point lattice (50 um a rail, origin at 4 and 14 um) gives the compact die 21 points a rail. It leaves the south-east corner about 46 um from its nearest VSS point, against the check's reach of 36 um, and its keep-out rule moves a VDD point to 12.6 um from a VSS point (12.4 um on the 240.192 um die as built), so two 16 um pads overlap. Neither the bump script nor sign-off looks for overlapping pads, so the hand-off map would carry a short.
+     - serious
+     - The lattice keeps the 50 um pitch a rail and is centred again on the compact die. A point moved for the keep-out goes to the nearest place clear of every other pad, and the bump script fails on two pads closer than a pad width plus their spacing. Release 1.0's map does not change.
+     - the reach items of the compact top's floorplan check (``bumps:VDD:reach``, ``bumps:VSS:reach``); the bump script's overlap failure on release 1.0's lattice on the compact die (``make bump-map-case``)
+   * - 53
+     - The top's geometry rounds the die width up to the grid, so a height of 192.24 um gives 240.624 um and a ratio of 1.2517:1. The floorplan check holds the ratio to 0.1%, so ``outline:aspect`` fails at both outlines of the plan, which share that height.
+     - serious
+     - The die width is the grid width nearest 1.25 times the height, 240.192 um at 1.2494:1 (46,175 um^2). Released tops keep their rounding.
+     - the item ``outline:aspect`` of the compact top's floorplan check, and its case with the width rounded up (``make minke_fde_compact-check-case``)
 
 Checked and found sound in the same passes were the bank rotations over a CEF block and six data blocks, the guard-interval read alignment, the signs and conjugates of the update and the MMSE coefficient, the scale of the noise variance, the port budgets, SRAM hold, the 55/45 split at the lane boundary, the latency, the scan chain length and shift time, and the pin counts per edge. The figures are derived in the Minke-FDE plan.
 
@@ -267,3 +292,5 @@ In the review of release 1.3 the same pass found sound the lane's spare area (ab
 In the review of release 1.4 the same pass found sound REVISION at index 9 (the read multiplexer's default in release 1.3, answered with SLVERR there), the free bits [7:5] of STATUS, the set term taken from the accumulator's end of a complete block, since the estimator's later event pipes cannot tell a short block from a complete one, the windows of the new paths between the clocks, the spare pool near each site (``axi_clk`` flops only in the register file's clusters, ``clk`` flops east of the keep-out and in the west strip, a cluster in the passage above the north lanes), the locked limits, the count of eleven configurations and the time of CI. Routing capacity in the passage and the hold of the new scan links in shift mode were left to the build.
 
 In the review of release 1.5 the same pass found sound one lane view for all four placements (the lane's parasitics and view do not depend on orientation, and the top's wiring to each copy is in both timings), one corner a session in the writer and in the flat script, the AXI ports' freedom from the reference offset, table interpolation within about 1 ps (load slopes of 3.27 to 3.35 ps/fF), and the released flows' own views folders. Minor points were fixed in the plan: clock reconvergence credit is no candidate on paths that end at an output delay against a clock port, the lane view that the top's shift sign-off reads is judged in ``shift``, and CI's part gets about two minutes.
+
+In the review of release 1.6 the same pass found sound both candidate lane outlines, which lie exactly on 1.4:1 and on the grid and give a 192.24 um die, the utilization and area arithmetic, west strip widths of 28.5 to 30.7 um against about 27 um needed, and the north strip of 38.88 um. It also found sound the limits files, which equal release 1.1's but for the die area and pass the sign-off command's validation, with periods on ``clk`` and ``axi_clk`` in ``func`` and on every clock in ``shift``, the power frame at 888.9 ps, since the testbench patch leaves the workload's cycles and draws as they were, the power goals against an estimate of about 42.9 mW a lane and 198.6 mW for the block from release 1.3's frame, the lane grid's feed pitch at any lane origin, the SLVT share, the skew bar and the spare reach. Moderate and minor points were fixed in the plan. The view check takes the top's mean over every ``clk`` register of the block and its bounds over every sink, the lanes' SRAM clock pins included, so the lanes' band sets the bounds. The spares lane alone puts its top's midpoint at +2.0, +3.0 and +4.1 ps at SS, TT and FF, and the tops without spares miss as well (the gated top by +13.8 ps, the fast top by +7.8 ps), so the spare flops are not the whole cause. The goal is therefore stated on the check's own figures at every corner, with every top sink between the lanes' earliest and latest register arrivals. CI's part is budgeted from the spares items' measured times, within 20 minutes on CI's own eight cores, rather than at a flat two minutes. About 140 lane pins on M5 span about 47 um, about 0.3 um inside the half of a 96.768 um edge that the pin cluster rule requires, so the trials read it. The compact lane keeps no ECO rooms, since the ECO is in its RTL and the spare pool serves later fixes. The record of release 1.5 quotes the spares top's ``clk`` bounds as 335.5 and 506.9 ps about a mean of 382.9 ps, which gives +38.3 ps, while its table and the README give +44.4 ps, so those figures are read again before the late sinks are found by name.

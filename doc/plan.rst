@@ -1092,3 +1092,56 @@ Records
 ~~~~~~~
 
 ``runs/views.rst`` gives the figures of every level, context and corner, the causes with their paths, and the fixes. ``make signoff`` runs the check after every level's sign-off, and its last line counts the levels' and the checks' verdicts.
+
+Release 1.6: a compact derivative at the requirements' clock
+------------------------------------------------------------
+
+Release 1.6 is the area recovery that a cost-reduced die asks of a block. It puts release 1.4's function in an outline at least 12% smaller than release 1.0's, at the requirements' 1.125 GHz, with a spare pool, built from synthesis beside releases 1.0 to 1.5. The fast RTL was written to close at 800 ps, and the derivative spends that margin on density rather than on speed. The levels are ``fde_lane_compact`` and ``minke_fde_compact``, and the top is built on the compact lane's views.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The RTL is release 1.4's, the fast RTL with ``metal/rtl.patch``, so ``REVISION`` reads 0x0000_0104. The testbench is the ECO'd testbench with ``metal/tb.patch``, run at 888.9 ps.
+- Ports, port order, pin edges, port budgets, the clocks (888.9 and 1777.8 ps in ``func``, 10 ns in ``shift``), modes, uncertainty, the 5% OCV and the layers are the requirements', as in release 1.0.
+- The keep-out with its 5 um halo, the 1.25:1 and 1.4:1 outlines and channels of at most 12 um hold as in release 1.0. Outline and pin positions change by design.
+
+Limits
+~~~~~~
+
+Each level's locked limits are release 1.1's with the level's name, so power is at most 43.5 mW a lane and 200.0 mW for the block over the same frame. The top's limits also cap the die area at 46,337 um^2, 12% below release 1.0's 52,656 um^2. The lane's area follows from the top and carries no goal of its own. Release 1.3's figures put the power at about 42.9 mW a lane and 198.6 mW for the block, so we read power at every trial.
+
+Outline
+~~~~~~~
+
+The top's height is the south margin of 4.32 um, two lane heights, the horizontal channel and the north strip of 38.88 um. Its width is the grid width nearest 1.25 times the height, so that the floorplan check's 0.1% on the ratio holds (design review, row 53). Rounding up, as the released tops still do, gives 240.624 um on a 192.24 um height, which is 1.2517:1. The strips are fixed costs, so the area comes from the lanes and the channels.
+
+The starting utilization is the one figure that a smaller outline cannot keep for the same logic, since on the grid at 1.4:1 only release 1.0's lane lies within half a point of 54% (row 49). The requirements' 54% stays the target of the base block, which releases 1.0 to 1.5 meet. The compact lane's figure is its own, chosen by the trials and frozen with its outline, and the floorplan check holds it within half a point.
+
+We placed and globally routed the lane at three points, each with a global route of the top at its channels:
+
+=====  ==============  ===================  =================  ===========  ==========  ====================
+Point  Lane (um)       Channels (um)        Die (um)           Die area     West strip  Starting utilization
+=====  ==============  ===================  =================  ===========  ==========  ====================
+A      96.768 x 69.12  11.664 and 10.8      240.192 x 192.24   46,175 um^2  30.672 um   about 65.5%
+B      99.792 x 71.28  7.776 and 6.48       240.192 x 192.24   46,175 um^2  28.512 um   about 61.5%
+C      96.768 x 69.12  7.776 and 6.48       235.008 x 187.92   44,163 um^2  29.376 um   about 65.5%
+=====  ==============  ===================  =================  ===========  ==========  ====================
+
+Channels are given as vertical and horizontal. Point A keeps release 1.0's channels. Each trial was read for overflow, for congestion at the SRAM pin channels, the guard SRAM's pin face and the pin cluster, for placed timing at SS with scan flops, clock gates, OCV and uncertainty, for power, and for room for the spares and hold buffers. We froze point A at 65.4% starting utilization at the floorplan, since it was the densest pair that routed, met timing and power and placed at the top. The run record of the compact levels (``runs/compact.rst``) keeps the trials, their figures and their pictures.
+
+West strip and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 99 rx pins enter on M4 between the two reference SRAMs, and at lanes of these heights that gap closes (row 50). The CEF SRAM therefore stands 6.72 um above the guard-interval SRAM whatever the lane height. The guard-interval SRAM lies at 0 to 84 um and the CEF SRAM at 90.72 to 174.72 um. The rx pins keep their 6.72 um gap on M4, and the rx registers turn into the horizontal channel. The geometry stops when the gap or the CEF SRAM's top does not fit. Lane placements, pin clusters and the strips' contents are release 1.0's, and the compact lane keeps no ECO rooms.
+
+The feed points form the 50 um lattice a rail, centred on the compact die. A pad moved for the keep-out goes to the nearest place clear of the halo and of every other pad, with at least 2 um between pad edges, and the bump script fails on two pads closer than that (row 52). That gives 24 pads a rail. Release 1.0's map does not change.
+
+Scan, spares and clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The compact top holds its 1,401 ``clk`` flops on two chains, one of 701, in the stitch, the scan bench and the floorplan check, for release 1.4's reason (row 51).
+- The spare pool is release 1.3's at both levels, with every type in every cluster and every placed cell within 30 um of a complete cluster. The starting utilization is read before the spares.
+- The top's tree keeps every top sink (registers, spare flops and the SRAM clock pins behind their gates) between the lanes' earliest and latest register arrivals at each corner. The ``axi_clk`` tree has no lane sinks, so its earliest and latest sinks centre on its mean within 5 ps.
+- Neither compact level offers SLVT cells.
+
+The flow leaves ``scan_en`` free, and the compact top's functional constraints budget it against both clocks with 400 ps of each clock's period, as the ``scan_en`` context does. The lane's constraints in the ``scan_en`` context state the minimum ``scan_en`` input delay that the top gives, so the lane holds ``scan_en`` at its own boundary. The compact top's flat timing measures that delay.
