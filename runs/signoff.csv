@@ -78,7 +78,7 @@ minke_fde,die_area_um2,52656
 minke_fde,excepted_endpoints,0
 minke_fde,exceptions,2
 minke_fde,hold_slack_ns,0.014077
-minke_fde,lane_load_mw,39.1842
+minke_fde,lane_load_mw,39.1194
 minke_fde,period_ns,0.888889
 minke_fde,power_mw,178.276
 minke_fde,setup_slack_ns,0.062918
