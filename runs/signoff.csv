@@ -13,6 +13,20 @@ fde_lane,setup_slack_ns,0.014349
 fde_lane,synth_cells,17364
 fde_lane,timed_endpoints,9186
 fde_lane,wire_length_um,96056.2
+fde_lane_compact,bench_bins_per_cycle,4
+fde_lane_compact,bench_latency_cycles,22
+fde_lane_compact,cell_area_um2,2833.64
+fde_lane_compact,core_area_um2,6525.31
+fde_lane_compact,die_area_um2,6688.6
+fde_lane_compact,excepted_endpoints,0
+fde_lane_compact,exceptions,2
+fde_lane_compact,hold_slack_ns,0.01587
+fde_lane_compact,period_ns,0.888889
+fde_lane_compact,power_mw,42.8535
+fde_lane_compact,setup_slack_ns,0.035893
+fde_lane_compact,synth_cells,16937
+fde_lane_compact,timed_endpoints,9198
+fde_lane_compact,wire_length_um,93132.9
 fde_lane_eco,bench_bins_per_cycle,4
 fde_lane_eco,bench_latency_cycles,22
 fde_lane_eco,cell_area_um2,2771.34
