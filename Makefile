@@ -65,7 +65,7 @@ ci-folders:
 
 test: ci
 ci: model-test xprop xprop-case views-check-placed views-check-placed-cases function eco-function gated-function fast-function eco-deepfade-frozen fde_lane-gate fde_lane-gate-cases fde_lane-equivalence fde_lane-equivalence-case early early-gated early-fast early-spares early-metal metal-function metal-newcases-fast metal-newcases-fast-case xprop-metal xprop-metal-case fde_lane-check fde_lane-check-case fde_lane_fast-check spares-placed-check \
-    spares-placed-metal-case ci-folders minke_fde-check-case
+    spares-placed-metal-case ci-folders minke_fde-check-case early-compact
 
 # FOUR-STATE RESET CHECK
 # After both resets at their minimum lengths, no control output may be unknown.

@@ -40,8 +40,14 @@ TOP_COMPACT_SETTINGS = $(COMPACT_ROOT)/flow/minke_fde/config.mk $(COMPACT_ROOT)/
     $(COMPACT_ROOT)/flow/minke_fde_fast/config.mk $(COMPACT_ROOT)/flow/minke_fde_spares/config.mk $(TOP_COMPACT_CONFIG)
 TOP_COMPACT_LANE_VIEWS ?= $(LANE_COMPACT_VIEWS)
 TOP_COMPACT_LANE_GDS ?= $(LANE_COMPACT_RESULTS)/6_final.gds
-TOP_COMPACT_CTS_HOOKS = $(TOP_SPARES_CTS_HOOKS)
-TOP_COMPACT_GRT_HOOKS = $(TOP_SPARES_GRT_HOOKS)
+# The tree's hooks keep every top sink within the lanes' band at both corners (see the
+# settings), and the global route's hooks balance it again on the routed wires.
+TOP_COMPACT_CTS_HOOKS = $(COMPACT_ROOT)/flow/minke_fde_gated/clock_tree.tcl \
+    $(addprefix $(COMPACT_ROOT)/flow/minke_fde_compact/,clock_tree.tcl clock_repair.tcl clock_band.tcl clock_taps.tcl \
+    clock_balance.tcl clock_check.tcl)
+TOP_COMPACT_GRT_HOOKS = $(TOP_SPARES_GRT_HOOKS) \
+    $(addprefix $(COMPACT_ROOT)/flow/minke_fde_compact/,route_balance.tcl route_check.tcl clock_band.tcl clock_taps.tcl \
+    clock_balance.tcl clock_check.tcl)
 top_compact = $(MAKE) --no-print-directory -f $(COMPACT_ROOT)/flow/minke_fde.mk \
     MINKE_FDE_DESIGN=$(COMPACT_ROOT)/compact/design.json MINKE_FDE_LANE_DESIGN=$(COMPACT_ROOT)/compact/fde_lane.json \
     MINKE_FDE_BUILD=$(MINKE_FDE_COMPACT_BUILD) MINKE_FDE_SDC=$(TOP_COMPACT_SDC) \
