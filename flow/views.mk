@@ -19,6 +19,8 @@ VIEWS_LANE_minke_fde_fast = fde_lane_fast
 VIEWS_LANE_minke_fde_spares = fde_lane_spares
 VIEWS_LANE_minke_fde_metal = fde_lane_spares
 VIEWS_LANE_minke_fde_compact = fde_lane_compact
+# The compact lane's scan_en context states the minimum enable delay that its top gives.
+VIEWS_SDC_fde_lane_compact_scan_en = $(ROOT)/constraints/fde_lane_compact_scan_en.sdc
 VIEWS_FAST = fde_lane_fast fde_lane_spares minke_fde_fast minke_fde_spares minke_fde_metal
 
 # A level may name its own constraints for a context (VIEWS_SDC_LEVEL_CONTEXT).

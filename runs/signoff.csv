@@ -99,6 +99,21 @@ minke_fde,setup_slack_ns,0.062918
 minke_fde,synth_cells,5919
 minke_fde,timed_endpoints,7602
 minke_fde,wire_length_um,207641
+minke_fde_compact,bench_bins_per_cycle,4
+minke_fde_compact,bench_latency_cycles,22
+minke_fde_compact,cell_area_um2,1687.94
+minke_fde_compact,core_area_um2,46174.5
+minke_fde_compact,die_area_um2,46174.5
+minke_fde_compact,excepted_endpoints,0
+minke_fde_compact,exceptions,2
+minke_fde_compact,hold_slack_ns,0.011358
+minke_fde_compact,lane_load_mw,43.4977
+minke_fde_compact,period_ns,0.888889
+minke_fde_compact,power_mw,198.153
+minke_fde_compact,setup_slack_ns,0.037256
+minke_fde_compact,synth_cells,6222
+minke_fde_compact,timed_endpoints,7934
+minke_fde_compact,wire_length_um,196922
 minke_fde_eco,bench_bins_per_cycle,4
 minke_fde_eco,bench_latency_cycles,22
 minke_fde_eco,cell_area_um2,1587.3

@@ -18,7 +18,10 @@ export TOP_CEF_GAP = 6.72
 
 # CLOCK TREE
 export TOP_SDC = $(MINKE_FDE_ROOT)/constraints/minke_fde_compact_func.sdc
-export TOP_SCAN_OUT_MARGIN = 10
+# The lanes' scan outputs are padded by the reference difference measured in this top:
+# the mean clk arrival of all its registers, the lanes' included, lies 9.3 ps after that
+# of the top's own at SS in flat timing (the view check's reference figure).
+export TOP_SCAN_OUT_MARGIN = 9.3
 # The spare flops are sinks of the tree builder. After the tree the hooks trim its
 # branches, tap the reference SRAMs' gates and size the lanes' clock drivers, so that
 # every top sink of clk lies within the lanes' band at both corners, and then check it.
