@@ -194,6 +194,116 @@ spares in use                       0.000       0.007
 
 The change adds 7 uW over the frame: its gates switch only at register reads, writes and block ends, and its two flops are clocked as the spares were. The drop is release 1.3's within 0.001 point (top 0.841% on VDD and 1.414% on VSS, both levels added 1.031% and 1.625%).
 
+Release 1.6, the compact derivative
+-----------------------------------
+
+The compact levels run at 888.9 ps with release 1.1's frame and goals, so their own sign-off runs stand beside release 1.1's (``make power-compact``). The lane is the fast RTL with its spares, in the smaller outline, and its macros carry the same SRAM figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - 1.1 lane
+     - 1.6 lane
+   * - clock tree
+     - 1.59
+     - 1.81
+   * - registers
+     - 4.12
+     - 4.21
+   * - logic
+     - 6.38
+     - 6.51
+   * - macros
+     - 30.32
+     - 30.33
+   * - total
+     - 42.42
+     - 42.85
+   * - leakage, in the groups above
+     - 0.656
+     - 0.655
+   * - of it, SLVT cells
+     - 0.000
+     - 0.000
+   * - spare flops, in the groups above
+     - 0.000
+     - 0.060
+   * - leakage of every spare cell, in uW
+     - 0.0000
+     - 0.0297
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - 1.1 lane: enabled, clock edges, mW
+     - 1.6 lane: enabled, clock edges, mW
+   * - ``g_estimate[0].u_sram.u_macro``
+     - 0.796, 0.796, 6.54
+     - 0.796, 0.796, 6.54
+   * - ``g_estimate[1].u_sram.u_macro``
+     - 0.796, 0.796, 6.55
+     - 0.796, 0.796, 6.55
+   * - ``g_received[0].u_sram.u_macro``
+     - 0.531, 0.531, 5.74
+     - 0.531, 0.531, 5.74
+   * - ``g_received[1].u_sram.u_macro``
+     - 0.531, 0.531, 5.74
+     - 0.531, 0.531, 5.74
+   * - ``g_received[2].u_sram.u_macro``
+     - 0.531, 0.531, 5.76
+     - 0.531, 0.531, 5.75
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - 1.1 top
+     - 1.6 top
+   * - clock tree
+     - 1.21
+     - 1.60
+   * - registers
+     - 2.01
+     - 2.28
+   * - logic
+     - 2.57
+     - 2.28
+   * - macros
+     - 190.23
+     - 191.99
+   * - total
+     - 196.03
+     - 198.15
+   * - leakage, in the groups above
+     - 0.264
+     - 0.263
+   * - of it, SLVT cells
+     - 0.000
+     - 0.000
+   * - spare flops, in the groups above
+     - 0.000
+     - 0.112
+   * - leakage of every spare cell, in uW
+     - 0.0000
+     - 0.0769
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - 1.1 top: enabled, clock edges, mW
+     - 1.6 top: enabled, clock edges, mW
+   * - ``u_cef_ram.u_macro``
+     - 0.088, 0.088, 9.41
+     - 0.088, 0.088, 9.41
+   * - ``u_gi_ram.u_macro``
+     - 0.619, 0.619, 11.14
+     - 0.619, 0.619, 11.16
+
+The compact lane draws 0.43 mW more than release 1.1's, 0.22 mW of it in the clock tree, which clocks the fast RTL's extra registers and the 44 spare flops, and the rest in its registers and logic. The top draws 2.12 mW more: 1.76 mW in its macros, which carry the four lanes' runs, 0.39 mW in its clock tree, which now clocks the spare flops and the branches that the tree's hooks balanced, and 0.27 mW in its registers, while its logic draws 0.29 mW less on the shorter wires. Both stay under the goals, the lane by 0.65 mW and the block by 1.85 mW. The drop is the top's 1.331% on VDD and 1.317% on VSS, and with the lane's 1.450% and 1.518%.
+
 Not measured
 ------------
 

@@ -67,4 +67,11 @@ minke_fde_spares scratch, scan pad 12 ps   flat       +18.7     n/a       n/a   
 clean make signoff 8, commit 92ef28d       signoff    +7.3      0         +9.4      n/a       0      1,815.0       signoff_clean.rst
 clean make signoff 9, commit 268c96b       signoff    +7.3      0         +9.4      n/a       0      1,815.0       signoff_clean.rst
 clean make signoff 10, commit 6834e62      signoff    +7.3      0         +9.4      n/a       0      1,815.0       signoff_clean.rst
+compact lane trial A, 96.768 x 69.12 um    grt        +26.8     0         +19.9     0         n/a    4,627 (flow)  compact.rst
+compact lane trial B, 99.792 x 71.28 um    grt        +26.5     0         +19.6     0         n/a    4,649 (flow)  compact.rst
+compact top trial A (flow), wide channels  grt        +13.8     0         +15.1     0         n/a    46,175 (die)  compact.rst
+compact top trials B and C, narrow chans.  placement  n/a       n/a       n/a       n/a       n/a    n/a           compact.rst
+fde_lane_compact, record run               signoff    +35.9     0         +15.9     0         0      2,833.6       compact.rst
+minke_fde_compact, scan output pad 10 ps   signoff    +43.2     0         +10.8     0         0      1,690.2       compact.rst
+minke_fde_compact, pad 9.3 ps, record run  signoff    +37.3     0         +11.4     0         0      1,687.9       compact.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================
