@@ -360,8 +360,8 @@ Each view and its SDC are written in the same context, one corner a session. Eve
 Context      Constraints                                            ``scan_en``             The Liberty models
 ===========  =====================================================  ======================  =================================================================
 ``func``     the mode's, at 800 and 1600 ps from release 1.2 on     held at 0               every functional arc at the ports, with the block's clock insertion in each
-``shift``    both clocks at 10 ns, budgets of 4.0 ns at the top    held at 1               the scan paths from ``scan_in`` and to ``scan_out``, and the functional arcs that stay timed
-``scan_en``  ``shift`` with the enable free, budgeted at 4.0 ns    timed against ``clk``   the same, and the setup and hold of ``scan_en`` at the flops and clock gates
+``shift``    both clocks at 10 ns, budgets of 4.0 ns at the top     held at 1                the scan paths from ``scan_in`` and to ``scan_out``, and the functional arcs that stay timed
+``scan_en``  ``shift`` with the enable free, budgeted at 4.0 ns     timed against ``clk``    the same, and the setup and hold of ``scan_en`` at the flops and clock gates
              against ``clk`` and, added, ``axi_clk``                and ``axi_clk``
 ===========  =====================================================  ======================  =================================================================
 
@@ -385,6 +385,62 @@ Accuracy
 
 The view check times each lane view in the top that holds it, port by port, edge by edge and copy by copy, and each view at its own boundary as a single instance, against flat timing of both levels' sign-off netlists and extractions, at SS, TT and FF. In release 1.4's block the lane views read every lane pin within +1.2 and -8.5 ps of flat timing (the pessimistic extreme on ``scan_en`` in its own context, within +1.2 and -1.6 ps on every other pin), and their clock insertion within 4.1 ps of the mean and 0.1 ps of the bounds. The top's views read every port within +3.1 and -7.5 ps, and the clock bounds within 3.2 ps. One item misses the check's bars and is open (``signoff/pending``): the midpoint of the top's clock tree bounds lies up to 44.4 ps after the mean register arrival, because a few late sinks set the latest bound, so a tree builder that balances to that midpoint would clock the block late. The inputs' early capacitance is exact for the hand-off driving cell only. With ``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` in its place on every input, the fast grade's functional view at SS read every data port within +2.7 and -13.3 ps and within +3.8 and -5.7 ps of flat timing: a weaker driver reads hold pessimistic at the long input nets (``scan_in[16]``), and a stronger one stays within the check's bars. No other driver, grade or corner was timed so. The record is ``runs/views.rst``.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.4's block in a smaller outline, as the levels ``fde_lane_compact`` and ``minke_fde_compact``, built from synthesis at 888.9 ps with a spare pool at both levels. Its hand-off is ``build/handoff/compact`` (``make handoff`` after ``make signoff``), with every view of the list at the top of these notes.
+
+What stays
+~~~~~~~~~~
+
+- The function is release 1.4's: the RTL is the fast RTL with release 1.4's patch, ``REVISION`` reads 0x0000_0104 and ``STATUS[5]`` is ``DEC_PARTIAL``. The registers and the behaviour at every port are those of the interface specification.
+- The ports, their order, their edges and layers, the port budgets, the clocks at 888.9 and 1777.8 ps, the modes and the lane budgets are release 1.0's, and the tables above hold for them. The sign-off of each compact level holds its ports and pin order to release 1.4's top and release 1.3's lane.
+- The lanes' placement (R0, MY, MX and R180), their pin clusters facing the cross, the keep-out of 40 x 30 um at the middle of the north edge with its 5 um halo, and the layers are release 1.0's.
+
+What the chip takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, every pin position, the bump map and every view change, so the chip's floorplan, its power connection and its timing must read release 1.6's files.
+
+=================  ================================================================
+Item               Release 1.6
+=================  ================================================================
+Top                240.192 x 192.24 um (46,175 um^2), 1.2494:1
+Lane               96.768 x 69.12 um, 1.4:1, 65.4% starting utilization
+Keep-out           x 100.096 to 140.096 um, y 162.24 to 192.24 um, halo 5 um
+West pins          99 on M4, y 84.972 to 89.676 um, between the reference SRAMs
+South pins         235 on M5, x 19.788 to 139.980 um, in two groups as before
+East pins          130 on M4, y 72.636 to 85.020 um
+Feed points        24 pads a rail, 16 um, on a 50 um lattice a rail centred on the die
+=================  ================================================================
+
+The guard-interval SRAM stands at the die's south-west corner (0 to 84 um) and the CEF SRAM 6.72 um above it (90.72 to 174.72 um), both in MY, and the rx pins enter in the gap between them. The vertical channel runs from x = 127.44 to 139.128 um and the horizontal one from y = 73.44 to 84.24 um.
+
+========  ==========  =================  ================  ========  ====================
+Instance  Position    Orientation (DEF)  Origin x, y (um)  Pin edge  Pins in the top (um)
+========  ==========  =================  ================  ========  ====================
+u_lane0   north-west  R0 (N)             30.672, 84.24     south     x 79.308 to 126.060
+u_lane1   north-east  MY (FN)            139.128, 84.24    south     x 140.508 to 187.260
+u_lane2   south-west  MX (FS)            30.672, 4.32      north     x 79.308 to 126.060
+u_lane3   south-east  R180 (S)           139.128, 4.32     north     x 140.508 to 187.260
+========  ==========  =================  ================  ========  ====================
+
+The 140 lane pins keep their order on M5 along the lane's south edge, from x = 48.636 to 95.388 um in the lane's own coordinates, 0.252 um inside the half of the edge nearest the vertical channel.
+
+The feed points are ``signoff/minke_fde_compact_bumps.toml``, given as points on the M9 straps under each pad. Release 1.0's lattice would have put 21 pads a rail on this die, left its south-east corner 46.6 um from a ``VSS`` pad's straps, and moved a ``VDD`` pad for the keep-out to 12.4 um from a ``VSS`` pad, so that the two pads overlap. The compact lattice keeps the 50 um pitch a rail, every point of the die lies within 29.9 um of a pad's contact points, and no two pads come closer than 4 um edge to edge.
+
+Timing
+~~~~~~
+
+The mean register arrivals that the hand-off SDC counts from are 355.8, 250.1 and 190.5 ps on ``clk`` and 346.4, 253.6 and 198.9 ps on ``axi_clk`` at SS, TT and FF. The top's tree keeps every top sink within the lanes' band of register arrivals at each corner, so the midpoint of the top's clock tree bounds lies within 3.6 ps of the mean of every register of the block, and the view check passes at both compact levels. Every register of the block is clocked 6.7 to 9.9 ps after the top's own mean (the reference difference, by corner from FF to SS).
+
+The compact lane's ``scan_en`` context states a minimum enable delay of 140 ps at the lane's pins. The compact top gives at least 146.6 ps, and a chip that uses the lane alone must give it as much.
+
+Spares
+~~~~~~
+
+The pool is release 1.3's by type and rule. The lane holds 11 clusters (231 cells, 1.2% of the placed cells), every placed cell within 24.3 um of a complete cluster. The top holds 44 clusters (616 cells, 4.8%), within 28.2 um, and its spare flops are sinks of the top's clock tree, balanced with the registers around them, rather than hung after it on buffers of their own. The lane has no ECO room, since the ECO is in its RTL.
+
 Open items
 ----------
 
@@ -395,4 +451,4 @@ The sign-off's list of open items holds two rows. Release 1.4's frozen check can
 - Hold at FF across the lane boundary rests in part on flat timing, which reads +13.3 ps.
 - The ECO's floor reads "1/64 of full scale" with the unit channel as full scale (design review row 21).
 - The sign-off command's timer reads each output budget against the late arrival of its reference register, with no credit for the common clock path. The layout tool and flat timing read the early arrival with the credit, about 45 ps less slack at SS on the lanes' scan outputs at the top, and pass. The hand-off SDC states the budgets at the clock ports and avoids the question.
-- The lane needs at least 13 ps of minimum delay on ``scan_en`` from the top (fast and spares lanes at FF), which every top gives with at least 151.7 ps to spare; the lane budget does not state it.
+- The released lanes need at least 13 ps of minimum delay on ``scan_en`` from the top (fast and spares lanes at FF), which every top gives with at least 151.7 ps to spare; their budgets do not state it. The compact lane's constraints state 140 ps (Release 1.6).

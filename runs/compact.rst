@@ -164,6 +164,11 @@ The worst setup path is the guard-interval SRAM's read into the X adders, the st
 
 The lane's congestion map is trial A's above, since the lane is that layout.
 
+A reading of the view check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view check passes at both compact levels, and lists two pin edges more than 10 ps pessimistic, both at ``u_lane2/scan_en`` in the ``scan_en`` context: setup -744.3 ps at SS (view 4707.5 ps, flat 5451.9 ps), -509.5 ps at TT and -378.3 ps at FF. The cause lies in the flat side of the check. A lane pin is a hierarchical pin in flat timing, and the check reads its slack property, which there is the slack of one leaf pin of the flattened net and not the worst path through the pin. The worst setup path through ``u_lane2/scan_en`` (``report_checks -through``, in the check's own session with ``VT_REPORT``) ends at ``u_lane2/g_received[0].u_sram.u_gate.u_icg`` with 4710.6 ps at SS and 5303.6 ps at FF, so the view reads it 3.1 ps pessimistic at SS and 4.9 ps optimistic at FF, within the bars. At the other three copies the property and the worst path agree (``u_lane0``, 4644.8 ps both ways at SS). Timing every lane pin by its paths would change every view check figure of every release, and is not done here.
+
 Not checked
 ~~~~~~~~~~~
 
