@@ -1117,7 +1117,7 @@ The top's height is the south margin of 4.32 um, two lane heights, the horizonta
 
 The starting utilization is the one figure that a smaller outline cannot keep for the same logic, since on the grid at 1.4:1 only release 1.0's lane lies within half a point of 54% (row 49). The requirements' 54% stays the target of the base block, which releases 1.0 to 1.5 meet. The compact lane's figure is its own, chosen by the trials and frozen with its outline, and the floorplan check holds it within half a point.
 
-We placed and globally routed the lane at three points, each with a global route of the top at its channels:
+We placed and globally routed the lane at two outlines and built the top through global route at three points, each at its channels:
 
 =====  ==============  ===================  =================  ===========  ==========  ====================
 Point  Lane (um)       Channels (um)        Die (um)           Die area     West strip  Starting utilization
@@ -1127,7 +1127,7 @@ B      99.792 x 71.28  7.776 and 6.48       240.192 x 192.24   46,175 um^2  28.5
 C      96.768 x 69.12  7.776 and 6.48       235.008 x 187.92   44,163 um^2  29.376 um   about 65.5%
 =====  ==============  ===================  =================  ===========  ==========  ====================
 
-Channels are given as vertical and horizontal. Point A keeps release 1.0's channels. Each trial was read for overflow, for congestion at the SRAM pin channels, the guard SRAM's pin face and the pin cluster, for placed timing at SS with scan flops, clock gates, OCV and uncertainty, for power, and for room for the spares and hold buffers. We froze point A at 65.4% starting utilization at the floorplan, since it was the densest pair that routed, met timing and power and placed at the top. The run record of the compact levels (``runs/compact.rst``) keeps the trials, their figures and their pictures.
+Channels are given as vertical and horizontal. Point A keeps release 1.0's channels. Each trial was read for overflow, for congestion at the SRAM pin channels, the guard SRAM's pin face and the pin cluster, for placed timing at SS with scan flops, clock gates, OCV and uncertainty, for power, and for room for the spares and hold buffers. The tops of points B and C did not place: their narrow channels left too few sites for the cells placed in them. We froze point A at 65.4% starting utilization at the floorplan, since it was the densest pair that routed, met timing and power and placed at the top. The run record of the compact levels (``runs/compact.rst``) keeps the trials, their figures and their pictures.
 
 West strip and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1144,4 +1144,4 @@ Scan, spares and clocks
 - The top's tree keeps every top sink (registers, spare flops and the SRAM clock pins behind their gates) between the lanes' earliest and latest register arrivals at each corner. The ``axi_clk`` tree has no lane sinks, so its earliest and latest sinks centre on its mean within 5 ps.
 - Neither compact level offers SLVT cells.
 
-The flow leaves ``scan_en`` free, and the compact top's functional constraints budget it against both clocks with 400 ps of each clock's period, as the ``scan_en`` context does. The lane's constraints in the ``scan_en`` context state the minimum ``scan_en`` input delay that the top gives, so the lane holds ``scan_en`` at its own boundary. The compact top's flat timing measures that delay.
+The flow leaves ``scan_en`` free, and the compact top's functional constraints budget it against both clocks with 400 ps of each clock's period, as the ``scan_en`` context does. The lane's constraints in the ``scan_en`` context state the minimum ``scan_en`` input delay that the top gives, so the lane holds ``scan_en`` at its own boundary. The compact top's flat timing measures that delay at 146.6 ps at the least (``u_lane3`` at FF), so the lane's constraints state 140 ps.
