@@ -74,4 +74,5 @@ compact top trials B and C, narrow chans.  placement  n/a       n/a       n/a   
 fde_lane_compact, record run               signoff    +35.9     0         +15.9     0         0      2,833.6       compact.rst
 minke_fde_compact, scan output pad 10 ps   signoff    +43.2     0         +10.8     0         0      1,690.2       compact.rst
 minke_fde_compact, pad 9.3 ps, record run  signoff    +37.3     0         +11.4     0         0      1,687.9       compact.rst
+clean make signoff 11, commit 540f9f2      signoff    +37.3     0         +11.4     0         0      1,687.9       signoff_clean.rst
 =========================================  =========  ========  ========  ========  ========  =====  ============  ==============================

@@ -317,3 +317,31 @@ Every sign-off figure of the eleven configurations equals run 9's, the run times
    make signoff: 10 SIGNOFF PASS, 1 SIGNOFF OPEN, 5 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN, every own check passed
 
 The figures of the view check are in ``runs/views.rst``.
+
+Release 1.6
+-----------
+
+``make signoff`` now also builds the compact levels of release 1.6 from synthesis after release 1.4's metal top, runs the sign-off command and the own checks on them (the compact floorplan cases and the bump map's overlap case among them), and checks their views with the others. We ran it once from a fresh clone at the release commit with ``build/`` linked to an empty folder under /var/cache, and with the specification's locked files beside the clone, so that the lock check ran at every level. CI passed from another fresh clone at the same commit with an empty HOME, on eight other cores beside it, in 21 min 18 s, and from a fresh clone at a later commit, which changes only documents and records, on its own eight cores after it.
+
+=======  ==========  ========  =====================================================================================
+Run      Commit      Time      Result
+=======  ==========  ========  =====================================================================================
+11       540f9f2     122:07    12 SIGNOFF PASS, 1 SIGNOFF OPEN (``minke_fde_metal``, its M1 item), 7 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN (``views-top-midpoint`` at the six released tops); every own check passed
+=======  ==========  ========  =====================================================================================
+
+Run 11
+~~~~~~
+
+Both compact levels gave SIGNOFF PASS, and the view check passes at both. The lock check passed at all thirteen configurations, so every released level counts one more passed item than in run 10, and the record check passed at every level, so every sign-off figure equals ``runs/signoff.csv``: the eleven released configurations' figures are run 10's, and the compact levels' are the working build's (``runs/compact.rst``). The final DEF and netlist of all thirteen levels, every view and clock-port file in ``build/LEVEL/signoff_views`` and every view check report equal the working build's byte for byte, so releases 1.0 to 1.5 rebuilt exactly as they were, and the compact levels as recorded. ``make handoff`` then wrote the views of all seven states, the compact one among them, in 21 s. The lines below are from its log (``runs/signoff_clean_11.txt`` holds these and others in order):
+
+.. code-block:: text
+
+   SIGNOFF PASS fde_lane_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS minke_fde_compact: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN minke_fde_metal (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+   PASS utilization: 65.45% of 6525.3 um2, target 65.4 within 0.5 points, the level's frozen value (the specification's 54.0 is the base block's)
+   CASE compact top: failed on each bad layout and setting, as expected
+   The bump map fails on release 1.0's lattice on the compact die and passes centred, as it must
+   VIEWS CHECK PASS fde_lane_compact: 0 failures
+   VIEWS CHECK PASS minke_fde_compact: 0 failures
+   make signoff: 12 SIGNOFF PASS, 1 SIGNOFF OPEN, 7 VIEWS CHECK PASS, 6 VIEWS CHECK OPEN, every own check passed
