@@ -321,7 +321,7 @@ The figures of the view check are in ``runs/views.rst``.
 Release 1.6
 -----------
 
-``make signoff`` now also builds the compact levels of release 1.6 from synthesis after release 1.4's metal top, runs the sign-off command and the own checks on them (the compact floorplan cases and the bump map's overlap case among them), and checks their views with the others. We ran it once from a fresh clone at the release commit with ``build/`` linked to an empty folder under /var/cache, and with the specification's locked files beside the clone, so that the lock check ran at every level. CI passed from another fresh clone at the same commit with an empty HOME, on eight other cores beside it, in 21 min 18 s, and from a fresh clone at a later commit, which changes only documents and records, on its own eight cores after it.
+``make signoff`` now also builds the compact levels of release 1.6 from synthesis after release 1.4's metal top, runs the sign-off command and the own checks on them (the compact floorplan cases and the bump map's overlap case among them), and checks their views with the others. We ran it once from a fresh clone at the release commit with ``build/`` linked to an empty folder under /var/cache, and with the specification's locked files beside the clone, so that the lock check ran at every level. CI passed from another fresh clone at the same commit with an empty HOME, on eight other cores beside it, in 21 min 18 s, and in 16 min 53 s from a fresh clone at commit d30ec86, which changes only documents and records, on its own eight cores after it.
 
 =======  ==========  ========  =====================================================================================
 Run      Commit      Time      Result
