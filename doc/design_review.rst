@@ -32,7 +32,7 @@ A serious fault gives wrong output, a hang or a result that passes sign-off whil
    * - 4
      - The reference-memory handshake used toggles. A core reset alone makes the core replay the last write and the AXI side see a response with nothing outstanding. An AXI reset alone leaves the core finishing a stale write that is taken for the next access. A stream without gaps makes an access wait for ever.
      - serious
-     - Level request and acknowledge, both halves cleared by either reset. Access is granted only between blocks, and ends with SLVERR after 1024 cycles of waiting, when the core reset asserts, and during core reset.
+     - Level request and acknowledge, both halves cleared by either reset. Access is granted only between blocks, and ends with SLVERR on a time-out (Minke-FDE interface specification, section Reference memories), when the core reset asserts, and during core reset.
      - ``+test=resets``, ``+test=axi``
    * - 5
      - The lanes stood around a 50 um spine and a 59 um band, but the top holds only about 1,200 um^2 of logic, so both were plain channels four to five times the specification's 12 um.

@@ -155,7 +155,7 @@ A block opened with ``rx_cef`` is a CEF block, and every other block is a data b
 Decision beats
 --------------
 
-The decision loop returns the decisions of block n beat-aligned with block n+2. A decision beat sampled at edge t belongs to the received beat sampled at the same edge. It is used only if that received beat is accepted into a block and ``dec_first`` equals ``rx_first``. Otherwise it is dropped and sets ``STATUS.DEC_STRAY``. Decision beats that belong to a beat of a CEF block are dropped without a flag.
+The decision loop returns the decisions of block n beat-aligned with block n+2. ``dec_first`` is read only with ``dec_valid``. A decision beat sampled at edge t belongs to the received beat sampled at the same edge. It is used only if that received beat is accepted into a block and ``dec_first`` equals ``rx_first``. Otherwise it is dropped and sets ``STATUS.DEC_STRAY``. Decision beats that belong to a beat of a CEF block are dropped without a flag.
 
 Per-block settings
 ------------------
@@ -234,7 +234,7 @@ For each block the estimator counts the errors of all four lanes (``count``, 0 t
 - ``inst = usat(floor(mean * INV_POW / 2^16), 16)``;
 - ``state = state + floor((inst - state) / 2^SMOOTH)``, with SMOOTH and INV_POW from the block's settings.
 
-Otherwise ``state`` is held, so blocks without decisions never pull it toward zero. A block whose ``rx_first`` is sampled at edge t_L + 24 or later sees the new ``state``; an earlier one sees the old. At every edge at which the core is in reset, ``state`` takes the value of ``NVAR_INIT``, so the value at edge t1 + 3 remains. ``INV_POW`` is ``2^28`` divided by the constellation power in the scale of X.
+Otherwise ``state`` is held, so blocks without decisions never pull it toward zero. A block whose ``rx_first`` is sampled at edge t_L + 24 or later sees the new ``state``; an earlier one sees the old. At every edge at which the core is in reset, ``state`` takes the value of ``NVAR_INIT``, so the value at edge t1 + 3 remains, taken from ``NVAR_INIT`` as it holds after that edge (a write whose ``s_axi_bvalid`` rises at or before t1 + 3 counts). ``INV_POW`` is ``2^28`` divided by the constellation power in the scale of X.
 
 At the same edge t_L + 24 (or 24 edges after the ``rx_first`` that ended a short block) ``ERR_COUNT`` and ``ERR_SUM`` take the block's figures, which are 0 for a CEF block.
 
@@ -245,12 +245,12 @@ A block that is opened while the previous block has fewer than 256 beats ends th
 
 The minimum gap is 32 cycles: a block whose ``rx_first`` is sampled at edge t, right after a complete block whose last beat was sampled at t_L, sets ``STATUS.GAP_SHORT`` when ``t - t_L < 32``. A short block sets ``BLOCK_SHORT`` instead.
 
-A block is processed exactly as specified when its ``rx_first`` comes at least 12 edges after the last beat of the block before it, complete or short. At a shorter gap the first beats of the new block meet the last estimate writes of the previous one on a single-port bank, and the last beats of the previous block may take the new block's settings. The outputs of the beats sampled in the 12 edges before that ``rx_first`` (``eq_valid`` and ``eq_first`` included) are then unspecified, the estimates are unspecified until the next complete CEF block, and so are their errors, which leaves ``ERR_SUM`` and the estimator ``state`` unspecified until the next core reset (``ERR_COUNT`` stays exact).
+A block is processed exactly as specified when its ``rx_first`` comes at least 12 edges after the last beat of the block before it, complete or short. At a shorter gap the first beats of the new block meet the last estimate writes of the previous one on a single-port bank, and the last beats of the previous block may take the new block's settings. The outputs of the beats of blocks that give output, sampled in the 12 edges before that ``rx_first`` (``eq_valid`` and ``eq_first`` included), are then unspecified. Other beats give no output. The estimates are unspecified until the next complete CEF block, and so are their errors, which leaves the estimator ``state`` unspecified until the next core reset (``ERR_COUNT`` stays exact). ``ERR_SUM`` is exact again for every block that opens after that CEF block.
 
 Registers
 ---------
 
-Addresses are byte addresses, and every register is 32 bits wide and word aligned. Writes honour ``s_axi_wstrb`` byte by byte. A write to a read-only field is ignored. An access to an address that is not listed gets ``SLVERR``, and such a read returns 0.
+Addresses are byte addresses, and every register is 32 bits wide and word aligned. An address that is not a multiple of 4 is not listed. Writes honour ``s_axi_wstrb`` byte by byte. A write to a read-only field is ignored and gets ``OKAY``. An access to an address that is not listed gets ``SLVERR``, and such a read returns 0. A register read accepted at ``axi_clk`` edge A returns the values that hold after ``clk`` edge A + 1, and its ``s_axi_rvalid`` rises at A + 2.
 
 .. list-table::
    :header-rows: 1
@@ -323,28 +323,32 @@ Addresses are byte addresses, and every register is 32 bits wide and word aligne
 
 ``CTRL``, ``NVAR_INIT`` and ``INV_POW`` are reset by ``axi_rst_n``. ``STATUS`` bits [5:0], ``BLOCK_COUNT``, ``NVAR``, ``ERR_COUNT`` and ``ERR_SUM`` belong to the core and are reset by ``rst_n``; ``NVAR[15:0]`` then holds ``NVAR_INIT`` and ``NVAR[31:16]`` is 0. ``SEEDED`` mirrors the lane state. ``CORE_RESET`` is 1 while the core is in reset.
 
+``GAP_SHORT``, ``BLOCK_SHORT``, ``RX_STRAY`` and ``DEC_STRAY`` are set, and ``SEEDED``, ``BLOCK_COUNT`` and ``NVAR[31:16]`` change, at edge t + 1 for the beat, decision beat or ``rx_first`` sampled at edge t. ``REF_TIMEOUT`` is set one or two edges before the ``SLVERR`` response of the access that timed out rises.
+
 Reference memories
 ------------------
 
 Each reference word holds four bins. A 32-bit access reaches one bin of a word, and a write merges its bytes into the 128-bit word.
 
-An access to GI or CEF is carried out by the core, and only between blocks: when no block is open, from the edge after the last beat of a complete block (or from reset) until the next ``rx_first``. A block therefore reads one version of each reference throughout. An access that is pending when a block opens waits for the next window. The outcomes are:
+An access to GI or CEF is carried out by the core, and only between blocks, at window edges. These are the edges at which no block is open, from the edge after the last beat of a complete block (or from reset) to the edge before the next ``rx_first``. A block therefore reads one version of each reference throughout.
+
+An access accepted at edge A can use the window edges from A + 2 on. A read needs one window edge and a write two in a row, and a read that is pending together with a write uses the edge after the write's. An access that is pending when a block opens waits for the next window. The response rises within four edges of the first window edge that serves the access. The outcomes are:
 
 - ``OKAY`` when the core carries it out; a read returns the bin's 32 bits;
-- ``SLVERR`` when it has waited 1024 ``clk`` cycles without a window, with ``STATUS.REF_TIMEOUT`` set and the memory unchanged;
+- ``SLVERR`` when it has waited 1024 ``clk`` cycles without a window long enough for it, with ``STATUS.REF_TIMEOUT`` set and the memory unchanged;
 - ``SLVERR`` when it is accepted while the core is in reset, or is still pending when the core enters reset (a write may then have been performed or not).
 
-No access can hang the bus.
+A reference read answered with ``SLVERR`` returns 0. No access can hang the bus.
 
 Ordering and collisions
 -----------------------
 
-- The slave accepts one write and one read at a time, and ``AW`` and ``W`` may arrive in either order or together. Writes are performed in the order in which they are accepted.
+- The slave accepts one write and one read at a time, and ``AW`` and ``W`` may arrive in either order or together. A write is accepted at the edge of the later of its ``AW`` and ``W`` transfers, and a read at the edge of its ``AR`` transfer. Writes are performed in the order in which they are accepted.
 - A read and a write of the same register accepted at the same ``axi_clk`` edge: the read returns the value before the write.
 - A read and a write of a reference memory that are pending together: the write is carried out first, so a read of the same bin returns the new value.
 - A control write during a block applies from the next block (see Per-block settings).
 - A ``STATUS`` clear and a new event of the same flag at the same edge: the flag stays set.
-- A reference write that lands just before a block opens: the block sees either the old or the new word throughout, and the order is free.
+- A reference write near the opening of a block: a block sees every reference write whose ``s_axi_bvalid`` rises at or before the edge that samples its ``rx_first``, and none that is accepted at or after that edge. A write accepted before that edge and answered after it is seen by the whole block or not at all, and the order is free.
 - ``s_axi_rdata`` and ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low, and ``s_axi_bresp`` is 0 while ``s_axi_bvalid`` is low.
 
 Resets
@@ -358,12 +362,12 @@ Let t0 be the first edge that samples ``rst_n`` low and t1 the first that sample
 - The lane state (bank pointers, ``seeded``, history), the estimator, the statistics and the sticky status bits are cleared as stated above. The reference memories and the lanes' banks keep their contents.
 - Estimate writes and estimator updates still in flight at edge t0 + 4 may or may not take place. Either way the next complete CEF block seeds every estimate again. An estimate write that takes place stores the beat's H', so until then each of these bins holds either its estimate from before the write or that H'.
 - After power-up the outputs are undefined until edge t0 + 4 of the first core reset, and the AXI outputs until edge a0 + 2 of the first AXI reset.
-- An AXI access to a reference memory that is accepted at an edge from t0 + 4 to t1 + 3, or that has not completed by t0 + 4, gets ``SLVERR``. One accepted at t1 + 4 or later is served. Register accesses go on as normal.
+- An AXI access to a reference memory that is accepted at an edge from t0 + 4 to t1 + 3, or whose ``s_axi_bvalid`` or ``s_axi_rvalid`` has not risen by edge t0 + 4, gets ``SLVERR``. One accepted at t1 + 4 or later is served. Register accesses go on as normal.
 
 Let a0 be the first ``axi_clk`` edge that samples ``axi_rst_n`` low and a1 the first that samples it high again. The AXI side is in reset at ``axi_clk`` edges a0 + 2 to a1 + 1, and ``axi_rst_n`` must be low for at least 8 ``axi_clk`` cycles.
 
-- While in reset the slave holds every ready and valid output low, and it drops without a response any access in progress. The first access that it can accept is at edge a1 + 2.
-- ``CTRL``, ``NVAR_INIT`` and ``INV_POW`` take their reset values, which apply from the next block.
+- The ready and valid outputs are low as sampled at edges a0 + 2 to a1 + 1, and the slave drops without a response any access in progress. The first access that it can accept is at edge a1 + 2.
+- ``CTRL``, ``NVAR_INIT`` and ``INV_POW`` hold their reset values after edge a0 + 2, so a block whose ``rx_first`` is sampled at that edge or later takes them.
 - The core drops a reference access whose AXI side was reset; a write may then have been performed or not.
 - The datapath goes on unchanged.
 
