@@ -332,7 +332,7 @@ Each reference word holds four bins. A 32-bit access reaches one bin of a word, 
 
 An access to GI or CEF is carried out by the core, and only between blocks, at window edges. These are the edges at which no block is open, from the edge after the last beat of a complete block (or from reset) to the edge before the next ``rx_first``. A block therefore reads one version of each reference throughout.
 
-An access accepted at edge A can use the window edges from A + 2 on. A read needs one window edge and a write two in a row, and a read that is pending together with a write uses the edge after the write's. An access that is pending when a block opens waits for the next window. The response rises within four edges of the first window edge that serves the access. The outcomes are:
+An access accepted at edge A can use the window edges from A + 2 on. A read needs one window edge, and a write two in a row that do not begin at the edge after a read's. A read that is pending together with a write uses the edge after the write's. An access that is pending when a block opens waits for the next window. The response rises within four edges of the first window edge that serves the access. The outcomes are:
 
 - ``OKAY`` when the core carries it out; a read returns the bin's 32 bits;
 - ``SLVERR`` when it has waited 1024 ``clk`` cycles without a window long enough for it, with ``STATUS.REF_TIMEOUT`` set and the memory unchanged;
